@@ -112,6 +112,9 @@ export MAX_ROUTING_LAYER      = met4
 # ----------------------------------------------------------------------------
 # Detailed route and fill
 # ----------------------------------------------------------------------------
+# Decap cells take the free sites before the router runs, so that it routes
+# round them, and the fillers close the gaps that are left.
+export PRE_DETAIL_ROUTE_TCL         = $(FLOW_SCRIPTS)/pre_detail_route.tcl
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 export PRE_FILLCELL_TCL             = $(FLOW_SCRIPTS)/route_eco.tcl
 
@@ -119,6 +122,8 @@ export PRE_FILLCELL_TCL             = $(FLOW_SCRIPTS)/route_eco.tcl
 # Metal fill
 # ----------------------------------------------------------------------------
 # The rules and the layer map that streams the fill are run-time files,
-# given to the finishing stage by flow.mk.
+# given to the finishing stage by flow.mk. The stage's own fill covers met5,
+# and li1 and met1 to met4 get bars on their tracks after it.
 export USE_FILL                     = 1
 export PRE_DENSITY_FILL_TCL         = $(FLOW_SCRIPTS)/fill_margins.tcl
+export POST_DENSITY_FILL_TCL        = $(FLOW_SCRIPTS)/post_density_fill.tcl

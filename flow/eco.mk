@@ -74,11 +74,12 @@ ECO_ENV = ECO_BASE_DB=$(FLOW_RESULTS)/6_final.odb ECO_PATCH=$(ECO_WORK)/patch.tc
           ECO_STATIC_REGISTERS="$(ECO_STATIC_REGISTERS)" \
           ECO_LIBS="$(KIT_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib $(RUNTIME_VIEWS)/$(SRAM).lib" \
           ECO_SDC=$(FLOW_SDC) ECO_RC=$(PLATFORM_DIR)/setRC.tcl ECO_RCX_RULES=$(ECO_RCX_RULES) \
-          ECO_FILL_CELLS="$(addprefix sky130_fd_sc_hd__fill_,1 2 4 8)" ECO_FILL_RULES=$(FILL_RULES) \
+          ECO_FILL_CELLS="$(addprefix sky130_fd_sc_hd__fill_,1 2 4 8)" \
           ECO_PHYSICAL_CELLS="sky130_fd_sc_hd__tapvpwrvgnd_1 $(addprefix sky130_fd_sc_hd__fill_,1 2 4 8)" \
           ECO_RESULTS=$(ECO_RESULTS) ECO_REPORTS=$(ECO_REPORTS) FLOW_SCRIPTS=$(PROJECT_ROOT)/flow
 
-$(ECO_RESULTS)/6_final.def: $(ECO_WORK)/patch.tcl $(FINAL)/che.v $(PROJECT_ROOT)/flow/eco.tcl $(FILL_RULES)
+$(ECO_RESULTS)/6_final.def: $(ECO_WORK)/patch.tcl $(FINAL)/che.v \
+                            $(addprefix $(PROJECT_ROOT)/flow/,eco.tcl decaps.tcl track_fill.tcl)
 	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LOGS)
 	rm -f $(ECO_RESULTS)/6_*
 	$(ECO_ENV) $(PINNED) $(OPENROAD_EXE) -exit -no_init -threads $(THREADS) \
@@ -90,7 +91,8 @@ $(ECO_RESULTS)/6_final.def: $(ECO_WORK)/patch.tcl $(FINAL)/che.v $(PROJECT_ROOT)
 ifneq ($(abspath $(FLOW_RESULTS)),$(ECO_RESULTS))
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.def $(FILL_TECH)
 	cd $(ECO_WORK) && $(PINNED) $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PROJECT_ROOT)/flow/config.mk \
-	  WORK_HOME=$(ECO_WORK) FLOW_VARIANT=eco NUM_CORES=$(THREADS) $(FLOW_SETTINGS) KLAYOUT_TECH_FILE=$(FILL_TECH) do-gds > $(ECO_LOGS)/gds.log 2>&1 \
+	  WORK_HOME=$(ECO_WORK) FLOW_VARIANT=eco NUM_CORES=$(THREADS) $(FLOW_SETTINGS) KLAYOUT_TECH_FILE=$(FILL_TECH) \
+	  GDS_FILES="$(CELL_GDS)" do-gds > $(ECO_LOGS)/gds.log 2>&1 \
 	  || { tail -20 $(ECO_LOGS)/gds.log; exit 1; }
 endif
 

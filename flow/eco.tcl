@@ -21,6 +21,8 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set reports $::env(ECO_REPORTS)
 file mkdir $reports
+source $::env(FLOW_SCRIPTS)/decaps.tcl
+source $::env(FLOW_SCRIPTS)/track_fill.tcl
 
 set base_place [dict create]
 foreach inst [$block getInsts] {
@@ -160,7 +162,53 @@ proc release_base {} {
   }
 }
 
+# The box of a net's pins and wires, with a margin, in microns
+proc net_area {net margin} {
+  set boxes {}
+  foreach iterm [$net getITerms] {
+    lappend boxes [[$iterm getInst] getBBox]
+  }
+  foreach bterm [$net getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      lappend boxes [$bpin getBBox]
+    }
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    lappend boxes [$wire getBBox]
+  }
+  set area {}
+  foreach box $boxes {
+    if {$box eq "NULL"} {
+      continue
+    }
+    set corners [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    if {$area eq ""} {
+      set area $corners
+    } else {
+      lassign $area xl yl xh yh
+      set area [list [expr {min($xl, [lindex $corners 0])}] [expr {min($yl, [lindex $corners 1])}] \
+                     [expr {max($xh, [lindex $corners 2])}] [expr {max($yh, [lindex $corners 3])}]]
+    }
+  }
+  if {$area eq ""} {
+    return {}
+  }
+  lassign $area xl yl xh yh
+  return [list [list [expr {[ord::dbu_to_microns $xl] - $margin}] [expr {[ord::dbu_to_microns $yl] - $margin}] \
+                     [expr {[ord::dbu_to_microns $xh] + $margin}] [expr {[ord::dbu_to_microns $yh] + $margin}]]]
+}
+
+# Track fill goes around the nets before they are routed, and the areas
+# are kept to be filled again at the end
 proc route_touched {nets reports} {
+  global refill
+  set areas {}
+  foreach net $nets {
+    lappend areas {*}[net_area $net 5.0]
+  }
+  utl::info FLW 974 "[track_fill_clear $areas] fill bars taken out around [llength $nets] nets"
+  lappend refill {*}$areas
   foreach net $nets {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
@@ -264,13 +312,11 @@ source $::env(ECO_PATCH)
 # ----------------------------------------------------------------------------
 # Fillers and metal fill out, base cells locked
 # ----------------------------------------------------------------------------
-# The base's fine fill lies 0.5 um from its wires and shuts in the pins of
-# cells placed into filler gaps, so it goes before the router runs and is
-# drawn again at the end.
-set base_filled [expr {[llength [$block getFills]] > 0}]
-foreach fill [$block getFills] {
-  odb::dbFill_destroy $fill
-}
+# The base's track fill lies at the kit's spacing from its wires and covers
+# the decap sites that new cells take, so it goes around the new cells and
+# the nets to be routed before the router runs, and the same script draws
+# it again there at the end. met5 fill is left alone.
+set refill {}
 remove_fillers
 global_route -start_incremental
 
@@ -419,6 +465,7 @@ foreach inst $created {
   $inst setPlacementStatus PLACED
 }
 
+clear_decaps $created
 source $::env(FLOW_SCRIPTS)/padding.tcl
 detailed_placement
 
@@ -448,7 +495,7 @@ foreach inst $created {
 # wires have the whole cycle. Moving every flop beyond 20 um scattered the
 # patch's first stage on the goal die, and its slew repair then cost some
 # ten buffers more than the budget allows.
-set moved_flops 0
+set moved_flops {}
 foreach inst $created {
   if {![[$inst getMaster] isSequential]} {
     continue
@@ -469,10 +516,11 @@ foreach inst $created {
   if {$nearest ne "" && $gap > [ord::microns_to_dbu 150]} {
     lassign [inst_center $nearest] x y
     $inst setLocation $x $y
-    incr moved_flops
+    lappend moved_flops $inst
   }
 }
-utl::info FLW 973 "$moved_flops new flops moved beside their clock leaf"
+utl::info FLW 973 "[llength $moved_flops] new flops moved beside their clock leaf"
+clear_decaps $moved_flops
 detailed_placement
 
 # ----------------------------------------------------------------------------
@@ -652,10 +700,12 @@ repair_design -slew_margin 0 -cap_margin 0
 repair_timing -setup -setup_margin 0.1 -skip_buffering -skip_gate_cloning -skip_pin_swap
 release_base
 utl::info FLW 971 "repair added [expr {[llength [$block getInsts]] - $before}] cells"
+set known [llength $created]
 patch_nets created touched
 
 # Resizing makes a base cell anew under its name, so the locks are found
 # again by status.
+clear_decaps [lrange $created $known end]
 detailed_placement
 unlock_base
 check_placement -verbose
@@ -696,6 +746,7 @@ release_base
 utl::info FLW 972 "routed repair added [expr {[llength [$block getInsts]] - $before}] cells"
 
 set retouched [dict create]
+set known [llength $created]
 patch_nets created retouched
 set changed [dict create]
 foreach inst $created {
@@ -707,6 +758,7 @@ foreach inst $created {
     }
   }
 }
+clear_decaps [lrange $created $known end]
 detailed_placement
 unlock_base
 check_placement -verbose
@@ -719,13 +771,12 @@ check_antennas
 filler_placement $::env(ECO_FILL_CELLS)
 global_connect
 
-# Metal fill of the base, if it had any, is drawn again over the new wires,
-# margins first, as the base's last stage draws it
-if {$base_filled} {
-  set ::env(FILL_CONFIG) $::env(ECO_FILL_RULES)
-  source $::env(FLOW_SCRIPTS)/fill_margins.tcl
-  density_fill -rules $::env(ECO_FILL_RULES)
+# Track fill is drawn again where it went, and over the routed wires of the
+# patch's nets, since a route can leave the box of its pins
+foreach net [concat [dict keys $touched] [dict keys $changed]] {
+  lappend refill {*}[net_area $net 1.0]
 }
+track_fill $refill
 
 # ----------------------------------------------------------------------------
 # Counts

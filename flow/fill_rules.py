@@ -10,22 +10,13 @@ import sys
 # ----------------------------------------------------------------------------
 # Fill shapes by layer
 # ----------------------------------------------------------------------------
-# met1 to met4 follow two tiers of the kit's waffle fill. Open areas take
-# 1 um squares 3 um from any wire (59% where nothing else lies). Between
-# the wires, the fine tier places 0.58 um squares 0.5 um from a wire, so the
-# spine and the channels fill too, with a smaller square where that one
-# does not fit. The fill stage spaces both tiers by the first tier's 0.3 um
-# (a trial with 0.8 um there left half the fine squares out of the spine).
+# li1 and met1 to met4 get bars on their routing tracks from track_fill.tcl.
 # On met5 the bars fill the 8.8 um between two grid straps, so that a window
 # of straps and fill lands near 60%.
 #
-#   layer   GDS  direction  open shapes (um)                  keep-out  fine shapes (um)            keep-out  space
+#   layer   GDS  direction  open shapes (um)                  keep-out  fine shapes (um)  keep-out  space
 LAYERS = [
-    ("met1", 36, "H", [(1.0, 1.0)],                           3.0,      [(0.58, 0.58), (0.3, 0.3)], 0.5,      0.3),
-    ("met2", 41, "V", [(1.0, 1.0)],                           3.0,      [(0.58, 0.58), (0.3, 0.3)], 0.5,      0.3),
-    ("met3", 34, "H", [(1.0, 1.0)],                           3.0,      [(0.58, 0.58), (0.5, 0.5)], 0.5,      0.3),
-    ("met4", 51, "V", [(1.0, 1.0)],                           3.0,      [(0.58, 0.58), (0.5, 0.5)], 0.5,      0.3),
-    ("met5", 59, "H", [(20.0, 7.0), (10.0, 5.0), (5.0, 3.0)], 1.6,      [],                         None,     1.6),
+    ("met5", 59, "H", [(20.0, 7.0), (10.0, 5.0), (5.0, 3.0)], 1.6,      [],               None,     1.6),
 ]
 
 FILL_DATATYPE = 28

@@ -79,12 +79,13 @@ FILL_RULES    = $(RUNTIME_VIEWS)/fill.json
 
 $(FILL_TECH): $(PLATFORM_TECH)
 	mkdir -p $(@D)
-	sed -e "s|'met1.drawing : 68/20';|&'met1.FILL : 36/28';|" \
+	sed -e "s|'li1.drawing : 67/20';|&'li1.FILL : 56/28';|" \
+	    -e "s|'met1.drawing : 68/20';|&'met1.FILL : 36/28';|" \
 	    -e "s|'met2.drawing : 69/20';|&'met2.FILL : 41/28';|" \
 	    -e "s|'met3.drawing : 70/20';|&'met3.FILL : 34/28';|" \
 	    -e "s|'met4.drawing : 71/20';|&'met4.FILL : 51/28';|" \
 	    -e "s|'met5.drawing : 72/20';|&'met5.FILL : 59/28';|" $< > $@.part
-	test $$(grep -o "'met[1-5].FILL : [0-9]*/28'" $@.part | wc -l) -eq 5
+	test $$(grep -o "'\(li1\|met[1-5]\).FILL : [0-9]*/28'" $@.part | wc -l) -eq 6
 	mv $@.part $@
 
 $(FILL_RULES): $(PROJECT_ROOT)/flow/fill_rules.py
@@ -133,8 +134,10 @@ PLACE_INPUTS     = $(FLOW_RESULTS)/2_floorplan.odb \
 CTS_INPUTS       = $(FLOW_RESULTS)/3_place.odb $(PROJECT_ROOT)/flow/post_cts.tcl \
                    $(addprefix $(PROJECT_ROOT)/constraints/,che_flow.sdc che_common.tcl che_ports.tcl)
 GRT_INPUTS       = $(FLOW_RESULTS)/4_cts.odb $(PROJECT_ROOT)/flow/post_global_route.tcl
-ECO_INPUTS       = $(FLOW_RESULTS)/5_2_route.odb $(PROJECT_ROOT)/flow/route_eco.tcl
-FINAL_INPUTS     = $(FLOW_RESULTS)/5_route.odb $(FILL_TECH) $(FILL_RULES) $(PROJECT_ROOT)/flow/fill_margins.tcl
+DRT_INPUTS       = $(FLOW_RESULTS)/5_1_grt.odb $(addprefix $(PROJECT_ROOT)/flow/,pre_detail_route.tcl decaps.tcl)
+ECO_INPUTS       = $(FLOW_RESULTS)/5_2_route.odb $(addprefix $(PROJECT_ROOT)/flow/,route_eco.tcl decaps.tcl)
+FINAL_INPUTS     = $(FLOW_RESULTS)/5_route.odb $(FILL_TECH) $(FILL_RULES) \
+                   $(addprefix $(PROJECT_ROOT)/flow/,fill_margins.tcl post_density_fill.tcl track_fill.tcl)
 
 $(FLOW_RESULTS)/2_floorplan.odb: $(FLOORPLAN_INPUTS)
 	rm -f $(FLOW_RESULTS)/1_synth.* $(FLOW_RESULTS)/2_* $(FLOW_RESULTS)/3_*
@@ -152,7 +155,7 @@ $(FLOW_RESULTS)/5_1_grt.odb: $(GRT_INPUTS)
 	rm -f $(FLOW_RESULTS)/5_*
 	$(STOCK_FLOW) grt
 
-$(FLOW_RESULTS)/5_2_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
+$(FLOW_RESULTS)/5_2_route.odb: $(DRT_INPUTS)
 	rm -f $(FLOW_RESULTS)/5_2_* $(FLOW_RESULTS)/5_3_* $(FLOW_RESULTS)/5_route.*
 	$(STOCK_FLOW) $@
 
@@ -161,12 +164,16 @@ $(FLOW_RESULTS)/5_route.odb: $(ECO_INPUTS)
 	rm -f $(FLOW_RESULTS)/5_3_* $(FLOW_RESULTS)/5_route.*
 	$(STOCK_FLOW) route
 
-# The platform's settings name its own fill rules and layer map, so the
-# run-time ones are given on the command line. The final views go first, so
-# that a failed stage leaves none from an earlier layout.
+# The platform's settings name its own fill rules, layer map and cell GDS,
+# so the run-time ones are given on the command line. The cells stream from
+# the kit's own GDS, since Magic's rules find licon.8a faults in some of the
+# platform's copies. The final views go first, so that a failed stage
+# leaves none from an earlier layout.
+CELL_GDS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds $(KIT_SRAMS)/gds/$(SRAM).gds
+
 $(FLOW_RESULTS)/6_final.gds: $(FINAL_INPUTS)
 	rm -f $(FLOW_RESULTS)/6_* $(FINAL)/che.*
-	$(STOCK_FLOW) FILL_CONFIG=$(FILL_RULES) KLAYOUT_TECH_FILE=$(FILL_TECH) finish
+	$(STOCK_FLOW) FILL_CONFIG=$(FILL_RULES) KLAYOUT_TECH_FILE=$(FILL_TECH) GDS_FILES="$(CELL_GDS)" finish
 
 layout-floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 

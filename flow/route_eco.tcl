@@ -7,6 +7,7 @@
 # again before the fillers close the rows.
 set ::clock_tree_built 1
 source $::env(CHE_FLOW_SDC)
+source $::env(FLOW_SCRIPTS)/decaps.tcl
 
 proc extract_routed {} {
   set spef $::env(RESULTS_DIR)/5_eco.spef
@@ -22,12 +23,29 @@ proc extract_routed {} {
 # maximum-RC extraction read a long antenna-buffered net 17% slower than
 # this one (0.516 against 0.441 ns), past the 0.5 ns limit with a tenth.
 proc repair_routed {} {
+  set block [ord::get_db_block]
+  set masters [dict create]
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+
   global_route -start_incremental
   repair_design -slew_margin 20 -cap_margin 20 -match_cell_footprint
   if {[worst_slack -max] < 0 || [worst_slack -min] < 0} {
     repair_timing -setup_margin $::env(CHE_SETUP_MARGIN) -hold_margin $::env(CHE_HOLD_MARGIN) \
       -repair_tns 100 -match_cell_footprint -verbose
   }
+
+  set placed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+      lappend placed $inst
+    }
+  }
+  clear_decaps $placed
+  remove_fillers
+
   source $::env(FLOW_SCRIPTS)/padding.tcl
   detailed_placement
   global_route -end_incremental
