@@ -2,6 +2,9 @@
 # decaps.tcl   Decap cells in the free sites
 # ============================================================================
 
+# Interval helpers
+source [file join [file dirname [info script]] track_fill.tcl]
+
 set ::decap_masters {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6
                      sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3}
 set ::decap_gap_fillers {sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
@@ -14,53 +17,181 @@ proc is_decap {inst} {
 # Room for placed cells
 # ----------------------------------------------------------------------------
 # A cell that repair or an ECO puts down lands among decap cells, which
-# leave the legalizer no free site. The decaps nearest to each such cell go,
-# until they free twice its area, so that a cluster of new cells opens a
-# hole that grows with it. Fillers go too (remove_fillers) before
-# legalizing, and their stage puts them back.
-proc clear_decaps {insts {share 2.0}} {
+# leave the legalizer no free site, and a freed site here and there need
+# not fit a wide cell. Each such cell therefore gets the nearest stretch of
+# a row that holds only decaps or fillers and is as wide as the cell, within
+# 30 rows of where it was put. The decaps in that stretch go, and the cell
+# is placed there. Fillers go too (remove_fillers) before legalizing, and
+# their stage puts them back.
+proc clear_decaps {insts} {
   if {[llength $insts] == 0} {
     return 0
   }
   set block [ord::get_db_block]
-  set reach [ord::microns_to_dbu 60]
-  set decaps {}
+  set moving [dict create]
+  foreach inst $insts {
+    dict set moving $inst 1
+  }
+
+  # Rows, which macros split into pieces, and what holds each of them
+  set rows [dict create]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [$row getOrient] [[$row getSite] getWidth]]
+  }
+  set held [dict create]
+  set decaps [dict create]
   foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    set y [$box yMin]
     if {[is_decap $inst]} {
-      set box [$inst getBBox]
-      lappend decaps [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] \
-                           [expr {double([$box getDX]) * [$box getDY]}]]
+      dict lappend decaps $y [list $inst [$box xMin] [$box xMax]]
+    } elseif {![dict exists $moving $inst] && [[$inst getMaster] getType] ne "CORE_SPACER" && [dict exists $rows $y]} {
+      # A tie cell keeps its padding site on each side (padding.tcl)
+      set pad [expr {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__conb_1" ? 460 : 0}]
+      dict lappend held $y [expr {[$box xMin] - $pad}] [expr {[$box xMax] + $pad}]
     }
   }
 
-  set gone [dict create]
+  # Free stretches of each row between the cells that stay, as
+  # {low high row_low orient site}
+  set stretches [dict create]
+  dict for {y pieces} $rows {
+    set spans [expr {[dict exists $held $y] ? [lsort -integer -stride 2 -index 0 [dict get $held $y]] : {}}]
+    set free {}
+    foreach piece $pieces {
+      lassign $piece row_low row_high orient site
+      set here $row_low
+      foreach {low high} $spans {
+        if {$high <= $row_low || $low >= $row_high} {
+          continue
+        }
+        if {$low > $here} {
+          lappend free [list $here $low $row_low $orient $site]
+        }
+        set here [expr {max($here, $high)}]
+      }
+      if {$here < $row_high} {
+        lappend free [list $here $row_high $row_low $orient $site]
+      }
+    }
+    dict set stretches $y $free
+  }
+
+  set fences {}
+  foreach region [$block getRegions] {
+    foreach fence [$region getBoundaries] {
+      lappend fences [list $region [$fence xMin] [$fence yMin] [$fence xMax] [$fence yMax]]
+    }
+  }
+
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set gone 0
+  set far 0
   foreach inst $insts {
     set box [$inst getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set need [expr {$share * [$box getDX] * [$box getDY]}]
-    set near {}
-    foreach decap $decaps {
-      lassign $decap other decap_x decap_y area
-      set distance [expr {abs($decap_x - $x) + abs($decap_y - $y)}]
-      if {$distance < $reach && ![dict exists $gone $other]} {
-        lappend near [list $distance $other $area]
+    set width [$box getDX]
+    set want_x [$box xMin]
+    set want_y [$box yMin]
+
+    # A cell of a placement group stays inside its region, and any other
+    # cell outside every region, as the legalizer requires
+    set group [$inst getGroup]
+    set own_region [expr {$group ne "NULL" ? [$group getRegion] : "NULL"}]
+    set height [$box getDY]
+    set best {}
+    dict for {y free} $stretches {
+      if {abs($y - $want_y) > 30 * $row_height} {
+        continue
+      }
+      set inside {}
+      set outside {}
+      foreach fence $fences {
+        lassign $fence region fence_xl fence_yl fence_xh fence_yh
+        if {$y >= $fence_yh || $y + $height <= $fence_yl} {
+          continue
+        }
+        if {$region eq $own_region} {
+          lappend inside $fence_xl $fence_xh
+        } else {
+          lappend outside $fence_xl $fence_xh
+        }
+      }
+      foreach stretch $free {
+        lassign $stretch low high row_low orient site
+        if {$own_region ne "NULL"} {
+          set spans [track_fill_common [list $low $high] $inside]
+        } else {
+          set spans [track_fill_minus [list $low $high] $outside]
+        }
+        foreach {span_low span_high} $spans {
+          if {$span_high - $span_low < $width} {
+            continue
+          }
+          set x [expr {min(max($want_x, $span_low), $span_high - $width)}]
+          set x [expr {$row_low + (($x - $row_low + $site - 1) / $site) * $site}]
+          if {$x + $width > $span_high} {
+            continue
+          }
+          set cost [expr {abs($x - $want_x) + abs($y - $want_y)}]
+          if {$best eq "" || $cost < [lindex $best 0]} {
+            set best [list $cost $x $y $stretch]
+          }
+        }
       }
     }
-    foreach entry [lsort -integer -index 0 $near] {
-      if {$need <= 0} {
-        break
+    if {$best eq ""} {
+      incr far
+      continue
+    }
+    lassign $best cost x y chosen
+    lassign $chosen low high row_low orient site
+    set kept {}
+    foreach decap [expr {[dict exists $decaps $y] ? [dict get $decaps $y] : {}}] {
+      lassign $decap other other_low other_high
+      if {$other_high > $x && $other_low < $x + $width} {
+        odb::dbInst_destroy $other
+        incr gone
+      } else {
+        lappend kept $decap
       }
-      lassign $entry distance other area
-      dict set gone $other 1
-      set need [expr {$need - $area}]
+    }
+    dict set decaps $y $kept
+    $inst setOrient $orient
+    $inst setLocation $x $y
+
+    # The stretch is split round the cell
+    set free {}
+    foreach stretch [dict get $stretches $y] {
+      if {$stretch eq $chosen} {
+        if {$x > $low} {
+          lappend free [list $low $x $row_low $orient $site]
+        }
+        if {$x + $width < $high} {
+          lappend free [list [expr {$x + $width}] $high $row_low $orient $site]
+        }
+      } else {
+        lappend free $stretch
+      }
+    }
+    dict set stretches $y $free
+  }
+  utl::info FLW 980 "$gone decap cells taken out for [llength $insts] placed cells, $far left to the legalizer"
+  return $gone
+}
+
+# Every decap goes, so that placement and repair find the free sites that
+# they had before decaps were put in
+proc remove_decaps {} {
+  set gone 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[is_decap $inst]} {
+      odb::dbInst_destroy $inst
+      incr gone
     }
   }
-  foreach other [dict keys $gone] {
-    odb::dbInst_destroy $other
-  }
-  utl::info FLW 980 "[dict size $gone] decap cells taken out around [llength $insts] placed cells"
-  return [dict size $gone]
+  utl::info FLW 984 "$gone decap cells taken out"
+  return $gone
 }
 
 # A decap that abuts a tie cell goes, so that the tie keeps its free site

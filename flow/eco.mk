@@ -17,7 +17,7 @@ PLATFORM_DIR  = $(FLOW_HOME)/platforms/sky130hd
 
 ECO_RTL_FILES = $$($(PYTHON) -c 'import json; print(" ".join(json.load(open("$(ECO_ROOT)/design.json"))["files"]))')
 
-.PHONY: eco-synth eco-patch eco-netlist eco-layout eco-cells eco-equivalence eco-scan-sim eco-reset-sim eco-figures
+.PHONY: eco-synth eco-patch eco-netlist eco-layout eco-cells eco-equivalence eco-scan-sim eco-reset-sim eco-figures eco-fill
 
 # ----------------------------------------------------------------------------
 # Revision netlist
@@ -91,8 +91,7 @@ $(ECO_RESULTS)/6_final.def: $(ECO_WORK)/patch.tcl $(FINAL)/che.v \
 ifneq ($(abspath $(FLOW_RESULTS)),$(ECO_RESULTS))
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.def $(FILL_TECH)
 	cd $(ECO_WORK) && $(PINNED) $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PROJECT_ROOT)/flow/config.mk \
-	  WORK_HOME=$(ECO_WORK) FLOW_VARIANT=eco NUM_CORES=$(THREADS) $(FLOW_SETTINGS) KLAYOUT_TECH_FILE=$(FILL_TECH) \
-	  GDS_FILES="$(CELL_GDS)" do-gds > $(ECO_LOGS)/gds.log 2>&1 \
+	  WORK_HOME=$(ECO_WORK) FLOW_VARIANT=eco NUM_CORES=$(THREADS) $(FLOW_SETTINGS) KLAYOUT_TECH_FILE=$(FILL_TECH) do-gds > $(ECO_LOGS)/gds.log 2>&1 \
 	  || { tail -20 $(ECO_LOGS)/gds.log; exit 1; }
 endif
 
@@ -133,7 +132,13 @@ eco-scan-sim: $(ECO_FINAL)/che.v
 eco-reset-sim: $(ECO_FINAL)/che.v
 	$(MAKE) -C $(PROJECT_ROOT) -o $(ECO_FINAL)/che.v DFT_DIR=$(ECO_ROOT)/dft RTL_FILES="$(ECO_RTL_FILES)" RESET_NETLIST=$(ECO_FINAL)/che.v reset-sim
 
-# Utilization and clock tree of the revision, with its layout taken as built
+# Utilization, clock tree, density and fill of the revision, with its
+# layout taken as built
 eco-figures: $(ECO_FINAL)/che.def
 	$(MAKE) -C $(PROJECT_ROOT) -o $(ECO_FINAL)/che.def FINAL=$(ECO_FINAL) FLOW_RESULTS=$(ECO_RESULTS) \
 	  FLOW_REPORTS=$(ECO_REPORTS) FLOW_LOGS=$(ECO_LOGS) final-utilization final-clocks
+
+eco-fill: $(ECO_FINAL)/che.def $(ECO_FINAL)/che.gds
+	$(MAKE) -C $(PROJECT_ROOT) -o $(ECO_FINAL)/che.def -o $(ECO_FINAL)/che.gds FINAL=$(ECO_FINAL) \
+	  FLOW_RESULTS=$(ECO_RESULTS) FLOW_REPORTS=$(ECO_REPORTS) FLOW_LOGS=$(ECO_LOGS) \
+	  final-density final-fill-check final-fill-timing

@@ -162,53 +162,7 @@ proc release_base {} {
   }
 }
 
-# The box of a net's pins and wires, with a margin, in microns
-proc net_area {net margin} {
-  set boxes {}
-  foreach iterm [$net getITerms] {
-    lappend boxes [[$iterm getInst] getBBox]
-  }
-  foreach bterm [$net getBTerms] {
-    foreach bpin [$bterm getBPins] {
-      lappend boxes [$bpin getBBox]
-    }
-  }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    lappend boxes [$wire getBBox]
-  }
-  set area {}
-  foreach box $boxes {
-    if {$box eq "NULL"} {
-      continue
-    }
-    set corners [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    if {$area eq ""} {
-      set area $corners
-    } else {
-      lassign $area xl yl xh yh
-      set area [list [expr {min($xl, [lindex $corners 0])}] [expr {min($yl, [lindex $corners 1])}] \
-                     [expr {max($xh, [lindex $corners 2])}] [expr {max($yh, [lindex $corners 3])}]]
-    }
-  }
-  if {$area eq ""} {
-    return {}
-  }
-  lassign $area xl yl xh yh
-  return [list [list [expr {[ord::dbu_to_microns $xl] - $margin}] [expr {[ord::dbu_to_microns $yl] - $margin}] \
-                     [expr {[ord::dbu_to_microns $xh] + $margin}] [expr {[ord::dbu_to_microns $yh] + $margin}]]]
-}
-
-# Track fill goes around the nets before they are routed, and the areas
-# are kept to be filled again at the end
 proc route_touched {nets reports} {
-  global refill
-  set areas {}
-  foreach net $nets {
-    lappend areas {*}[net_area $net 5.0]
-  }
-  utl::info FLW 974 "[track_fill_clear $areas] fill bars taken out around [llength $nets] nets"
-  lappend refill {*}$areas
   foreach net $nets {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
@@ -229,6 +183,9 @@ proc route_touched {nets reports} {
 proc patch_nets {created_name touched_name} {
   upvar $created_name created $touched_name touched
   global block
+
+  # Repair may have removed some of the patch's own buffers
+  set created [lmap inst $created {expr {[catch {$inst getName}] ? [continue] : $inst}}]
   set own [dict create]
   foreach inst $created {
     dict set own $inst 1
@@ -312,11 +269,13 @@ source $::env(ECO_PATCH)
 # ----------------------------------------------------------------------------
 # Fillers and metal fill out, base cells locked
 # ----------------------------------------------------------------------------
-# The base's track fill lies at the kit's spacing from its wires and covers
-# the decap sites that new cells take, so it goes around the new cells and
-# the nets to be routed before the router runs, and the same script draws
-# it again there at the end. met5 fill is left alone.
-set refill {}
+# The base's track fill lies at the kit's spacing from its wires, so the
+# router could reach the patch's pins only round it: with the fill taken
+# out just within 5 um of each patch net, one route came out 3.8 ns slow.
+# The fill is therefore set aside while the patch is placed, routed and
+# repaired, which also keeps it out of the extraction that the repair
+# reads, as sign-off's leaves it out.
+set base_fill [track_fill_take_out]
 remove_fillers
 global_route -start_incremental
 
@@ -465,7 +424,12 @@ foreach inst $created {
   $inst setPlacementStatus PLACED
 }
 
-clear_decaps $created
+# Decaps leave repair no room for the buffers of long patch nets: with
+# those within 40 um of the patch taken out, it added 94 cells, against 38
+# on the release 1.2 base with its free sites. They carry no logic, so they
+# all go while the patch is placed and repaired, and take the gaps again
+# before routing.
+remove_decaps
 source $::env(FLOW_SCRIPTS)/padding.tcl
 detailed_placement
 
@@ -700,12 +664,15 @@ repair_design -slew_margin 0 -cap_margin 0
 repair_timing -setup -setup_margin 0.1 -skip_buffering -skip_gate_cloning -skip_pin_swap
 release_base
 utl::info FLW 971 "repair added [expr {[llength [$block getInsts]] - $before}] cells"
-set known [llength $created]
+set known [dict create]
+foreach inst $created {
+  dict set known $inst 1
+}
 patch_nets created touched
 
 # Resizing makes a base cell anew under its name, so the locks are found
 # again by status.
-clear_decaps [lrange $created $known end]
+clear_decaps [lmap inst $created {expr {[dict exists $known $inst] ? [continue] : $inst}}]
 detailed_placement
 unlock_base
 check_placement -verbose
@@ -746,7 +713,10 @@ release_base
 utl::info FLW 972 "routed repair added [expr {[llength [$block getInsts]] - $before}] cells"
 
 set retouched [dict create]
-set known [llength $created]
+set known [dict create]
+foreach inst $created {
+  dict set known $inst 1
+}
 patch_nets created retouched
 set changed [dict create]
 foreach inst $created {
@@ -758,7 +728,8 @@ foreach inst $created {
     }
   }
 }
-clear_decaps [lrange $created $known end]
+remove_fillers
+clear_decaps [lmap inst $created {expr {[dict exists $known $inst] ? [continue] : $inst}}]
 detailed_placement
 unlock_base
 check_placement -verbose
@@ -768,15 +739,18 @@ check_antennas
 # ----------------------------------------------------------------------------
 # Fill and supplies
 # ----------------------------------------------------------------------------
+insert_decaps
 filler_placement $::env(ECO_FILL_CELLS)
 global_connect
 
-# Track fill is drawn again where it went, and over the routed wires of the
-# patch's nets, since a route can leave the box of its pins
-foreach net [concat [dict keys $touched] [dict keys $changed]] {
-  lappend refill {*}[net_area $net 1.0]
-}
-track_fill $refill
+# The router and the antenna repair also rewire nets beside the patch's
+# own, so fill put back outside the patch's boxes shorted to some of them.
+# The same script therefore draws li1 to met4 again over the whole die,
+# which gives the base's bars wherever wires and keep-outs are unchanged.
+# met5 fill comes back as it was. The nets of slow paths keep their track.
+track_fill_put_back $base_fill
+set ::track_fill_kept_nets [track_fill_slow_nets $::track_fill_slack_ns]
+track_fill
 
 # ----------------------------------------------------------------------------
 # Counts
@@ -789,7 +763,7 @@ set resized 0
 set diodes 0
 set moved_names {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+  if {[[$inst getMaster] getType] eq "CORE_SPACER" || [is_decap $inst]} {
     continue
   }
   if {[[$inst getMaster] getType] eq "CORE_ANTENNACELL"} {

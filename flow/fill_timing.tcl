@@ -49,8 +49,10 @@ read_spef $::env(FILL_TIMING_SPEF)
 # ----------------------------------------------------------------------------
 # Slack
 # ----------------------------------------------------------------------------
+# On-chip variation, so that the derates of the shared clock path cancel
 set ::clock_tree_built 1
 read_sdc $::env(FILL_TIMING_SDC)
+set_operating_conditions -analysis_type on_chip_variation
 set setup [worst_slack -max]
 set hold [worst_slack -min]
 puts [format "FILL_TIMING %s setup %.3f hold %.3f" $::env(FILL_TIMING_NAME) $setup $hold]

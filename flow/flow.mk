@@ -25,6 +25,7 @@ CPU_SET             ?= 0-7
 PYTHON              ?= python3
 OPENROAD_EXE        ?= $(shell command -v openroad)
 PICTURE_EXE         ?= $(shell command -v openroad)
+EXTRACT_EXE         ?= $(shell command -v openroad)
 KLAYOUT_PY          ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 
 override FLOW_WORK           := $(abspath $(FLOW_WORK))
@@ -56,7 +57,7 @@ STOCK_FLOW = cd $(FLOW_WORK) && $(PINNED) $(MAKE) -f $(FLOW_HOME)/Makefile \
 .PHONY: layout-views layout-plan layout-floorplan layout-place placed-def \
         placed-picture placed-congestion placed-timing placed-check placed-check-turned placed-check-taller layout-clean \
         layout-cts layout-grt layout-route layout-final layout-picture \
-        cts-timing route-timing final-utilization final-clocks final-density
+        cts-timing route-timing final-utilization final-clocks final-density final-fill-timing final-fill-check
 
 # ----------------------------------------------------------------------------
 # Run-time views
@@ -134,8 +135,8 @@ PLACE_INPUTS     = $(FLOW_RESULTS)/2_floorplan.odb \
 CTS_INPUTS       = $(FLOW_RESULTS)/3_place.odb $(PROJECT_ROOT)/flow/post_cts.tcl \
                    $(addprefix $(PROJECT_ROOT)/constraints/,che_flow.sdc che_common.tcl che_ports.tcl)
 GRT_INPUTS       = $(FLOW_RESULTS)/4_cts.odb $(PROJECT_ROOT)/flow/post_global_route.tcl
-DRT_INPUTS       = $(FLOW_RESULTS)/5_1_grt.odb $(addprefix $(PROJECT_ROOT)/flow/,pre_detail_route.tcl decaps.tcl)
-ECO_INPUTS       = $(FLOW_RESULTS)/5_2_route.odb $(addprefix $(PROJECT_ROOT)/flow/,route_eco.tcl decaps.tcl)
+DRT_INPUTS       = $(FLOW_RESULTS)/5_1_grt.odb $(addprefix $(PROJECT_ROOT)/flow/,pre_detail_route.tcl decaps.tcl track_fill.tcl)
+ECO_INPUTS       = $(FLOW_RESULTS)/5_2_route.odb $(addprefix $(PROJECT_ROOT)/flow/,route_eco.tcl decaps.tcl track_fill.tcl)
 FINAL_INPUTS     = $(FLOW_RESULTS)/5_route.odb $(FILL_TECH) $(FILL_RULES) \
                    $(addprefix $(PROJECT_ROOT)/flow/,fill_margins.tcl post_density_fill.tcl track_fill.tcl)
 
@@ -164,16 +165,15 @@ $(FLOW_RESULTS)/5_route.odb: $(ECO_INPUTS)
 	rm -f $(FLOW_RESULTS)/5_3_* $(FLOW_RESULTS)/5_route.*
 	$(STOCK_FLOW) route
 
-# The platform's settings name its own fill rules, layer map and cell GDS,
-# so the run-time ones are given on the command line. The cells stream from
-# the kit's own GDS, since Magic's rules find licon.8a faults in some of the
-# platform's copies. The final views go first, so that a failed stage
-# leaves none from an earlier layout.
-CELL_GDS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds $(KIT_SRAMS)/gds/$(SRAM).gds
-
+# The platform's settings name its own fill rules and layer map, so the
+# run-time ones are given on the command line. The cells stream from the
+# platform's GDS: the kit's and2_0 has a notch in its npc layer that breaks
+# npc.2 beside a decap or another cell, which the platform's copy fills. The
+# final views go first, so that a failed stage leaves none from an earlier
+# layout.
 $(FLOW_RESULTS)/6_final.gds: $(FINAL_INPUTS)
 	rm -f $(FLOW_RESULTS)/6_* $(FINAL)/che.*
-	$(STOCK_FLOW) FILL_CONFIG=$(FILL_RULES) KLAYOUT_TECH_FILE=$(FILL_TECH) GDS_FILES="$(CELL_GDS)" finish
+	$(STOCK_FLOW) FILL_CONFIG=$(FILL_RULES) KLAYOUT_TECH_FILE=$(FILL_TECH) finish
 
 layout-floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 
@@ -317,6 +317,40 @@ final-density: $(FINAL)/che.gds $(PROJECT_ROOT)/scripts/density.py
 	$(PINNED) $(PYTHON) $(PROJECT_ROOT)/scripts/density.py $< --threads $(THREADS) --macro $(SRAM) \
 	  --windows $(FLOW_REPORTS)/che_density.tsv > $(FLOW_REPORTS)/che_density.txt; \
 	  status=$$?; cat $(FLOW_REPORTS)/che_density.txt; exit $$status
+
+# Fill against the kit's width, spacing and area rules, which sign-off's
+# KLayout deck does not read and its Magic rules do not finish on this die
+final-fill-check: $(FINAL)/che.gds $(PROJECT_ROOT)/scripts/fill_check.py
+	$(PINNED) $(PYTHON) $(PROJECT_ROOT)/scripts/fill_check.py $< --threads $(THREADS) \
+	  --report $(FLOW_REPORTS)/che_fill_markers.txt > $(FLOW_REPORTS)/che_fill_check.txt; \
+	  status=$$?; cat $(FLOW_REPORTS)/che_fill_check.txt; exit $$status
+
+# Slack with the metal fill extracted as grounded metal, at the slow corner
+# with maximum RC and the fast one with minimum RC, in both modes. Sign-off's
+# extraction leaves the fill out, so this stands in for it.
+RCX_DIR      = $(PDK_ROOT)/sky130A/libs.tech/openlane
+FILL_TIMING  = $(FLOW_REPORTS)/fill_timing
+FILL_SESSIONS = $(foreach corner,slow fast,$(foreach mode,func shift,$(FILL_TIMING)/$(corner)_$(mode).log))
+
+slow_LIB   = $(KIT_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib
+fast_LIB   = $(KIT_LIBS)/sky130_fd_sc_hd__ff_n40C_1v95.lib
+slow_RULES = $(RCX_DIR)/rules.openrcx.sky130A.max.calibre
+fast_RULES = $(RCX_DIR)/rules.openrcx.sky130A.min.calibre
+
+$(FILL_TIMING)/%.log: $(FINAL)/che.def $(PROJECT_ROOT)/flow/fill_timing.tcl
+	mkdir -p $(@D)
+	corner=$(word 1,$(subst _, ,$*)); mode=$(word 2,$(subst _, ,$*)); \
+	FILL_TIMING_LIBS="$$( [ $$corner = slow ] && echo $(slow_LIB) || echo $(fast_LIB) ) $(RUNTIME_VIEWS)/$(SRAM).lib" \
+	FILL_TIMING_RULES=$$( [ $$corner = slow ] && echo $(slow_RULES) || echo $(fast_RULES) ) \
+	FILL_TIMING_LEFS="$(KIT_LEFS)" FILL_TIMING_DEF=$< FILL_TIMING_WITH_FILL=1 FILL_TIMING_SPEF=$(@D)/$*.spef \
+	FILL_TIMING_SDC=$(PROJECT_ROOT)/constraints/che_$$mode.sdc FILL_TIMING_NAME=$* \
+	  $(PINNED) $(EXTRACT_EXE) -exit -no_init -threads $(THREADS) $(PROJECT_ROOT)/flow/fill_timing.tcl > $@.part 2>&1 \
+	  || { tail -5 $@.part; exit 1; }
+	mv $@.part $@
+
+final-fill-timing: $(FILL_SESSIONS) $(PROJECT_ROOT)/scripts/fill_timing_summary.py
+	$(PYTHON) $(PROJECT_ROOT)/scripts/fill_timing_summary.py $(FILL_SESSIONS) > $(FILL_TIMING)/summary.txt; \
+	  status=$$?; cat $(FILL_TIMING)/summary.txt; exit $$status
 
 # ----------------------------------------------------------------------------
 # Clean

@@ -46,8 +46,23 @@ proc repair_routed {} {
   clear_decaps $placed
   remove_fillers
 
+  # Only the new and resized cells move, into the room that the decaps left
+  set held {}
+  set movable [dict create]
+  foreach inst $placed {
+    dict set movable $inst 1
+  }
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $movable $inst]} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
   source $::env(FLOW_SCRIPTS)/padding.tcl
   detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
   global_route -end_incremental
   detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1
 }

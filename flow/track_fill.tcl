@@ -24,10 +24,15 @@ set ::track_fill_wide 3.0
 # since it must keep off diffusion and poly, and the extraction does not
 # see the cells' own li1 that closer fill would load. Clock wires keep one
 # free track on each side, as a double-spaced clock rule would, so that
-# fill does not load the tree that was balanced without it.
+# fill does not load the tree that was balanced without it. So do the nets
+# of every path with less setup slack than ::track_fill_slack_ns, because
+# fill at the spacing on all sides cost the worst path 0.38 ns when
+# extracted as grounded metal.
 set ::track_fill_cell_clearance  0.5
 set ::track_fill_clock_tracks    1
 set ::track_fill_edge            1.0
+set ::track_fill_slack_ns        0.7
+set ::track_fill_kept_nets       [dict create]
 
 proc track_fill_dbu {microns} {
   return [ord::microns_to_dbu $microns]
@@ -37,7 +42,8 @@ proc track_fill_dbu {microns} {
 # Shapes that fill must clear
 # ----------------------------------------------------------------------------
 # Every shape goes into ::track_fill_shapes(LAYER) as {xl yl xh yh keep},
-# where keep is "rule", "clock" or a clearance in database units.
+# where keep is "rule", "track" (one free track beyond the rule) or a
+# clearance in database units.
 proc track_fill_add {layer xl yl xh yh {keep rule}} {
   if {[info exists ::track_fill_shapes($layer)]} {
     lappend ::track_fill_shapes($layer) [list $xl $yl $xh $yh $keep]
@@ -63,7 +69,7 @@ proc track_fill_wires {block} {
     if {$wire eq "NULL"} {
       continue
     }
-    set keep [expr {[$net getSigType] eq "CLOCK" ? "clock" : "rule"}]
+    set keep [expr {[$net getSigType] eq "CLOCK" || [dict exists $::track_fill_kept_nets $net] ? "track" : "rule"}]
     $shapes begin $wire
     while {[$shapes next $shape]} {
       if {![$shape isVia]} {
@@ -272,7 +278,7 @@ proc track_fill_layer {block layer_name bar spacing wide_spacing least_area trac
   set space [track_fill_dbu $spacing]
   set wide_space [track_fill_dbu $wide_spacing]
   set wide [track_fill_dbu $::track_fill_wide]
-  set clock_space [expr {$space + $::track_fill_clock_tracks * $pitch}]
+  set track_space [expr {$space + $::track_fill_clock_tracks * $pitch}]
   set least_length [expr {int(ceil($least_area * 1e6 / (2 * $half) / 5.0)) * 5}]
   if {($tracks - 1) * $pitch + 2 * $half >= $wide} {
     utl::error FLW 994 "$layer_name: a bar over $tracks tracks would be wide metal"
@@ -282,8 +288,8 @@ proc track_fill_layer {block layer_name bar spacing wide_spacing least_area trac
   foreach shape $::track_fill_shapes($layer_name) {
     lassign $shape xl yl xh yh keep
     set clearance [expr {min($xh - $xl, $yh - $yl) > $wide ? $wide_space : $space}]
-    if {$keep eq "clock"} {
-      set clearance $clock_space
+    if {$keep eq "track"} {
+      set clearance $track_space
     } elseif {$keep ne "rule"} {
       set clearance [expr {max($clearance, $keep)}]
     }
@@ -368,6 +374,32 @@ proc track_fill_layer {block layer_name bar spacing wide_spacing least_area trac
 }
 
 # ----------------------------------------------------------------------------
+# Nets of the slow paths
+# ----------------------------------------------------------------------------
+# Every net on a path with less setup slack than the limit, on the
+# parasitics that the session holds
+proc track_fill_slow_nets {limit} {
+  set block [ord::get_db_block]
+  set kept [dict create]
+  set ends 0
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 -slack_max $limit] {
+    incr ends
+    foreach pin [[$path_end path] pins] {
+      set net [$pin net]
+      if {$net eq "NULL" || $net eq ""} {
+        continue
+      }
+      set db_net [$block findNet [get_full_name $net]]
+      if {$db_net ne "NULL"} {
+        dict set kept $db_net 1
+      }
+    }
+  }
+  utl::info FLW 995 "[dict size $kept] nets of $ends endpoints under $limit ns of setup slack keep a free track"
+  return $kept
+}
+
+# ----------------------------------------------------------------------------
 # Fill of the given areas
 # ----------------------------------------------------------------------------
 # Areas are {xl yl xh yh} in microns; with none, the die less its edge.
@@ -414,6 +446,36 @@ proc track_fill_clear {areas} {
     }
   }
   return $removed
+}
+
+# Every fill shape set aside as {layer xl yl xh yh}, and that of the other
+# layers put back
+proc track_fill_take_out {} {
+  set saved {}
+  foreach fill [[ord::get_db_block] getFills] {
+    set rect [$fill getRect]
+    lappend saved [list [$fill getTechLayer] [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+    odb::dbFill_destroy $fill
+  }
+  utl::info FLW 996 "[llength $saved] fill shapes set aside"
+  return $saved
+}
+
+proc track_fill_put_back {saved} {
+  set block [ord::get_db_block]
+  set names {}
+  foreach {name bar spacing wide_spacing least_area tracks} $::track_fill_layers {
+    lappend names $name
+  }
+  set back 0
+  foreach fill $saved {
+    lassign $fill layer xl yl xh yh
+    if {[lsearch -exact $names [$layer getName]] < 0} {
+      odb::dbFill_create $block 0 0 $layer $xl $yl $xh $yh
+      incr back
+    }
+  }
+  utl::info FLW 997 "$back of [llength $saved] fill shapes put back on the other layers"
 }
 
 proc track_fill {{areas {}}} {

@@ -44,6 +44,8 @@ step base-figures     make -f flow/flow.mk final-utilization final-clocks
 step base-scan        make scan-sim SCAN_NETLIST=build/che/final/che.v
 step base-reset       make reset-sim RESET_NETLIST=build/che/final/che.v
 step base-density     make -f flow/flow.mk final-density
+step base-fill-check  make -f flow/flow.mk final-fill-check
+step base-fill-timing make -f flow/flow.mk final-fill-timing
 
 # revision
 step eco-layout       make eco-rtl eco-vectors eco-synth eco-patch eco-layout
@@ -51,6 +53,7 @@ step eco-signoff      signoff run signoff/che_eco.toml --out build/signoff/che-e
 judge eco-signoff
 step eco-equivalence  make eco-equivalence
 step eco-figures      make eco-figures
+step eco-fill         make eco-fill
 step eco-cells        make eco-cells
 step eco-scan         make eco-scan-sim
 step eco-reset        make eco-reset-sim
