@@ -261,22 +261,47 @@ with those of the other.
 10 Fill and density
 ===================
 
-The GDS carries floating metal fill on met1 to met5, on the kit's fill
-layers (datatype 28), in the core and in the die margins. On met1 to met4,
-1 um squares stand 3 um from the block's wires in open areas and 0.58 um
-squares 0.5 um from them elsewhere, and met5 keeps 1.6 um. The block meets
-the kit's whole-die density limits on every metal layer, and met5 also
-meets the window limits. Diffusion and li1 to met4 are under the window
-minimum everywhere, over the SRAMs because the macros carry no fill on
-met1 to met4, and over the spine because its wires leave room only for the
-fine squares (run D2). The chip level should not fill over the block
-again, and must settle the SRAM areas with the macro's own density rules.
-Section 12.1 of the specification gives the limits and the fill shapes.
-Neither sign-off's extraction nor the views', which has been the same
-since run H6, counts the floating fill. The router's own extraction
-does count it, and in run H6 it timed the worst setup path of
-``che-eco`` at the slow corner 0.06 ns slower with the fill than without.
-The fill's effect on timing is therefore not in any figure of these notes.
+The block carries the kit's decap cells in every free gap of three sites
+or more (41,360 cells, 1.5 nF between ``VPWR`` and ``VGND``) and floating
+metal fill on the kit's fill layers (datatype 28). On li1 and met1 to
+met4 the fill is bars along each layer's routing tracks, at the kit's
+spacing from the block's wires and one track further from clock wires
+and from the nets of the slowest paths. li1 fill lies only outside the
+cell rows, 0.5 um from every cell. met5 keeps bars between the supply
+straps, 1.6 um from them. The block meets the kit's whole-die density
+limits on every metal layer.
+
+The following table gives the lowest density of the kit's 700 um windows,
+stepped by 70 um, over the spine and over the SRAMs, in run F-T4. The
+windows over the spine are those centred between x = 884.82 um and
+x = 1391.50 um. The others take in an SRAM column for most of their area.
+
+=========  ========  ============  ============
+Layer      Minimum   Spine         SRAMs
+=========  ========  ============  ============
+diff       33%       26.9%         11.9%
+li1        35%       41.3%         24.2%
+met1       35%       38.7%         26.5%
+met2       35%       37.0%         26.7%
+met3       35%       26.0%         8.8%
+met4       35%       24.3%         6.0%
+met5       45%       58.0%         56.9%
+=========  ========  ============  ============
+
+No window passes its maximum. Over the SRAMs the macro itself is at about
+18%, 21%, 21%, 5% and 2% on li1 to met4 and takes no fill under its
+obstruction, so those windows need density from the macro's own
+allowance or from chip-level handling of the macro area. Over the spine, diffusion comes from cells
+and decaps alone, and met3 and met4 stay short where the block's own
+routing takes most of the tracks. The chip level must not fill over the
+block again. Windows that straddle the block's outline need the chip's
+fill around it.
+
+Sign-off's extraction leaves fill out, as does the views' SPEF, which is
+sign-off's. With the fill extracted as grounded metal the worst setup of
+the base at the slow corner is +0.161 ns against sign-off's +0.324 ns
+(run F-T4), and hold is unchanged to 1 ps. Floating fill costs less than
+that. The views' timing models therefore do not include the fill.
 
 11 Estimates and open points
 ============================

@@ -870,9 +870,10 @@ obstruction and are not used. Signals use met1 to met4 only.
 12.1 Metal fill
 ---------------
 
-Floating metal fill on met1 to met5 is drawn by the layout flow after
+Floating metal fill on li1 to met5 is drawn by the layout flow after
 routing, in the core and in the margins between core and die, so that the
-block's GDS meets the kit's density rules without further fill. The kit
+block's GDS meets the kit's density rules without further fill where the
+macros allow. The kit
 bounds each layer's density, fill included, over the whole die and over
 windows of 700 um stepped by 70 um. The following table gives the limits.
 Diffusion counts drawn diffusion and taps, and poly is measured without a
@@ -887,34 +888,46 @@ li1, met1-met4   60%                 35% to 60%
 met5             76%                 45% to 76%
 ===============  ==================  ===================
 
-Fill on met1 to met4 follows two tiers of the kit's waffle fill. Open
-areas take 1 um squares 3 um from any wire, pin or obstruction. Between the
-wires, 0.58 um squares stand 0.5 um from them, as close as the kit's fine
-waffle comes, with a smaller square where that one does not fit. On met5
-bars keep 1.6 um from the straps. The following table gives the shapes and
-the density that the open-area tier gives alone.
+Decap cells come first. Before detailed routing every free gap of three
+sites or more takes the kit's decap cells, largest first, and the router
+routes round them. Routed repair and the ECO take decaps out where they
+place a cell. Diffusion gets no other fill.
 
-==========  =====================  ====================  =============  =======  ====================
-Layer       Open-area shapes (um)  Fine shapes (um)      Keep-out (um)  Spacing  Open-area density
-==========  =====================  ====================  =============  =======  ====================
-met1, met2  1.0 squares            0.58 and 0.3 squares  3.0 and 0.5    0.3 um   59%
-met3, met4  1.0 squares            0.58 and 0.5 squares  3.0 and 0.5    0.3 um   59%
-met5        20 x 7, 10 x 5, 5 x 3  none                  1.6            1.6 um   59%, straps included
-==========  =====================  ====================  =============  =======  ====================
+Fill on li1 and met1 to met4 is bars along each layer's routing tracks in
+its preferred direction, at the kit's width, spacing, wide spacing and
+area rules. A bar is the track pitch less the spacing wide, so bars on
+neighbouring tracks stand exactly the spacing apart, and where several
+tracks are open together one bar spans them, up to just under 3 um. Clock
+wires and the nets of every path with less than 0.7 ns of setup slack
+keep one more free track on each side. li1 fill stays 0.5 um from every
+cell, since it must keep off diffusion and poly and the extraction does
+not see the cells' own li1, so it lies only outside the rows. On met5
+bars keep 1.6 um from the straps. The following table gives the shapes
+and the density that each gives where nothing else lies.
 
-The open-area pattern stays under the 60% maximum, and the fine squares
-raise the spine and the channels as far as the wires leave room. On met5
-one row of 7 um bars fits into the 8.8 um left between two straps 13.6 um
-apart.
+==========  =================  ==========  ===============  ====================
+Layer       Bar width (um)     Pitch (um)  Tracks per bar   Open-area density
+==========  =================  ==========  ===============  ====================
+li1         0.29               0.46        1                63%
+met1        0.20               0.34        1                59%
+met2        0.32               0.46        1                70%
+met3        0.38 to 2.42       0.68        1 to 4           56% to 89%
+met4        0.62 to 2.46       0.92        1 to 3           67% to 89%
+met5        20 x 7, 10 x 5     none        none             59%, straps included
+==========  =================  ==========  ===============  ====================
 
-The SRAMs get no fill on met1 to met4, whose obstructions cover 97% to
-99% of each macro, and li1, poly and diffusion get none at all. The
-macro's own density is under the window minimum (about 18% on li1, 21% on
-met1 and met2, 5% on met3 and 2% on met4 in run D1), and the macros cover
-66% of the die, so every window over the macros is below the minimum on
-diffusion and li1 to met4. In the spine the wires leave room only for the
-fine tier, and its windows stay below the minimum as well (run D2). Both
-are open items. met5 is filled over the SRAMs as well.
+The spine's windows then hold 37% to 50% on li1 to met2 (run F-T4). On
+met3 and met4 the spine's routing takes most tracks, and its windows stay
+under the minimum, as does diffusion, which decaps raise to 27% to 35%.
+
+The SRAMs get no fill on li1 to met4, whose obstructions cover 97% to
+99% of each macro, and no decaps. The macro's own density is under the
+window minimum (about 18% on li1, 21% on met1 and met2, 5% on met3 and 2%
+on met4 in run D1), and the macros cover 66% of the die, so windows over
+the macros are below the minimum on diffusion, met3 and met4 everywhere
+and on li1 to met2 in most places. These are open items, and chip
+integration handles the macro areas. met5 is filled over the SRAMs as
+well.
 
 13 ECO provision
 ================

@@ -89,6 +89,16 @@ R5     che-eco 897d25b  sign-off       +0.323  0.00    +0.094   \-        0     
 R6     che, 897d25b     sign-off       +0.329  0.00    +0.094   \-        0      368,431   ``release.rst``
 H7     both, 897d25b    hand-off       +0.322  \-      +0.094   \-        \-     368,431   ``release.rst``
 R7     che, 897d25b     sign-off       +0.329  0.00    +0.094   \-        0      368,431   ``release.rst``
+F-X1   che, 897d25b     extraction     \-      \-      \-       \-        \-     368,431   ``decap_fill.rst``
+F-M1   che, 897d25b     DRC            \-      \-      \-       \-        \-     368,431   ``decap_fill.rst``
+F-D1   che, draft       fill           \-      \-      \-       \-        \-     368,431   ``decap_fill.rst``
+F-T1   che, draft       fill           \-      \-      \-       \-        \-     368,431   ``decap_fill.rst``
+F-T2   che, draft       sign-off       -0.036  -0.04   +0.098   \-        29     368,431   ``decap_fill.rst``
+F-T3   che, draft       fill timing    -0.054  \-      +0.322   \-        \-     368,431   ``decap_fill.rst``
+F-T4   che, draft       sign-off       +0.324  0.00    +0.093   \-        0      368,431   ``decap_fill.rst``
+E21    che-eco draft    ECO, routed    \-      \-      \-       \-        \-     366,388   ``decap_fill.rst``
+E22    che-eco draft    ECO, routed    \-      \-      \-       \-        \-     366,388   ``decap_fill.rst``
+E23    che-eco draft    sign-off       E23S    0.00    E23H     \-        E23D   366,388   ``decap_fill.rst``
 =====  ===============  =============  ======  ======  =======  ========  =====  ========  ===========================
 
 Overflow at global route counts the gcell edges that run into the 20%
@@ -163,6 +173,16 @@ Runs R5 and R6 are the revision's and the base's sign-off under the
 release bars in the project's checkout, on the layouts of run R4, and run
 H7 the hand-off view check over both revisions of the same layouts. Run
 R7 recorded the base's figures again on the layout of run R4.
+Runs F-X1 to F-T4 and E21 to E23 took decap cells and track fill into the
+flow on the routed base of release 1.2. Run F-X1 extracted that layout
+with and without its fill and gives no timing, and run F-M1 is sign-off's
+drc check with Magic's full rules on it, which did not finish. Runs F-D1
+and F-T1 give densities only. Runs F-T2 and F-T4 give sign-off's layout,
+timing and deck checks alone, and run F-T3 the worst setup and hold at the
+slow corner with the fill extracted as grounded metal. Runs E21 and E22
+are the ECO's trials on the filled base, which went over the cell budget
+or slow, and run E23 gives sign-off's logic, timing and deck checks on the
+ECO that was kept.
 Run F-B1 computed the most fill that the kit's rules allow over the
 spine and drew a trial fill on a copy of the routed base, which was not
 timed and not taken into the flow.

@@ -92,7 +92,10 @@ act directly, and the tester holds them while it shifts."""
 # ---------------------------------------------------------------------------
 # Decks
 # ---------------------------------------------------------------------------
-# The GDS carries the base layout's metal fill on met1 to met5.
+# The GDS carries the fill of li1 to met5, drawn by the same script as the base's.
+# Magic's full rules (magic = true) had not finished reading the flattened
+# GDS after 78 of their 180 minutes, so they stay off; scripts/fill_check.py
+# checks the fill against the spacing rules instead.
 [decks]
 density = true
 
