@@ -98,7 +98,7 @@ F-T3   che, draft       fill timing    -0.054  \-      +0.322   \-        \-    
 F-T4   che, draft       sign-off       +0.324  0.00    +0.093   \-        0      368,431   ``decap_fill.rst``
 E21    che-eco draft    ECO, routed    \-      \-      \-       \-        \-     366,388   ``decap_fill.rst``
 E22    che-eco draft    ECO, routed    \-      \-      \-       \-        \-     366,388   ``decap_fill.rst``
-E23    che-eco draft    sign-off       E23S    0.00    E23H     \-        E23D   366,388   ``decap_fill.rst``
+E23    che-eco draft    sign-off       +0.322  0.00    +0.093   \-        0      366,388   ``decap_fill.rst``
 =====  ===============  =============  ======  ======  =======  ========  =====  ========  ===========================
 
 Overflow at global route counts the gcell edges that run into the 20%
