@@ -2,6 +2,8 @@
 # dft.mk   Scan shift and reset simulations in poppy
 # ============================================================================
 
+include $(dir $(lastword $(MAKEFILE_LIST)))../flow/content.mk
+
 POPPY       ?= poppy
 PYTHON      ?= python3
 PDK_ROOT    ?= /opt/pdk
@@ -21,6 +23,7 @@ RESET_NETLIST ?= build/che/synth/che.v
 ifndef RTL_FILES
 RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 endif
+RESET_RTL ?= $(RTL_FILES)
 
 CELL_MODELS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 SIM_MODELS  := $(CELL_MODELS)/primitives.v $(CELL_MODELS)/sky130_fd_sc_hd.v \
@@ -67,54 +70,78 @@ endef
 # ----------------------------------------------------------------------------
 # Scan shift
 # ----------------------------------------------------------------------------
+scan-sim: $(DFT_DIR)/scan/passed
+	@cat $<
+
 # The netlist is copied first, since the layout flow may rewrite it meanwhile
-scan-sim: $(SCAN_NETLIST) $(SCAN_BENCH) tests/scan/scan_chains.py
-	rm -rf $(DFT_DIR)/scan
-	mkdir -p $(DFT_DIR)/scan
-	cp $(SCAN_NETLIST) $(DFT_DIR)/scan/che.v
-	$(SCAN_TRACE) $(DFT_DIR)/scan/che.v --out $(DFT_DIR)/scan/chains.txt
-	$(call run_sim,$(DFT_DIR)/scan,che_scan_tb,$(DFT_DIR)/scan/che.v $(SCAN_BENCH),+chains=$(DFT_DIR)/scan/chains.txt +pattern_seed=$(SIM_SEED))
-	$(call sim_passes,$(DFT_DIR)/scan,$(SCAN_PASS))
-	@echo "scan-sim passed on $(SCAN_NETLIST)"
+$(DFT_DIR)/scan/passed: $(DFT_DIR)/inputs/scan
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	cp $(SCAN_NETLIST) $(@D)/che.v
+	$(SCAN_TRACE) $(@D)/che.v --out $(@D)/chains.txt
+	$(call run_sim,$(@D),che_scan_tb,$(@D)/che.v $(SCAN_BENCH),+chains=$(@D)/chains.txt +pattern_seed=$(SIM_SEED))
+	$(call sim_passes,$(@D),$(SCAN_PASS))
+	echo "scan-sim passed on $(SCAN_NETLIST)" > $@
+
+$(DFT_DIR)/inputs/scan: $(SCAN_NETLIST) $(SCAN_BENCH) tests/scan/scan_chains.py $(SIM_MODELS) FORCE
+	$(call inputs,POPPY SIM_SEED SCAN_PASS,run_sim)
+
+scan-sim-bad: $(DFT_DIR)/scan_bad/found
+	@cat $<
 
 # Open link on chain 3, skipped flop on chain 7
-scan-sim-bad: $(SCAN_NETLIST) $(SCAN_BENCH) tests/scan/scan_chains.py tests/scan/cut_chain.py
-	rm -rf $(DFT_DIR)/scan_bad
-	mkdir -p $(DFT_DIR)/scan_bad
-	cp $(SCAN_NETLIST) $(DFT_DIR)/scan_bad/whole.v
-	$(SCAN_TRACE) $(DFT_DIR)/scan_bad/whole.v --out $(DFT_DIR)/scan_bad/chains.txt > $(DFT_DIR)/scan_bad/whole.log
-	$(SCAN_CUT) --chain 3 $(DFT_DIR)/scan_bad/whole.v $(DFT_DIR)/scan_bad/open.v
-	$(SCAN_CUT) --chain 7 --bypass $(DFT_DIR)/scan_bad/open.v $(DFT_DIR)/scan_bad/che.v
-	! $(SCAN_TRACE) $(DFT_DIR)/scan_bad/che.v > $(DFT_DIR)/scan_bad/chains.log
-	grep -m 4 FAIL $(DFT_DIR)/scan_bad/chains.log
-	$(call run_sim,$(DFT_DIR)/scan_bad,che_scan_tb,$(DFT_DIR)/scan_bad/che.v $(SCAN_BENCH),+chains=$(DFT_DIR)/scan_bad/chains.txt +pattern_seed=$(SIM_SEED))
-	$(call sim_fails,$(DFT_DIR)/scan_bad,$(SCAN_CUT_FAIL))
-	grep -q '^chain 3 clock clk length none FAIL' $(DFT_DIR)/scan_bad/sim.log
-	grep -q '^chain 7 clock clk_ring length 95 FAIL' $(DFT_DIR)/scan_bad/sim.log
-	@echo "scan-sim-bad: both broken chains found"
+$(DFT_DIR)/scan_bad/found: $(DFT_DIR)/inputs/scan_bad
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	cp $(SCAN_NETLIST) $(@D)/whole.v
+	$(SCAN_TRACE) $(@D)/whole.v --out $(@D)/chains.txt > $(@D)/whole.log
+	$(SCAN_CUT) --chain 3 $(@D)/whole.v $(@D)/open.v
+	$(SCAN_CUT) --chain 7 --bypass $(@D)/open.v $(@D)/che.v
+	! $(SCAN_TRACE) $(@D)/che.v > $(@D)/chains.log
+	grep -m 4 FAIL $(@D)/chains.log
+	$(call run_sim,$(@D),che_scan_tb,$(@D)/che.v $(SCAN_BENCH),+chains=$(@D)/chains.txt +pattern_seed=$(SIM_SEED))
+	$(call sim_fails,$(@D),$(SCAN_CUT_FAIL))
+	grep -q '^chain 3 clock clk length none FAIL' $(@D)/sim.log
+	grep -q '^chain 7 clock clk_ring length 95 FAIL' $(@D)/sim.log
+	echo "scan-sim-bad: both broken chains found" > $@
+
+$(DFT_DIR)/inputs/scan_bad: $(SCAN_NETLIST) $(SCAN_BENCH) tests/scan/scan_chains.py tests/scan/cut_chain.py $(SIM_MODELS) FORCE
+	$(call inputs,POPPY SIM_SEED SCAN_CUT_FAIL,run_sim)
 
 # ----------------------------------------------------------------------------
 # Reset from X
 # ----------------------------------------------------------------------------
+reset-sim: $(DFT_DIR)/reset/passed
+	@cat $<
+
 # RTL and synthesized netlist
-reset-sim: $(RESET_NETLIST) $(RESET_BENCH) $(RTL_FILES)
-	rm -rf $(DFT_DIR)/reset/rtl $(DFT_DIR)/reset/netlist
-	mkdir -p $(DFT_DIR)/reset/netlist
-	cp $(RESET_NETLIST) $(DFT_DIR)/reset/netlist/che.v
-	$(call run_sim,$(DFT_DIR)/reset/rtl,che_reset_tb,$(RTL_FILES) $(RESET_BENCH),+label=rtl)
-	$(call run_sim,$(DFT_DIR)/reset/netlist,che_reset_tb,$(DFT_DIR)/reset/netlist/che.v $(RESET_BENCH),+label=netlist)
-	$(call sim_passes,$(DFT_DIR)/reset/rtl,$(RESET_PASS_RTL))
-	$(call sim_passes,$(DFT_DIR)/reset/netlist,$(RESET_PASS_NETLIST))
-	@echo "reset-sim passed on the RTL and $(RESET_NETLIST)"
+$(DFT_DIR)/reset/passed: $(DFT_DIR)/inputs/reset
+	rm -rf $(@D)/rtl $(@D)/netlist
+	mkdir -p $(@D)/netlist
+	cp $(RESET_NETLIST) $(@D)/netlist/che.v
+	$(call run_sim,$(@D)/rtl,che_reset_tb,$(RESET_RTL) $(RESET_BENCH),+label=rtl)
+	$(call run_sim,$(@D)/netlist,che_reset_tb,$(@D)/netlist/che.v $(RESET_BENCH),+label=netlist)
+	$(call sim_passes,$(@D)/rtl,$(RESET_PASS_RTL))
+	$(call sim_passes,$(@D)/netlist,$(RESET_PASS_NETLIST))
+	echo "reset-sim passed on the RTL and $(RESET_NETLIST)" > $@
+
+$(DFT_DIR)/inputs/reset: $(RESET_NETLIST) $(RESET_BENCH) $(RESET_RTL) $(SIM_MODELS) FORCE
+	$(call inputs,POPPY SIM_SEED RESET_PASS_RTL RESET_PASS_NETLIST,run_sim)
+
+reset-sim-bad: $(DFT_DIR)/reset/bad/found
+	@cat $<
 
 # Output register without its reset
-reset-sim-bad: $(RESET_BENCH) $(RTL_FILES) tests/cases/reset_output_unreset.sed
-	rm -rf $(DFT_DIR)/reset/bad
-	mkdir -p $(DFT_DIR)/reset/bad
-	sed -f tests/cases/reset_output_unreset.sed rtl/che_output.sv > $(DFT_DIR)/reset/bad/che_output.sv
-	! cmp -s rtl/che_output.sv $(DFT_DIR)/reset/bad/che_output.sv
-	$(call run_sim,$(DFT_DIR)/reset/bad,che_reset_tb,$(filter-out rtl/che_output.sv,$(RTL_FILES)) $(DFT_DIR)/reset/bad/che_output.sv $(RESET_BENCH),+label=unreset_output)
-	$(call sim_fails,$(DFT_DIR)/reset/bad,$(RESET_BAD_FAIL))
-	grep -q '^check assert FAIL' $(DFT_DIR)/reset/bad/sim.log
-	grep -q '^check known FAIL' $(DFT_DIR)/reset/bad/sim.log
-	@echo "reset-sim-bad: the unreset output register was found"
+$(DFT_DIR)/reset/bad/found: $(DFT_DIR)/inputs/reset_bad
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	sed -f tests/cases/reset_output_unreset.sed rtl/che_output.sv > $(@D)/che_output.sv
+	! cmp -s rtl/che_output.sv $(@D)/che_output.sv
+	$(call run_sim,$(@D),che_reset_tb,$(filter-out rtl/che_output.sv,$(RTL_FILES)) $(@D)/che_output.sv $(RESET_BENCH),+label=unreset_output)
+	$(call sim_fails,$(@D),$(RESET_BAD_FAIL))
+	grep -q '^check assert FAIL' $(@D)/sim.log
+	grep -q '^check known FAIL' $(@D)/sim.log
+	echo "reset-sim-bad: the unreset output register was found" > $@
+
+$(DFT_DIR)/inputs/reset_bad: $(RESET_BENCH) $(RTL_FILES) tests/cases/reset_output_unreset.sed $(SIM_MODELS) FORCE
+	$(call inputs,POPPY SIM_SEED RESET_BAD_FAIL,run_sim)

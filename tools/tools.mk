@@ -4,6 +4,8 @@
 
 TOOLS_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
 
+include $(TOOLS_DIR)/../flow/content.mk
+
 GATESYN  ?= gatesyn
 EQCHECK  ?= eqcheck
 PYTHON   ?= python3
@@ -22,16 +24,20 @@ SYNTH_SDC := constraints/che_flow.sdc
 SDC_FILES := $(SYNTH_SDC) constraints/che_common.tcl constraints/che_ports.tcl
 CELL_LIB  := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 SRAM_LIB  := build/kit/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
+KIT_SRAM_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/$(notdir $(SRAM_LIB))
 
-$(SRAM_LIB): scripts/sram_liberty.py
-	$(PYTHON) $< $@
+$(SRAM_LIB): build/kit/inputs/$(notdir $(SRAM_LIB))
+	$(PYTHON) scripts/sram_liberty.py $@
+
+build/kit/inputs/$(notdir $(SRAM_LIB)): scripts/sram_liberty.py $(KIT_SRAM_LIB) FORCE
+	$(call inputs)
 
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
 SYNTH_DIR ?= build/che/synth
 TAPS_DIRS := $(foreach taps,1 2 3,$(SYNTH_DIR)/taps_$(taps))
-SYNTH_IN  := $(TOOLS_DIR)/synth.tcl $(RTL_FILES) $(SDC_FILES) $(SRAM_LIB) design.json
+SYNTH_IN  := $(TOOLS_DIR)/synth.tcl $(RTL_FILES) $(SDC_FILES) $(CELL_LIB) $(SRAM_LIB)
 
 # A revision follows the operators of an earlier synthesis (SYNTH_FOLLOW,
 # that run's SYNTH_GUIDE), so that what its change leaves alone keeps the
@@ -49,27 +55,33 @@ define synthesize
 	grep -E '^(x|z|undriven|latch|full_case|parallel_case) ' $(1)/reference.findings || true
 endef
 
-# the taps of the last run, rewritten only when they change
-PARAMETERS := ICI_TAPS=$(ICI_TAPS)
-$(shell mkdir -p $(SYNTH_DIR) && echo "$(PARAMETERS)" | cmp -s - $(SYNTH_DIR)/parameters || echo "$(PARAMETERS)" > $(SYNTH_DIR)/parameters)
-
-$(SYNTH_DIR)/che.v: $(SYNTH_IN) $(SYNTH_DIR)/parameters $(SYNTH_FOLLOW)
+$(SYNTH_DIR)/che.v: $(SYNTH_DIR)/inputs/che.v
 	$(call synthesize,$(@D),$(ICI_TAPS))
 
-# A netlist built before synth.tcl wrote its guide gets one from a second
-# run, which must give the same netlist byte for byte.
-$(SYNTH_GUIDE): $(SYNTH_DIR)/che.v
+$(SYNTH_DIR)/inputs/che.v: $(SYNTH_IN) $(SYNTH_FOLLOW) FORCE
+	$(call inputs,ICI_TAPS GATESYN,synthesize)
+
+# Every run writes its guide. A netlist built before synth.tcl wrote one
+# gets it from a second run, which must give the same netlist byte for byte.
+$(SYNTH_GUIDE): | $(SYNTH_DIR)/che.v
 	rm -rf $(SYNTH_DIR)/again
 	$(call synthesize,$(SYNTH_DIR)/again,$(ICI_TAPS))
-	cmp $(SYNTH_DIR)/again/che.v $<
+	cmp $(SYNTH_DIR)/again/che.v $(SYNTH_DIR)/che.v
 	cp $(SYNTH_DIR)/again/choices.txt $@
 	rm -rf $(SYNTH_DIR)/again
 
-$(SYNTH_DIR)/taps_%/che.v: $(SYNTH_IN)
+$(SYNTH_DIR)/taps_%/che.v: $(SYNTH_DIR)/taps_%/inputs/che.v
 	$(call synthesize,$(@D),$*)
 
-%/summary.txt: %/che.v $(TOOLS_DIR)/synth_summary.py
+.PRECIOUS: $(SYNTH_DIR)/taps_%/inputs/che.v
+$(SYNTH_DIR)/taps_%/inputs/che.v: $(SYNTH_IN) $(SYNTH_FOLLOW) FORCE
+	$(call inputs,GATESYN,synthesize)
+
+$(SYNTH_DIR)/summary.txt: $(SYNTH_DIR)/inputs/summary.txt
 	$(PYTHON) $(TOOLS_DIR)/synth_summary.py $(@D) > $@
+
+$(SYNTH_DIR)/inputs/summary.txt: $(SYNTH_DIR)/che.v $(TOOLS_DIR)/synth_summary.py FORCE
+	$(call inputs)
 
 synth: $(SYNTH_DIR)/summary.txt
 	cat $<
@@ -99,14 +111,19 @@ define prove
 	fi
 endef
 
-$(EQ_DIR)/synth/passed: $(SYNTH_DIR)/che.v $(TOOLS_DIR)/eqcheck.yaml $(SRAM_LIB)
+PROOF_FILES := $(addprefix $(SYNTH_DIR)/,reference.v reference.v.boxes stages)
+
+$(EQ_DIR)/synth/passed: $(EQ_DIR)/inputs/synth
 	rm -rf $(@D)
 	mkdir -p $(@D)/in
 	cp $(SYNTH_DIR)/reference.v $(SYNTH_DIR)/reference.v.boxes $(SYNTH_DIR)/che.v $(@D)/in/
 	$(call prove,$(@D),$(TOOLS_DIR)/eqcheck.yaml)
 
+$(EQ_DIR)/inputs/synth: $(SYNTH_DIR)/che.v $(TOOLS_DIR)/eqcheck.yaml $(CELL_LIB) $(SRAM_LIB) FORCE
+	$(call inputs,EQCHECK,prove,$(PROOF_FILES))
+
 # scan_out goes from the reference and from a copy of the netlist
-$(EQ_DIR)/layout/passed: $(LAYOUT_NETLIST) $(SYNTH_DIR)/che.v $(TOOLS_DIR)/eqcheck_layout.yaml $(TOOLS_DIR)/strip_outputs.py
+$(EQ_DIR)/layout/passed: $(EQ_DIR)/inputs/layout
 	rm -rf $(@D)
 	mkdir -p $(@D)/in
 	$(GATESYN) ref --top che --lib $(CELL_LIB) --lib $(SRAM_LIB) -G ICI_TAPS=$(ICI_TAPS) --remove-port scan_out \
@@ -114,6 +131,10 @@ $(EQ_DIR)/layout/passed: $(LAYOUT_NETLIST) $(SYNTH_DIR)/che.v $(TOOLS_DIR)/eqche
 	grep -E '^(x|z|undriven|latch|full_case|parallel_case) ' $(@D)/reference.findings || true
 	$(PYTHON) $(TOOLS_DIR)/strip_outputs.py --top che --port scan_out $(LAYOUT_NETLIST) $(@D)/in/che.v
 	$(call prove,$(@D),$(TOOLS_DIR)/eqcheck_layout.yaml)
+
+$(EQ_DIR)/inputs/layout: $(LAYOUT_NETLIST) $(SYNTH_DIR)/che.v $(RTL_FILES) $(TOOLS_DIR)/eqcheck_layout.yaml \
+                         $(TOOLS_DIR)/strip_outputs.py $(CELL_LIB) $(SRAM_LIB) FORCE
+	$(call inputs,ICI_TAPS GATESYN EQCHECK,prove,$(SYNTH_DIR)/stages)
 
 eq-synth: $(EQ_DIR)/synth/passed
 eq-layout: $(EQ_DIR)/layout/passed
