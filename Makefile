@@ -45,7 +45,7 @@ BENCH_RUNS  := $(shell $(PYTHON) -c 'import json; print(" ".join(a.split()[0][6:
 
 bench-taps: build/bench_taps/2/passed build/bench_taps/3/passed
 
-build/bench_taps/%/passed: $(RTL_FILES) tb/che_tb.sv model/che_model.py model/gen_cases.py model/channel.py
+build/bench_taps/%/passed: build/bench_taps/inputs/%
 	rm -rf $(@D)
 	mkdir -p $(@D)/rtl
 	$(PYTHON) model/gen_cases.py --taps $* --out $(@D)/cases
@@ -61,6 +61,11 @@ build/bench_taps/%/passed: $(RTL_FILES) tb/che_tb.sv model/che_model.py model/ge
 	    tail -1 $(@D)/$$run.log | grep -qx 'BENCH PASS' || { echo "taps $* $$run: failed"; exit 1; }; \
 	done
 	touch $@
+
+.PRECIOUS: build/bench_taps/inputs/%
+build/bench_taps/inputs/%: $(RTL_FILES) tb/che_tb.sv tb/models/*.v $(addprefix model/,che_model.py gen_cases.py channel.py) \
+                           $(KIT_VERILOG)/primitives.v $(KIT_VERILOG)/sky130_fd_sc_hd.v FORCE
+	$(call inputs,BENCH_RUNS)
 
 # ----------------------------------------------------------------------------
 # Constraints on the placed design, and the reserved ring field

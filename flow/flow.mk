@@ -4,6 +4,7 @@
 
 PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 
+include $(PROJECT_ROOT)/flow/content.mk
 -include $(PROJECT_ROOT)/tools/layout.mk
 
 FLOW_WORK           ?= $(PROJECT_ROOT)/build/che/flow
@@ -61,15 +62,22 @@ STOCK_FLOW = cd $(FLOW_WORK) && $(PINNED) $(MAKE) -f $(FLOW_HOME)/Makefile \
 # ----------------------------------------------------------------------------
 # Run-time views
 # ----------------------------------------------------------------------------
-$(RUNTIME_VIEWS)/$(SRAM).lib: $(PROJECT_ROOT)/scripts/sram_liberty.py
-	$(PYTHON) $< $@
+$(RUNTIME_VIEWS)/$(SRAM).lib: $(RUNTIME_VIEWS)/inputs/$(SRAM).lib
+	$(PYTHON) $(PROJECT_ROOT)/scripts/sram_liberty.py $@
+
+$(RUNTIME_VIEWS)/inputs/$(SRAM).lib: $(PROJECT_ROOT)/scripts/sram_liberty.py $(KIT_SRAMS)/lib/$(SRAM)_TT_1p8V_25C.lib FORCE
+	$(call inputs)
 
 # Every input pin gets an antenna gate area, and the count is checked
-$(RUNTIME_VIEWS)/$(SRAM).lef: $(KIT_SRAMS)/lef/$(SRAM).lef
-	mkdir -p $(@D)
-	sed '/DIRECTION INPUT ;/a\      ANTENNAGATEAREA 0.06 ;' $< > $@.part
-	test $$(grep -c 'ANTENNAGATEAREA' $@.part) -eq $$(grep -c 'DIRECTION INPUT' $<)
+KIT_SRAM_LEF = $(KIT_SRAMS)/lef/$(SRAM).lef
+
+$(RUNTIME_VIEWS)/$(SRAM).lef: $(RUNTIME_VIEWS)/inputs/$(SRAM).lef
+	sed '/DIRECTION INPUT ;/a\      ANTENNAGATEAREA 0.06 ;' $(KIT_SRAM_LEF) > $@.part
+	test $$(grep -c 'ANTENNAGATEAREA' $@.part) -eq $$(grep -c 'DIRECTION INPUT' $(KIT_SRAM_LEF))
 	mv $@.part $@
+
+$(RUNTIME_VIEWS)/inputs/$(SRAM).lef: $(KIT_SRAM_LEF) FORCE
+	$(call inputs)
 
 # Fill shapes stream to the kit's fill layers (datatype 28), which the
 # platform's layer map lacks
@@ -77,103 +85,147 @@ PLATFORM_TECH = $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt
 FILL_TECH     = $(RUNTIME_VIEWS)/sky130hd_fill.lyt
 FILL_RULES    = $(RUNTIME_VIEWS)/fill.json
 
-$(FILL_TECH): $(PLATFORM_TECH)
-	mkdir -p $(@D)
+$(FILL_TECH): $(RUNTIME_VIEWS)/inputs/$(notdir $(FILL_TECH))
 	sed -e "s|'li1.drawing : 67/20';|&'li1.FILL : 56/28';|" \
 	    -e "s|'met1.drawing : 68/20';|&'met1.FILL : 36/28';|" \
 	    -e "s|'met2.drawing : 69/20';|&'met2.FILL : 41/28';|" \
 	    -e "s|'met3.drawing : 70/20';|&'met3.FILL : 34/28';|" \
 	    -e "s|'met4.drawing : 71/20';|&'met4.FILL : 51/28';|" \
-	    -e "s|'met5.drawing : 72/20';|&'met5.FILL : 59/28';|" $< > $@.part
+	    -e "s|'met5.drawing : 72/20';|&'met5.FILL : 59/28';|" $(PLATFORM_TECH) > $@.part
 	test $$(grep -o "'\(li1\|met[1-5]\).FILL : [0-9]*/28'" $@.part | wc -l) -eq 6
 	mv $@.part $@
 
-$(FILL_RULES): $(PROJECT_ROOT)/flow/fill_rules.py
-	mkdir -p $(@D)
-	$(PYTHON) $< $@
+$(RUNTIME_VIEWS)/inputs/$(notdir $(FILL_TECH)): $(PLATFORM_TECH) FORCE
+	$(call inputs)
+
+$(FILL_RULES): $(RUNTIME_VIEWS)/inputs/$(notdir $(FILL_RULES))
+	$(PYTHON) $(PROJECT_ROOT)/flow/fill_rules.py $@
+
+$(RUNTIME_VIEWS)/inputs/$(notdir $(FILL_RULES)): $(PROJECT_ROOT)/flow/fill_rules.py FORCE
+	$(call inputs)
 
 layout-views: $(RUNTIME_VIEWS)/$(SRAM).lib $(RUNTIME_VIEWS)/$(SRAM).lef $(FILL_TECH) $(FILL_RULES)
 
 # ----------------------------------------------------------------------------
 # Floorplan plan
 # ----------------------------------------------------------------------------
-$(GENERATED_FLOORPLAN)/floorplan.mk: $(PROJECT_ROOT)/flow/floorplan.py $(PROJECT_ROOT)/flow/flow.mk $(PIN_ORDER) $(NETLIST)
-	mkdir -p $(GENERATED_FLOORPLAN)
+FLOORPLAN_FILES = $(addprefix $(GENERATED_FLOORPLAN)/,floorplan.mk macros.tcl pins.tcl regions.tcl floorplan.json)
+
+$(FLOORPLAN_FILES) &: $(GENERATED_FLOORPLAN)/inputs/floorplan
 	$(PYTHON) $(PROJECT_ROOT)/flow/floorplan.py --netlist $(NETLIST) --pins $(PIN_ORDER) \
 	  $(if $(CELL_AREA),--area $(CELL_AREA)) $(if $(MIDDLE_CHANNEL),--middle-channel $(MIDDLE_CHANNEL)) \
 	  --output $(GENERATED_FLOORPLAN) \
 	  > $(GENERATED_FLOORPLAN)/derivation.txt
 	cat $(GENERATED_FLOORPLAN)/derivation.txt
 
+$(GENERATED_FLOORPLAN)/inputs/floorplan: $(PROJECT_ROOT)/flow/floorplan.py $(PIN_ORDER) $(NETLIST) FORCE
+	$(call inputs,CELL_AREA MIDDLE_CHANNEL)
+
 layout-plan: $(GENERATED_FLOORPLAN)/floorplan.mk
 
 # ----------------------------------------------------------------------------
 # Netlist import
 # ----------------------------------------------------------------------------
-$(FLOW_RESULTS)/1_2_yosys.v: $(NETLIST)
-	mkdir -p $(@D)
-	cp $< $@
+$(FLOW_RESULTS)/1_2_yosys.v: $(FLOW_RESULTS)/inputs/1_2_yosys.v
+	cp $(NETLIST) $@
 
-# The SDC is sourced from its own folder, which it reads its parts from
-$(FLOW_RESULTS)/1_2_yosys.sdc: $(FLOW_SDC)
-	mkdir -p $(@D)
+$(FLOW_RESULTS)/inputs/1_2_yosys.v: $(NETLIST) FORCE
+	$(call inputs)
+
+# The SDC is sourced from its own folder, which it reads its parts from.
+# Its parts are judged by the stages that read them.
+$(FLOW_RESULTS)/1_2_yosys.sdc: $(FLOW_RESULTS)/inputs/1_2_yosys.sdc
 	echo "source $(FLOW_SDC)" > $@
+
+$(FLOW_RESULTS)/inputs/1_2_yosys.sdc: FORCE
+	$(call inputs,FLOW_SDC)
 
 # ----------------------------------------------------------------------------
 # Stock flow stages
 # ----------------------------------------------------------------------------
-# Each stage starts again from the one before when its inputs or hooks
-# change, since the stock flow itself does not watch the hooks.
-FLOORPLAN_INPUTS = $(RUNTIME_VIEWS)/$(SRAM).lib $(RUNTIME_VIEWS)/$(SRAM).lef \
-                   $(GENERATED_FLOORPLAN)/floorplan.mk \
-                   $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc \
-                   $(addprefix $(PROJECT_ROOT)/flow/,config.mk post_floorplan.tcl scan_swap.tcl pdn.tcl)
-PLACE_INPUTS     = $(FLOW_RESULTS)/2_floorplan.odb \
-                   $(addprefix $(PROJECT_ROOT)/flow/,scan_stitch.tcl padding.tcl)
+# Every stage reads the flow settings, the floorplan's settings and the
+# run-time views, and hashes the hooks that it runs itself.
+FLOW_CONSTRAINTS = $(FLOW_SDC) $(addprefix $(PROJECT_ROOT)/constraints/,che_common.tcl che_ports.tcl)
+PADDING          = $(PROJECT_ROOT)/flow/padding.tcl $(ROUTE_LAYER_HOOK)
+STOCK_INPUTS     = $(PROJECT_ROOT)/flow/config.mk $(GENERATED_FLOORPLAN)/floorplan.mk \
+                   $(RUNTIME_VIEWS)/$(SRAM).lib $(RUNTIME_VIEWS)/$(SRAM).lef
 
-CTS_INPUTS       = $(FLOW_RESULTS)/3_place.odb $(PROJECT_ROOT)/flow/post_cts.tcl \
-                   $(addprefix $(PROJECT_ROOT)/constraints/,che_flow.sdc che_common.tcl che_ports.tcl)
-GRT_INPUTS       = $(FLOW_RESULTS)/4_cts.odb $(PROJECT_ROOT)/flow/post_global_route.tcl
-DRT_INPUTS       = $(FLOW_RESULTS)/5_1_grt.odb $(addprefix $(PROJECT_ROOT)/flow/,pre_detail_route.tcl decaps.tcl)
-ECO_INPUTS       = $(FLOW_RESULTS)/5_2_route.odb $(addprefix $(PROJECT_ROOT)/flow/,route_eco.tcl decaps.tcl)
-FINAL_INPUTS     = $(FLOW_RESULTS)/5_route.odb $(FILL_TECH) $(FILL_RULES) \
+FLOORPLAN_INPUTS = $(STOCK_INPUTS) $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc $(FLOW_CONSTRAINTS) \
+                   $(addprefix $(GENERATED_FLOORPLAN)/,macros.tcl regions.tcl) \
+                   $(addprefix $(PROJECT_ROOT)/flow/,post_floorplan.tcl scan_swap.tcl pdn.tcl)
+PLACE_INPUTS     = $(STOCK_INPUTS) $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_RESULTS)/2_floorplan.sdc \
+                   $(GENERATED_FLOORPLAN)/pins.tcl $(PADDING) $(PROJECT_ROOT)/flow/scan_stitch.tcl
+CTS_INPUTS       = $(STOCK_INPUTS) $(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/3_place.sdc $(FLOW_CONSTRAINTS) \
+                   $(PADDING) $(PROJECT_ROOT)/flow/post_cts.tcl
+GRT_INPUTS       = $(STOCK_INPUTS) $(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/4_cts.sdc \
+                   $(PADDING) $(PROJECT_ROOT)/flow/post_global_route.tcl
+DRT_INPUTS       = $(STOCK_INPUTS) $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_RESULTS)/5_1_grt.sdc \
+                   $(addprefix $(PROJECT_ROOT)/flow/,pre_detail_route.tcl decaps.tcl)
+ROUTE_INPUTS     = $(STOCK_INPUTS) $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_1_grt.sdc $(FLOW_CONSTRAINTS) \
+                   $(addprefix $(PROJECT_ROOT)/flow/,route_eco.tcl decaps.tcl)
+FINAL_INPUTS     = $(STOCK_INPUTS) $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc \
+                   $(FILL_TECH) $(FILL_RULES) $(CELL_GDS) \
                    $(addprefix $(PROJECT_ROOT)/flow/,fill_margins.tcl post_density_fill.tcl track_fill.tcl)
 
-$(FLOW_RESULTS)/2_floorplan.odb: $(FLOORPLAN_INPUTS)
-	rm -f $(FLOW_RESULTS)/1_synth.* $(FLOW_RESULTS)/2_* $(FLOW_RESULTS)/3_*
-	$(STOCK_FLOW) floorplan
+# A stage removes its own results and runs alone. The stock flow is told
+# that the results it starts from are current (-o), since its own rules
+# would go back as far as the floorplan for a hook or view that is newer.
+# words: stock flow target, results it starts from
+stock_stage = $(STOCK_FLOW) $(addprefix -o $(FLOW_RESULTS)/,$(2)) $(1)
 
-$(FLOW_RESULTS)/3_place.odb: $(PLACE_INPUTS)
+$(FLOW_RESULTS)/2_floorplan.odb $(FLOW_RESULTS)/2_floorplan.sdc &: $(FLOW_RESULTS)/inputs/2_floorplan
+	rm -f $(FLOW_RESULTS)/1_synth.* $(FLOW_RESULTS)/2_*
+	$(call stock_stage,floorplan)
+
+$(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/3_place.sdc &: $(FLOW_RESULTS)/inputs/3_place
 	rm -f $(FLOW_RESULTS)/3_*
-	$(STOCK_FLOW) place
+	$(call stock_stage,place,2_floorplan.odb 2_floorplan.sdc)
 
-$(FLOW_RESULTS)/4_cts.odb: $(CTS_INPUTS)
+$(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/4_cts.sdc &: $(FLOW_RESULTS)/inputs/4_cts
 	rm -f $(FLOW_RESULTS)/4_*
-	$(STOCK_FLOW) cts
+	$(call stock_stage,cts,3_place.odb 3_place.sdc)
 
-$(FLOW_RESULTS)/5_1_grt.odb: $(GRT_INPUTS)
-	rm -f $(FLOW_RESULTS)/5_*
-	$(STOCK_FLOW) grt
+$(FLOW_RESULTS)/5_1_grt.odb $(FLOW_RESULTS)/5_1_grt.sdc &: $(FLOW_RESULTS)/inputs/5_1_grt
+	rm -f $(FLOW_RESULTS)/5_1_*
+	$(call stock_stage,grt,4_cts.odb 4_cts.sdc)
 
-$(FLOW_RESULTS)/5_2_route.odb: $(DRT_INPUTS)
-	rm -f $(FLOW_RESULTS)/5_2_* $(FLOW_RESULTS)/5_3_* $(FLOW_RESULTS)/5_route.*
-	$(STOCK_FLOW) $@
+$(FLOW_RESULTS)/5_2_route.odb: $(FLOW_RESULTS)/inputs/5_2_route
+	rm -f $(FLOW_RESULTS)/5_2_*
+	$(call stock_stage,$@,5_1_grt.odb 5_1_grt.sdc)
 
 # The routed ECO runs ahead of the fillers, in their stage
-$(FLOW_RESULTS)/5_route.odb: $(ECO_INPUTS)
+$(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc &: $(FLOW_RESULTS)/inputs/5_route
 	rm -f $(FLOW_RESULTS)/5_3_* $(FLOW_RESULTS)/5_route.*
-	$(STOCK_FLOW) route
+	$(call stock_stage,route,5_2_route.odb 5_1_grt.odb 5_1_grt.sdc)
+
+# Records of the stages up to routing
+STOCK_RECORDS = $(addprefix $(FLOW_RESULTS)/inputs/,2_floorplan 3_place 4_cts 5_1_grt 5_2_route 5_route)
+
+$(FLOW_RESULTS)/inputs/2_floorplan: $(FLOORPLAN_INPUTS)
+$(FLOW_RESULTS)/inputs/3_place:     $(PLACE_INPUTS)
+$(FLOW_RESULTS)/inputs/4_cts:       $(CTS_INPUTS)
+$(FLOW_RESULTS)/inputs/5_1_grt:     $(GRT_INPUTS)
+$(FLOW_RESULTS)/inputs/5_2_route:   $(DRT_INPUTS)
+$(FLOW_RESULTS)/inputs/5_route:     $(ROUTE_INPUTS)
+
+$(STOCK_RECORDS): FORCE
+	$(call inputs,OPENROAD_EXE,STOCK_FLOW)
 
 # The platform's settings name its own fill rules, layer map and cell GDS,
 # so the run-time ones are given on the command line. The cells stream from
 # the kit's own GDS, since Magic's rules find licon.8a faults in some of the
 # platform's copies. The final views go first, so that a failed stage
 # leaves none from an earlier layout.
-CELL_GDS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds $(KIT_SRAMS)/gds/$(SRAM).gds
+CELL_GDS       = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds $(KIT_SRAMS)/gds/$(SRAM).gds
+FINISH_OPTIONS = FILL_CONFIG=$(FILL_RULES) KLAYOUT_TECH_FILE=$(FILL_TECH) GDS_FILES="$(CELL_GDS)"
+FINAL_RESULTS  = $(addprefix $(FLOW_RESULTS)/6_final.,gds def odb v spef)
 
-$(FLOW_RESULTS)/6_final.gds: $(FINAL_INPUTS)
+$(FINAL_RESULTS) &: $(FLOW_RESULTS)/inputs/6_final
 	rm -f $(FLOW_RESULTS)/6_* $(FINAL)/che.*
-	$(STOCK_FLOW) FILL_CONFIG=$(FILL_RULES) KLAYOUT_TECH_FILE=$(FILL_TECH) GDS_FILES="$(CELL_GDS)" finish
+	$(call stock_stage,$(FINISH_OPTIONS) finish,5_route.odb 5_route.sdc)
+
+$(FLOW_RESULTS)/inputs/6_final: $(FINAL_INPUTS) FORCE
+	$(call inputs,OPENROAD_EXE,STOCK_FLOW FINISH_OPTIONS)
 
 layout-floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 
@@ -190,11 +242,13 @@ layout-final: $(FINAL)/che.def $(FINAL)/che.gds $(FINAL)/che.v
 # ----------------------------------------------------------------------------
 # Placed views
 # ----------------------------------------------------------------------------
-$(FLOW_RESULTS)/che_placed.def $(FLOW_RESULTS)/che_placed.v &: $(FLOW_RESULTS)/3_place.odb \
-                                                              $(PROJECT_ROOT)/flow/placed_def.tcl
-	PLACED_ODB=$< PLACED_DEF=$(FLOW_RESULTS)/che_placed.def PLACED_NETLIST=$(FLOW_RESULTS)/che_placed.v \
+$(FLOW_RESULTS)/che_placed.def $(FLOW_RESULTS)/che_placed.v &: $(FLOW_RESULTS)/inputs/che_placed
+	PLACED_ODB=$(FLOW_RESULTS)/3_place.odb PLACED_DEF=$(FLOW_RESULTS)/che_placed.def PLACED_NETLIST=$(FLOW_RESULTS)/che_placed.v \
 	  $(PINNED) $(OPENROAD_EXE) -exit -no_init -threads $(THREADS) \
 	  $(PROJECT_ROOT)/flow/placed_def.tcl > $(FLOW_LOGS)/che_placed_def.log 2>&1
+
+$(FLOW_RESULTS)/inputs/che_placed: $(FLOW_RESULTS)/3_place.odb $(PROJECT_ROOT)/flow/placed_def.tcl FORCE
+	$(call inputs,OPENROAD_EXE)
 
 placed-def: $(FLOW_RESULTS)/che_placed.def $(FLOW_RESULTS)/che_placed.v
 
@@ -252,12 +306,12 @@ STAGE_TIMING = TIMING_SDC=$(TIMING_SDC) \
                FAST_LIBS="$(KIT_LIBS)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(RUNTIME_VIEWS)/$(SRAM).lib" \
                $(PINNED) $(OPENROAD_EXE) -exit -no_init -threads $(THREADS) $(PROJECT_ROOT)/flow/stage_timing.tcl
 
-cts-timing: $(FLOW_RESULTS)/4_cts.odb $(PROJECT_ROOT)/flow/stage_timing.tcl
+cts-timing: $(FLOW_RESULTS)/4_cts.odb
 	STAGE_ODB=$< PARASITICS=estimated TIMING_REPORT=$(FLOW_REPORTS)/che_cts_timing.rpt \
 	  $(STAGE_TIMING) > $(FLOW_LOGS)/che_cts_timing.log 2>&1
 	head -3 $(FLOW_REPORTS)/che_cts_timing.rpt
 
-route-timing: $(FLOW_RESULTS)/5_route.odb $(PROJECT_ROOT)/flow/stage_timing.tcl
+route-timing: $(FLOW_RESULTS)/5_route.odb
 	STAGE_ODB=$< PARASITICS=extracted TIMING_REPORT=$(FLOW_REPORTS)/che_route_timing.rpt \
 	  $(STAGE_TIMING) > $(FLOW_LOGS)/che_route_timing.log 2>&1
 	head -3 $(FLOW_REPORTS)/che_route_timing.rpt
@@ -267,10 +321,7 @@ route-timing: $(FLOW_RESULTS)/5_route.odb $(PROJECT_ROOT)/flow/stage_timing.tcl
 # ----------------------------------------------------------------------------
 # The pin shapes are drawn on their metal here, so that sign-off's DRC and
 # LVS read the same GDS that the hand-off copies.
-$(FINAL)/che.def $(FINAL)/che.gds $(FINAL)/che.v &: $(FLOW_RESULTS)/6_final.gds \
-                                                   $(PROJECT_ROOT)/flow/final_netlist.tcl \
-                                                   $(PROJECT_ROOT)/flow/pin_shapes.py
-	mkdir -p $(FINAL)
+$(FINAL)/che.def $(FINAL)/che.gds $(FINAL)/che.v &: $(FINAL)/inputs/che
 	cp $(FLOW_RESULTS)/6_final.def $(FINAL)/che.def
 	$(KLAYOUT_PY) $(PROJECT_ROOT)/flow/pin_shapes.py --macro $(SRAM) $(FLOW_RESULTS)/6_final.gds $(FINAL)/che.gds \
 	  > $(FLOW_LOGS)/che_pin_shapes.log 2>&1 || { rm -f $(FINAL)/che.gds; cat $(FLOW_LOGS)/che_pin_shapes.log; exit 1; }
@@ -279,11 +330,18 @@ $(FINAL)/che.def $(FINAL)/che.gds $(FINAL)/che.v &: $(FLOW_RESULTS)/6_final.gds 
 	  $(PINNED) $(OPENROAD_EXE) -exit -no_init -threads $(THREADS) \
 	  $(PROJECT_ROOT)/flow/final_netlist.tcl > $(FLOW_LOGS)/che_final_netlist.log 2>&1
 
-$(FINAL)/che.png: $(FINAL)/che.def $(PROJECT_ROOT)/flow/final_picture.tcl
-	FINAL_DEF=$< FINAL_PICTURE=$@ SRAM_LEF=$(RUNTIME_VIEWS)/$(SRAM).lef \
+$(FINAL)/inputs/che: $(FLOW_RESULTS)/6_final.gds $(FLOW_RESULTS)/6_final.def $(FLOW_RESULTS)/6_final.odb \
+                     $(addprefix $(PROJECT_ROOT)/flow/,final_netlist.tcl pin_shapes.py) FORCE
+	$(call inputs,OPENROAD_EXE KLAYOUT_PY)
+
+$(FINAL)/che.png: $(FINAL)/inputs/che.png
+	FINAL_DEF=$(FINAL)/che.def FINAL_PICTURE=$@ SRAM_LEF=$(RUNTIME_VIEWS)/$(SRAM).lef \
 	  QT_QPA_PLATFORM=offscreen $(PINNED) $(PICTURE_EXE) -no_init -threads $(THREADS) -gui \
 	  -exit $(PROJECT_ROOT)/flow/final_picture.tcl > $(FLOW_LOGS)/che_final_picture.log 2>&1
 	test -s $@
+
+$(FINAL)/inputs/che.png: $(FINAL)/che.def $(RUNTIME_VIEWS)/$(SRAM).lef $(PROJECT_ROOT)/flow/final_picture.tcl FORCE
+	$(call inputs,PICTURE_EXE)
 
 layout-picture: $(FINAL)/che.png
 
@@ -293,27 +351,37 @@ layout-picture: $(FINAL)/che.png
 KIT_LEFS = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
            $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(RUNTIME_VIEWS)/$(SRAM).lef
 
-final-utilization: $(FINAL)/che.def
-	$(PYTHON) $(PROJECT_ROOT)/scripts/utilization.py --def $< --lef $(KIT_LEFS) \
-	  > $(FLOW_REPORTS)/che_utilization.txt; status=$$?; cat $(FLOW_REPORTS)/che_utilization.txt; exit $$status
+# The revision's figures use the same recipes on its own layout.
+# words: routed DEF, reports folder
+define utilization
+	$(PYTHON) $(PROJECT_ROOT)/scripts/utilization.py --def $(1) --lef $(KIT_LEFS) \
+	  > $(2)/che_utilization.txt; status=$$?; cat $(2)/che_utilization.txt; exit $$status
+endef
 
-CLOCK_TREE = LEFS="$(KIT_LEFS)" ROUTED_DEF=$(FINAL)/che.def SPEF=$(FLOW_RESULTS)/6_final.spef \
+# words: routed DEF, SPEF, reports folder, logs folder
+CLOCK_TREE = LEFS="$(KIT_LEFS)" ROUTED_DEF=$(1) SPEF=$(2) \
              TIMING_SDC=$(TIMING_SDC) $(PINNED) $(OPENROAD_EXE) -exit -no_init -threads $(THREADS) \
              $(PROJECT_ROOT)/scripts/clock_tree.tcl
 
-final-clocks: $(FINAL)/che.def
+define clock_figures
 	CORNER=slow CORNER_LIBS="$(KIT_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib $(RUNTIME_VIEWS)/$(SRAM).lib" \
-	  $(CLOCK_TREE) > $(FLOW_LOGS)/che_clocks_slow.log 2>&1 || { tail -3 $(FLOW_LOGS)/che_clocks_slow.log; exit 1; }
+	  $(call CLOCK_TREE,$(1),$(2)) > $(4)/che_clocks_slow.log 2>&1 || { tail -3 $(4)/che_clocks_slow.log; exit 1; }
 	CORNER=fast CORNER_LIBS="$(KIT_LIBS)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(RUNTIME_VIEWS)/$(SRAM).lib" \
-	  $(CLOCK_TREE) > $(FLOW_LOGS)/che_clocks_fast.log 2>&1 || { tail -3 $(FLOW_LOGS)/che_clocks_fast.log; exit 1; }
-	grep -h '^corner ' $(FLOW_LOGS)/che_clocks_slow.log > $(FLOW_REPORTS)/che_clocks.txt
-	grep -h '^\(slow\|fast\) ' $(FLOW_LOGS)/che_clocks_slow.log $(FLOW_LOGS)/che_clocks_fast.log \
-	  >> $(FLOW_REPORTS)/che_clocks.txt
-	cat $(FLOW_REPORTS)/che_clocks.txt
+	  $(call CLOCK_TREE,$(1),$(2)) > $(4)/che_clocks_fast.log 2>&1 || { tail -3 $(4)/che_clocks_fast.log; exit 1; }
+	grep -h '^corner ' $(4)/che_clocks_slow.log > $(3)/che_clocks.txt
+	grep -h '^\(slow\|fast\) ' $(4)/che_clocks_slow.log $(4)/che_clocks_fast.log >> $(3)/che_clocks.txt
+	cat $(3)/che_clocks.txt
+endef
+
+final-utilization: $(FINAL)/che.def
+	$(call utilization,$<,$(FLOW_REPORTS))
+
+final-clocks: $(FINAL)/che.def
+	$(call clock_figures,$<,$(FLOW_RESULTS)/6_final.spef,$(FLOW_REPORTS),$(FLOW_LOGS))
 
 # Windows of the kit's density rules, which sign-off's whole-die deck leaves
 # out, over the spine apart from those over the SRAMs
-final-density: $(FINAL)/che.gds $(PROJECT_ROOT)/scripts/density.py
+final-density: $(FINAL)/che.gds
 	$(PINNED) $(PYTHON) $(PROJECT_ROOT)/scripts/density.py $< --threads $(THREADS) --macro $(SRAM) \
 	  --windows $(FLOW_REPORTS)/che_density.tsv > $(FLOW_REPORTS)/che_density.txt; \
 	  status=$$?; cat $(FLOW_REPORTS)/che_density.txt; exit $$status
