@@ -6,6 +6,7 @@
 # included first.
 HANDOFF_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 
+include $(HANDOFF_ROOT)/flow/content.mk
 -include $(HANDOFF_ROOT)/tools/handoff.mk
 
 REVISIONS    ?= che che-eco
@@ -16,6 +17,7 @@ EXTRACT_EXE  ?= $(shell command -v openroad)
 LAYOUT       = build/$(REVISION)/final
 HANDOFF      = $(HANDOFF_ROOT)/build/handoff/$(REVISION)
 HANDOFF_WORK = $(HANDOFF)/work
+HANDOFF_IN   = $(HANDOFF_WORK)/inputs
 HANDOFF_RC   = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
 
 # ----------------------------------------------------------------------------
@@ -66,25 +68,27 @@ build/%/final/che.def build/%/final/che.gds:
 # ----------------------------------------------------------------------------
 # The flow draws the pin shapes into the final GDS, which sign-off's DRC
 # and LVS read. The hand-off takes that file as it is.
-$(HANDOFF)/che.gds: $(LAYOUT)/che.gds
-	mkdir -p $(@D)
-	cp $< $@
-	cmp $< $@
-	sha256sum $< $@
+$(HANDOFF)/che.gds: $(HANDOFF_IN)/che.gds
+	cp $(LAYOUT)/che.gds $@
+	cmp $(LAYOUT)/che.gds $@
+	sha256sum $(LAYOUT)/che.gds $@
+
+$(HANDOFF_IN)/che.gds: $(LAYOUT)/che.gds FORCE
+	$(call inputs)
 
 # ----------------------------------------------------------------------------
 # Abstract and netlists
 # ----------------------------------------------------------------------------
-$(HANDOFF)/che.lef $(HANDOFF)/che.v $(HANDOFF)/che_pg.v &: $(LAYOUT)/che.def \
-                                                        $(HANDOFF_ROOT)/flow/handoff_physical.tcl \
-                                                        $(RUNTIME_VIEWS)/$(SRAM).lef
-	mkdir -p $(HANDOFF_WORK)
+$(HANDOFF)/che.lef $(HANDOFF)/che.v $(HANDOFF)/che_pg.v &: $(HANDOFF_IN)/che.lef
 	rm -f $(HANDOFF)/che.lef $(HANDOFF)/che.v $(HANDOFF)/che_pg.v
-	HANDOFF_LEFS="$(KIT_LEFS)" HANDOFF_DEF=$< HANDOFF_OUT=$(HANDOFF) \
+	HANDOFF_LEFS="$(KIT_LEFS)" HANDOFF_DEF=$(LAYOUT)/che.def HANDOFF_OUT=$(HANDOFF) \
 	  $(PINNED) $(VIEWS_EXE) -exit -no_init -threads $(THREADS) \
 	  $(HANDOFF_ROOT)/flow/handoff_physical.tcl > $(HANDOFF_WORK)/physical.log 2>&1 \
 	  || { tail -20 $(HANDOFF_WORK)/physical.log; exit 1; }
 	test -s $(HANDOFF)/che.lef && test -s $(HANDOFF)/che.v && test -s $(HANDOFF)/che_pg.v
+
+$(HANDOFF_IN)/che.lef: $(LAYOUT)/che.def $(KIT_LEFS) $(HANDOFF_ROOT)/flow/handoff_physical.tcl FORCE
+	$(call inputs,VIEWS_EXE)
 
 # ----------------------------------------------------------------------------
 # Constraints
@@ -92,22 +96,34 @@ $(HANDOFF)/che.lef $(HANDOFF)/che.v $(HANDOFF)/che_pg.v &: $(LAYOUT)/che.def \
 # The hand-off SDC of a mode holds the files that it sources, and counts each
 # port budget from a register at the mean clock arrival, so it reads alone.
 # The arrival is measured on a draft that counts from the clock port.
-$(HANDOFF_WORK)/draft/che_%.sdc: $(HANDOFF_ROOT)/constraints/che_%.sdc $(CONSTRAINTS) $(HANDOFF_ROOT)/flow/handoff_sdc.py
-	mkdir -p $(@D)
-	$(PYTHON) $(HANDOFF_ROOT)/flow/handoff_sdc.py $< $@ --layout $(LAYOUT)
+.PRECIOUS: $(HANDOFF_IN)/draft/che_%.sdc $(HANDOFF_IN)/sdc/che_%.sdc
 
-$(HANDOFF)/sdc/che_%.sdc: $(HANDOFF_ROOT)/constraints/che_%.sdc $(CONSTRAINTS) $(HANDOFF_ROOT)/flow/handoff_sdc.py \
-                          $(HANDOFF_ARRIVALS)
+$(HANDOFF_WORK)/draft/che_%.sdc: $(HANDOFF_IN)/draft/che_%.sdc
 	mkdir -p $(@D)
-	$(PYTHON) $(HANDOFF_ROOT)/flow/handoff_sdc.py $< $@ --layout $(LAYOUT) --arrivals $(HANDOFF_ARRIVALS)
+	$(PYTHON) $(HANDOFF_ROOT)/flow/handoff_sdc.py $(HANDOFF_ROOT)/constraints/che_$*.sdc $@ --layout $(LAYOUT)
+
+$(HANDOFF_IN)/draft/che_%.sdc: $(HANDOFF_ROOT)/constraints/che_%.sdc $(CONSTRAINTS) $(HANDOFF_ROOT)/flow/handoff_sdc.py FORCE
+	$(call inputs,LAYOUT)
+
+$(HANDOFF)/sdc/che_%.sdc: $(HANDOFF_IN)/sdc/che_%.sdc
+	mkdir -p $(@D)
+	$(PYTHON) $(HANDOFF_ROOT)/flow/handoff_sdc.py $(HANDOFF_ROOT)/constraints/che_$*.sdc $@ \
+	  --layout $(LAYOUT) --arrivals $(HANDOFF_ARRIVALS)
+
+$(HANDOFF_IN)/sdc/che_%.sdc: $(HANDOFF_ROOT)/constraints/che_%.sdc $(CONSTRAINTS) $(HANDOFF_ROOT)/flow/handoff_sdc.py \
+                             $(HANDOFF_ARRIVALS) FORCE
+	$(call inputs,LAYOUT)
 
 # The timing models are written without the input drivers. A driver's delay
 # would go into every arc of the model, and the top then counts it twice.
-$(HANDOFF_WORK)/model_sdc/che_func.sdc: $(HANDOFF)/sdc/che_func.sdc
+$(HANDOFF_WORK)/model_sdc/che_func.sdc: $(HANDOFF_IN)/model_sdc/che_func.sdc
 	mkdir -p $(@D)
-	sed '/^[[:space:]]*set_driving_cell/d' $< > $@
-	grep -q 'set_driving_cell' $<
+	sed '/^[[:space:]]*set_driving_cell/d' $(HANDOFF)/sdc/che_func.sdc > $@
+	grep -q 'set_driving_cell' $(HANDOFF)/sdc/che_func.sdc
 	! grep -q 'set_driving_cell' $@
+
+$(HANDOFF_IN)/model_sdc/che_func.sdc: $(HANDOFF)/sdc/che_func.sdc FORCE
+	$(call inputs)
 
 # ----------------------------------------------------------------------------
 # Parasitics and clock arrival, then timing models, one session a corner
@@ -124,12 +140,14 @@ CORNER_SESSION = $(CORNER_INPUTS) $(PINNED) $(VIEWS_EXE) -exit -no_init -threads
 # sign-off did (run H6).
 EXTRACT_SESSION = $(CORNER_INPUTS) $(PINNED) $(EXTRACT_EXE) -exit -no_init -threads $(THREADS)
 
-$(HANDOFF)/che_%.spef $(HANDOFF_WORK)/arrivals_%.tsv: $(LAYOUT)/che.def $(HANDOFF_WORK)/draft/che_func.sdc \
-                                                     $(HANDOFF_ROOT)/flow/handoff_parasitics.tcl \
-                                                     $(HANDOFF_ROOT)/flow/handoff_load.tcl \
-                                                     $(RUNTIME_VIEWS)/$(SRAM).lef $(RUNTIME_VIEWS)/$(SRAM).lib
+CORNER_FILES = $(LAYOUT)/che.def $(KIT_LEFS) $(KIT_LIBS)/sky130_fd_sc_hd__%.lib $(RUNTIME_VIEWS)/$(SRAM).lib \
+               $(HANDOFF_ROOT)/flow/handoff_load.tcl
+RC_RULES     = $(foreach rc,max nom min,$(HANDOFF_RC).$(rc).calibre)
+
+.PRECIOUS: $(HANDOFF_IN)/che_%.spef $(HANDOFF_IN)/che_%.lib
+
+$(HANDOFF)/che_%.spef $(HANDOFF_WORK)/arrivals_%.tsv: $(HANDOFF_IN)/che_%.spef
 	test -n "$(RC_$*)" || { echo "corner $* has no extraction rules"; exit 1; }
-	mkdir -p $(HANDOFF_WORK)
 	rm -f $(HANDOFF)/che_$*.spef $(HANDOFF_WORK)/arrivals_$*.tsv
 	HANDOFF_DRAFT_SDC=$(HANDOFF_WORK)/draft/che_func.sdc HANDOFF_ARRIVALS=$(HANDOFF_WORK)/arrivals_$*.tsv \
 	  HANDOFF_RC_RULES=$(HANDOFF_RC).$(RC_$*).calibre $(EXTRACT_SESSION) \
@@ -138,8 +156,11 @@ $(HANDOFF)/che_%.spef $(HANDOFF_WORK)/arrivals_%.tsv: $(LAYOUT)/che.def $(HANDOF
 	test -s $(HANDOFF)/che_$*.spef && test -s $(HANDOFF_WORK)/arrivals_$*.tsv
 	grep '^arrival ' $(HANDOFF_WORK)/parasitics_$*.log | sed 's/^/$*: /'
 
-$(HANDOFF)/che_%.lib: $(HANDOFF)/che_%.spef $(HANDOFF_WORK)/model_sdc/che_func.sdc \
-                      $(HANDOFF_ROOT)/flow/handoff_model.tcl $(HANDOFF_ROOT)/flow/handoff_load.tcl
+$(HANDOFF_IN)/che_%.spef: $(CORNER_FILES) $(RC_RULES) $(HANDOFF_WORK)/draft/che_func.sdc \
+                          $(HANDOFF_ROOT)/flow/handoff_parasitics.tcl FORCE
+	$(call inputs,RC_$* EXTRACT_EXE)
+
+$(HANDOFF)/che_%.lib: $(HANDOFF_IN)/che_%.lib
 	rm -f $@
 	HANDOFF_SDC=$(HANDOFF_WORK)/model_sdc/che_func.sdc $(CORNER_SESSION) \
 	  $(HANDOFF_ROOT)/flow/handoff_model.tcl > $(HANDOFF_WORK)/model_$*.log 2>&1 \
@@ -147,12 +168,18 @@ $(HANDOFF)/che_%.lib: $(HANDOFF)/che_%.spef $(HANDOFF_WORK)/model_sdc/che_func.s
 	test -s $@
 	grep -E '^(worst slack|wns|tns)' $(HANDOFF_WORK)/model_$*.log | sed 's/^/$*: /' || true
 
+$(HANDOFF_IN)/che_%.lib: $(CORNER_FILES) $(HANDOFF)/che_%.spef $(HANDOFF_WORK)/model_sdc/che_func.sdc \
+                         $(HANDOFF_ROOT)/flow/handoff_model.tcl FORCE
+	$(call inputs,VIEWS_EXE)
+
 # ----------------------------------------------------------------------------
 # Pin table
 # ----------------------------------------------------------------------------
-$(HANDOFF)/che.pins: $(LAYOUT)/che.def $(HANDOFF_ROOT)/scripts/pin_table.py
-	mkdir -p $(@D)
-	$(PYTHON) $(HANDOFF_ROOT)/scripts/pin_table.py --def $< --output $@
+$(HANDOFF)/che.pins: $(HANDOFF_IN)/che.pins
+	$(PYTHON) $(HANDOFF_ROOT)/scripts/pin_table.py --def $(LAYOUT)/che.def --output $@
+
+$(HANDOFF_IN)/che.pins: $(LAYOUT)/che.def $(HANDOFF_ROOT)/scripts/pin_table.py FORCE
+	$(call inputs)
 
 # ----------------------------------------------------------------------------
 # View check
@@ -168,11 +195,15 @@ CELL_VIEWS    = $(KIT_LIBS)/sky130_fd_sc_hd__$(1).lib$(COMMA)$(RUNTIME_VIEWS)/$(
 CHECK_CORNER  = --corner $(1):$(HANDOFF)/che_$(1).spef:$(call CELL_VIEWS,$(1))
 CHECK_SESSION = --timing-exe $(VIEWS_EXE) $(addprefix --cell-lef ,$(KIT_LEFS))
 
-$(HANDOFF)/views.txt: $(HANDOFF_ALL) $(HANDOFF_ROOT)/scripts/check_views.py $(HANDOFF_ROOT)/scripts/check_views.tcl \
-                      $(HANDOFF_ROOT)/flow/che.pins
+$(HANDOFF)/views.txt: $(HANDOFF_IN)/views.txt
 	$(PINNED) $(CHECK_VIEWS) --lef $(HANDOFF)/che.lef $(CHECK_SESSION) $(addprefix --sdc ,$(HANDOFF_SDC)) \
 	  $(foreach corner,$(CORNER_NAMES),$(call CHECK_CORNER,$(corner))) > $@.part; \
 	  status=$$?; cat $@.part; test $$status -eq 0 && mv $@.part $@
+
+$(HANDOFF_IN)/views.txt: $(HANDOFF_ALL) $(LAYOUT)/che.def $(KIT_LEFS) $(RUNTIME_VIEWS)/$(SRAM).lib \
+                         $(foreach corner,$(CORNER_NAMES),$(KIT_LIBS)/sky130_fd_sc_hd__$(corner).lib) \
+                         $(addprefix $(HANDOFF_ROOT)/scripts/,check_views.py check_views.tcl) $(HANDOFF_ROOT)/flow/che.pins FORCE
+	$(call inputs,VIEWS_EXE)
 
 handoff-check: $(HANDOFF)/views.txt
 
