@@ -73,8 +73,7 @@ $(SYNTH_GUIDE): | $(SYNTH_DIR)/che.v
 $(SYNTH_DIR)/taps_%/che.v: $(SYNTH_DIR)/taps_%/inputs/che.v
 	$(call synthesize,$(@D),$*)
 
-.PRECIOUS: $(SYNTH_DIR)/taps_%/inputs/che.v
-$(SYNTH_DIR)/taps_%/inputs/che.v: $(SYNTH_IN) $(SYNTH_FOLLOW) FORCE
+$(addsuffix /inputs/che.v,$(TAPS_DIRS)): $(SYNTH_IN) $(SYNTH_FOLLOW) FORCE
 	$(call inputs,GATESYN,synthesize)
 
 $(SYNTH_DIR)/summary.txt: $(SYNTH_DIR)/inputs/summary.txt
