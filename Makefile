@@ -62,8 +62,7 @@ build/bench_taps/%/passed: build/bench_taps/inputs/%
 	done
 	touch $@
 
-.PRECIOUS: build/bench_taps/inputs/%
-build/bench_taps/inputs/%: $(RTL_FILES) tb/che_tb.sv tb/models/*.v $(addprefix model/,che_model.py gen_cases.py channel.py) \
+build/bench_taps/inputs/2 build/bench_taps/inputs/3: $(RTL_FILES) tb/che_tb.sv tb/models/*.v $(addprefix model/,che_model.py gen_cases.py channel.py) \
                            $(KIT_VERILOG)/primitives.v $(KIT_VERILOG)/sky130_fd_sc_hd.v FORCE
 	$(call inputs,BENCH_RUNS)
 

@@ -96,13 +96,17 @@ $(HANDOFF_IN)/che.lef: $(LAYOUT)/che.def $(KIT_LEFS) $(HANDOFF_ROOT)/flow/handof
 # The hand-off SDC of a mode holds the files that it sources, and counts each
 # port budget from a register at the mean clock arrival, so it reads alone.
 # The arrival is measured on a draft that counts from the clock port.
-.PRECIOUS: $(HANDOFF_IN)/draft/che_%.sdc $(HANDOFF_IN)/sdc/che_%.sdc
-
 $(HANDOFF_WORK)/draft/che_%.sdc: $(HANDOFF_IN)/draft/che_%.sdc
 	mkdir -p $(@D)
 	$(PYTHON) $(HANDOFF_ROOT)/flow/handoff_sdc.py $(HANDOFF_ROOT)/constraints/che_$*.sdc $@ --layout $(LAYOUT)
 
-$(HANDOFF_IN)/draft/che_%.sdc: $(HANDOFF_ROOT)/constraints/che_%.sdc $(CONSTRAINTS) $(HANDOFF_ROOT)/flow/handoff_sdc.py FORCE
+# The records are named in full, since make takes a record that it finds
+# through a pattern alone for an intermediate file, and remakes the views
+# after it on every run.
+MODE_RECORDS = $(foreach mode,func shift,$(HANDOFF_IN)/draft/che_$(mode).sdc $(HANDOFF_IN)/sdc/che_$(mode).sdc)
+
+$(filter $(HANDOFF_IN)/draft/%,$(MODE_RECORDS)): $(HANDOFF_IN)/draft/che_%.sdc: $(HANDOFF_ROOT)/constraints/che_%.sdc \
+                                                 $(CONSTRAINTS) $(HANDOFF_ROOT)/flow/handoff_sdc.py FORCE
 	$(call inputs,LAYOUT)
 
 $(HANDOFF)/sdc/che_%.sdc: $(HANDOFF_IN)/sdc/che_%.sdc
@@ -110,8 +114,8 @@ $(HANDOFF)/sdc/che_%.sdc: $(HANDOFF_IN)/sdc/che_%.sdc
 	$(PYTHON) $(HANDOFF_ROOT)/flow/handoff_sdc.py $(HANDOFF_ROOT)/constraints/che_$*.sdc $@ \
 	  --layout $(LAYOUT) --arrivals $(HANDOFF_ARRIVALS)
 
-$(HANDOFF_IN)/sdc/che_%.sdc: $(HANDOFF_ROOT)/constraints/che_%.sdc $(CONSTRAINTS) $(HANDOFF_ROOT)/flow/handoff_sdc.py \
-                             $(HANDOFF_ARRIVALS) FORCE
+$(filter $(HANDOFF_IN)/sdc/%,$(MODE_RECORDS)): $(HANDOFF_IN)/sdc/che_%.sdc: $(HANDOFF_ROOT)/constraints/che_%.sdc \
+                                               $(CONSTRAINTS) $(HANDOFF_ROOT)/flow/handoff_sdc.py $(HANDOFF_ARRIVALS) FORCE
 	$(call inputs,LAYOUT)
 
 # The timing models are written without the input drivers. A driver's delay
@@ -144,7 +148,8 @@ CORNER_FILES = $(LAYOUT)/che.def $(KIT_LEFS) $(KIT_LIBS)/sky130_fd_sc_hd__%.lib 
                $(HANDOFF_ROOT)/flow/handoff_load.tcl
 RC_RULES     = $(foreach rc,max nom min,$(HANDOFF_RC).$(rc).calibre)
 
-.PRECIOUS: $(HANDOFF_IN)/che_%.spef $(HANDOFF_IN)/che_%.lib
+SPEF_RECORDS  = $(foreach corner,$(CORNER_NAMES),$(HANDOFF_IN)/che_$(corner).spef)
+MODEL_RECORDS = $(foreach corner,$(CORNER_NAMES),$(HANDOFF_IN)/che_$(corner).lib)
 
 $(HANDOFF)/che_%.spef $(HANDOFF_WORK)/arrivals_%.tsv: $(HANDOFF_IN)/che_%.spef
 	test -n "$(RC_$*)" || { echo "corner $* has no extraction rules"; exit 1; }
@@ -156,8 +161,8 @@ $(HANDOFF)/che_%.spef $(HANDOFF_WORK)/arrivals_%.tsv: $(HANDOFF_IN)/che_%.spef
 	test -s $(HANDOFF)/che_$*.spef && test -s $(HANDOFF_WORK)/arrivals_$*.tsv
 	grep '^arrival ' $(HANDOFF_WORK)/parasitics_$*.log | sed 's/^/$*: /'
 
-$(HANDOFF_IN)/che_%.spef: $(CORNER_FILES) $(RC_RULES) $(HANDOFF_WORK)/draft/che_func.sdc \
-                          $(HANDOFF_ROOT)/flow/handoff_parasitics.tcl FORCE
+$(SPEF_RECORDS): $(HANDOFF_IN)/che_%.spef: $(CORNER_FILES) $(RC_RULES) $(HANDOFF_WORK)/draft/che_func.sdc \
+                                          $(HANDOFF_ROOT)/flow/handoff_parasitics.tcl FORCE
 	$(call inputs,RC_$* EXTRACT_EXE)
 
 $(HANDOFF)/che_%.lib: $(HANDOFF_IN)/che_%.lib
@@ -168,8 +173,8 @@ $(HANDOFF)/che_%.lib: $(HANDOFF_IN)/che_%.lib
 	test -s $@
 	grep -E '^(worst slack|wns|tns)' $(HANDOFF_WORK)/model_$*.log | sed 's/^/$*: /' || true
 
-$(HANDOFF_IN)/che_%.lib: $(CORNER_FILES) $(HANDOFF)/che_%.spef $(HANDOFF_WORK)/model_sdc/che_func.sdc \
-                         $(HANDOFF_ROOT)/flow/handoff_model.tcl FORCE
+$(MODEL_RECORDS): $(HANDOFF_IN)/che_%.lib: $(CORNER_FILES) $(HANDOFF)/che_%.spef $(HANDOFF_WORK)/model_sdc/che_func.sdc \
+                                          $(HANDOFF_ROOT)/flow/handoff_model.tcl FORCE
 	$(call inputs,VIEWS_EXE)
 
 # ----------------------------------------------------------------------------
