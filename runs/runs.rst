@@ -89,6 +89,16 @@ R5     che-eco 897d25b  sign-off       +0.323  0.00    +0.094   \-        0     
 R6     che, 897d25b     sign-off       +0.329  0.00    +0.094   \-        0      368,431   ``release.rst``
 H7     both, 897d25b    hand-off       +0.322  \-      +0.094   \-        \-     368,431   ``release.rst``
 R7     che, 897d25b     sign-off       +0.329  0.00    +0.094   \-        0      368,431   ``release.rst``
+M1     1 tap, ca32e92   final views    \-      \-      \-       \-        \-     368,431   ``content_stages.rst``
+M2     1 tap, ca32e92   no stage       \-      \-      \-       \-        \-     368,431   ``content_stages.rst``
+M3     1 tap, ca32e92   fill           \-      \-      \-       \-        \-     368,431   ``content_stages.rst``
+M4     both, ca32e92    ECO, stopped   \-      \-      \-       \-        \-     368,431   ``content_stages.rst``
+M5     both, ca32e92    no stage       \-      \-      \-       \-        \-     368,431   ``content_stages.rst``
+M6     che, ca32e92     hand-off       -2.785  \-      +0.098   \-        \-     368,431   ``content_stages.rst``
+M7     che, ca32e92     hand-off       -2.785  \-      +0.098   \-        \-     368,431   ``content_stages.rst``
+M8     che, c04d7f7     no stage       \-      \-      \-       \-        \-     368,431   ``content_stages.rst``
+M9     1 tap, c04d7f7   placement      \-      \-      \-       \-        \-     368,431   ``content_stages.rst``
+M10    1 tap, c04d7f7   no stage       \-      \-      \-       \-        \-     368,431   ``content_stages.rst``
 =====  ===============  =============  ======  ======  =======  ========  =====  ========  ===========================
 
 Overflow at global route counts the gcell edges that run into the 20%
@@ -170,3 +180,9 @@ Run D2 redid the fill of the base on the routed layout of release 1.0 and
 gives sign-off's ``slack`` and ``drc`` checks alone. Run H3 gives the
 worst setup and hold of the hand-off view check, on the views' own
 extraction, over both revisions, both modes and three corners.
+Runs M1 to M10 checked that the build stages are judged by the content of
+their inputs. Runs M2, M5, M8 and M10 ran no stage after every tracked file
+was touched. Run M4 was stopped in the ECO layout, and run M7 shows the fault
+that commit c04d7f7 fixed. Runs M6 and M7 give the worst setup and hold
+of the hand-off view check on the base alone, whose route stage ended at
+-2.883 ns.
