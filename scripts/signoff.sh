@@ -53,6 +53,7 @@ step eco-signoff      signoff run signoff/che_eco.toml --out build/signoff/che-e
 judge eco-signoff
 step eco-equivalence  make eco-equivalence
 step eco-figures      make eco-figures
+step eco-density      make eco-density
 step eco-fill         make eco-fill
 step eco-cells        make eco-cells
 step eco-scan         make eco-scan-sim
