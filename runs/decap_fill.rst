@@ -166,7 +166,11 @@ aside, routes and repairs, puts met5 fill back as it was, and draws the
 track fill of li1 to met4 again over the whole die with the same script
 and keep-outs. Run E23 added 187 cells (128 of the patch, 38 and 21 of
 repair), moved none and kept the clock tree, and sign-off's equiv,
-frozen, slack and electrical checks passed on it.
+frozen, slack, electrical, routing, drc and lvs checks passed on it (setup
++0.322 ns, hold +0.093 ns). With its fill extracted as grounded metal it
+read +0.162 ns of setup at the slow corner, its fill passed
+``scripts/fill_check.py``, and its windows came within 0.4 points of the
+base's on every layer.
 
 7 Figures before and after
 ==========================
