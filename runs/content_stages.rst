@@ -1,16 +1,16 @@
 .. ============================================================================
-.. content_stages.rst   Runs M1 to M10, build stages judged by content
+.. content_stages.rst   Runs M1 to M12, build stages judged by content
 .. ============================================================================
 
-=================================================
-Runs M1 to M10: build stages judged by content
-=================================================
+==============================================
+Runs M1 to M12: build stages judged by content
+==============================================
 
 The layout of ``che`` is built by make from the RTL through synthesis,
 the floorplan plan, the stock flow's stages from floorplan to the
 finishing stage, and the final views that sign-off reads. The revision
 ``che-eco`` is then patched into the routed base, and the hand-off views
-of both revisions are written from their final layouts. Runs M1 to M10
+of both revisions are written from their final layouts. Runs M1 to M12
 checked that each of these stages now runs again only when the content
 of what it reads changes. Every run was pinned to cores 8 to 11 with
 ``THREADS=4 CPU_SET=8-11`` (``taskset -c 8-11`` around the whole make).
@@ -223,6 +223,19 @@ simulation targets printed the closing lines of M9::
     scan-sim-bad: both broken chains found
     reset-sim passed on the RTL and build/che/synth/che.v
     reset-sim-bad: the unreset output register was found
+
+3.4 Revision after the merge
+----------------------------
+
+Runs M11 and M12 ran on commit 1ca1409, where the records meet the decap
+and fill flow, in a fresh clone with an empty build folder, at
+``THREADS=8 CPU_SET=8-14``. Run M11 made ``synth layout-final eco-rtl
+eco-vectors eco-synth eco-patch eco-layout eco-cells`` in 501 s. Its
+base DEF is byte for byte that of the clean build of run R8 and of run
+F-T4, and its revision's DEF that of run E23, with 187 cells added and
+moved. Run M12 touched every tracked file and made the same goals again:
+no stage ran, only the two synthesis summaries and the cell count were
+printed, and it took 18 s.
 
 4 Notes
 =======

@@ -109,6 +109,8 @@ M7     che, ca32e92     hand-off       -2.785  \-      +0.098   \-        \-    
 M8     che, c04d7f7     no stage       \-      \-      \-       \-        \-     368,431   ``content_stages.rst``
 M9     1 tap, c04d7f7   placement      \-      \-      \-       \-        \-     368,431   ``content_stages.rst``
 M10    1 tap, c04d7f7   no stage       \-      \-      \-       \-        \-     368,431   ``content_stages.rst``
+M11    both, 1ca1409    ECO, routed    \-      \-      \-       \-        \-     368,431   ``content_stages.rst``
+M12    both, 1ca1409    no stage       \-      \-      \-       \-        \-     368,431   ``content_stages.rst``
 =====  ===============  =============  ======  ======  =======  ========  =====  ========  ===========================
 
 Overflow at global route counts the gcell edges that run into the 20%
@@ -200,9 +202,11 @@ Run D2 redid the fill of the base on the routed layout of release 1.0 and
 gives sign-off's ``slack`` and ``drc`` checks alone. Run H3 gives the
 worst setup and hold of the hand-off view check, on the views' own
 extraction, over both revisions, both modes and three corners.
-Runs M1 to M10 checked that the build stages are judged by the content of
-their inputs. Runs M2, M5, M8 and M10 ran no stage after every tracked file
-was touched. Run M4 was stopped in the ECO layout, and run M7 shows the fault
-that commit c04d7f7 fixed. Runs M6 and M7 give the worst setup and hold
-of the hand-off view check on the base alone, whose route stage ended at
--2.883 ns.
+Runs M1 to M12 checked that the build stages are judged by the content of
+their inputs. Runs M2, M5, M8, M10 and M12 ran no stage after every tracked
+file was touched. Run M4 was stopped in the ECO layout, and run M7 shows the
+fault that commit c04d7f7 fixed. Runs M6 and M7 give the worst setup and
+hold of the hand-off view check on the base alone, built before the routed
+repair stopped moving cells among the decaps, whose route stage ended at
+-2.883 ns. Run M11 rebuilt both revisions after the merge, to the byte of
+the DEFs of runs R8 and E23.
