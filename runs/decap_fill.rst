@@ -137,9 +137,15 @@ antenna, power, drop, drc and lvs) passed every item.
 Sign-off's ``drc`` runs the kit's KLayout deck, which does not read fill,
 and its ``lvs`` found no short to the fill of run F-T4. Magic's full
 rules (``[decks] magic``), which do check fill, were tried on the
-release 1.2 layout in run F-M1: Magic was still reading the flattened
-687 MB GDS after 78 minutes of its time-out of three hours at patience 3.
-They stay off in both configurations under a 'tool:' row, and
+release 1.2 layout in run F-M1. Magic was still reading the flattened
+687 MB GDS when the check timed out after 180 minutes, the time-out at
+patience 3::
+
+    ERROR drc          2 of 3 items passed, 11339 s
+            error run: magic had not finished after 180 minutes (patience = 3 triples every time-out)
+
+The KLayout deck and density items of the same run passed. Magic's rules
+stay off in both configurations under a 'tool:' row, and
 ``scripts/fill_check.py`` (``make final-fill-check``) checks the fill of
 li1 to met4 for shorts, spacing to metal and wide metal, spacing between
 bars, width and area. Its tests fail each bad case that they draw. On run

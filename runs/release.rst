@@ -1,12 +1,95 @@
 .. ============================================================================
-.. release.rst   Clean builds of both revisions, releases 1.0 to 1.2
+.. release.rst   Clean builds of both revisions, releases 1.0 to 1.3
 .. ============================================================================
 
 ===================================================
-Releases 1.0 to 1.2: ``make signoff`` from clean
+Releases 1.0 to 1.3: ``make signoff`` from clean
 ===================================================
 
-1 Release 1.2
+1 Release 1.3
+=============
+
+``make signoff`` ran once on a fresh clone of commit 0a1573d (run R8),
+with an empty build folder and an empty ``HOME``. It started at 00:09 and
+ended at 01:33, 84 minutes on 15 cores, with every step run to its end.
+Commit 1ca1409 then took in the build stages judged by content, and a
+clean build of it gave both revisions' DEFs byte for byte (run M11). The
+sign-off command then ran under the release bars and with ``--record``
+on both revisions in the project's own checkout, on the layouts of run
+R8.
+
+1.1 Steps
+---------
+
+The following table gives each step of ``scripts/signoff.sh`` with its
+time and outcome.
+
+=================  =======  ===============================================
+Step               Time s   Outcome
+=================  =======  ===============================================
+base-layout        276      synthesis, layout with decaps and track fill,
+                            picture
+base-signoff       1929     SIGNOFF PASS: 29 checks passed
+base-figures       8        utilization 51.47%, clock 2.62 to 2.88 ns (slow)
+base-scan          4        8 of 8 chains
+base-reset         2        5 of 5 checks on the RTL and the routed netlist
+base-density       71       fails: diffusion, met3 and met4 under their
+                            minimum over the spine, and every layer but
+                            met5 over the SRAMs (open rows)
+base-fill-check    70       no marker on li1 to met4
+base-fill-timing   373      +0.161 ns setup, +0.093 ns hold, both modes
+eco-layout         198      187 cells added, none moved, 13 antenna diodes
+eco-signoff        1932     SIGNOFF PASS: 30 checks passed
+eco-equivalence    75       the revision's synthesis and its routed netlist
+                            each proved equal to its RTL (32 s and 41 s)
+eco-figures        8        utilization 51.63%, clock figures
+eco-fill           79       stopped at the revision's density, which
+                            fails as the base's does (see below)
+eco-cells          1        187 cells added and moved of at most 200
+eco-scan           6        8 of 8 chains
+eco-reset          2        5 of 5 checks on the RTL and the routed netlist
+=================  =======  ===============================================
+
+At commit 0a1573d the step ``eco-fill`` ran the revision's density before
+its fill check and fill timing, and the density's expected failure
+stopped it. Commit 1ca1409 splits it into ``eco-density`` and
+``eco-fill``, and ``make eco-density eco-fill`` on the build of run M11,
+whose revision is the same DEF, gave no marker in the fill check and
++0.162 ns of setup and +0.093 ns of hold with the fill extracted, in 10
+minutes::
+
+    session               setup ns   hold ns
+    fast_func                4.269     0.093
+    fast_shift               9.184     0.093
+    slow_func                0.162     0.323
+    slow_shift               3.430     0.323
+    PASS fill timing
+
+1.2 Verdicts
+------------
+
+The verdict lines were::
+
+    base-signoff: SIGNOFF PASS che: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    base-density: FAILED
+    eco-signoff: SIGNOFF PASS che-eco: 30 passed; not applicable: lock, rebuilt, levels, faults
+    eco-fill: FAILED
+    2 steps failed
+
+The base's layout came out the same as that of run F-T4 and the
+revision's as that of run E23, each to the byte of its DEF. The revision's
+sign-off passed its goals (187 cells against at most 200) and its record
+(18 of 18 figures within 2% of run E20). The base's figures also lay
+within 2% of its record (17 of 17). The worst setup path in mode
+``func`` is ``update.upper_row[1]`` to ``update.sum_re[22]`` on both
+revisions, as in release 1.2.
+
+1.3 Release bars and records
+----------------------------
+
+RELEASETEXT
+
+2 Release 1.2
 =============
 
 ``make signoff`` ran once on a fresh clone of commit 897d25b (run R4),
@@ -16,7 +99,7 @@ The sign-off command then ran under the release bars on both revisions
 in the project's own checkout, on the layouts of run R4, and the hand-off
 views were built from the same layouts (run H7).
 
-1.1 Steps
+2.1 Steps
 ---------
 
 The following table gives each step of ``scripts/signoff.sh`` with its
@@ -42,7 +125,7 @@ eco-scan           5        8 of 8 chains, 6,673 flops
 eco-reset          3        5 of 5 checks on the RTL and the routed netlist
 =================  =======  ===============================================
 
-1.2 Verdicts
+2.2 Verdicts
 ------------
 
 The verdict lines were::
@@ -69,7 +152,7 @@ The revision's clock figures (``eco-figures``) read about 0.1 ns later
 than the base's, as in release 1.1, because they time the ECO's own
 maximum-RC extraction. Sign-off times both layouts on its own extraction.
 
-1.3 Release bars
+2.3 Release bars
 ----------------
 
 ``signoff run --release`` ran on both revisions in the project's own
@@ -96,7 +179,7 @@ byte. The base was recorded again after the release bars (run R7,
 on the layout of run R4), which wrote the same figures as its record
 from run F7, so the record file did not change.
 
-1.4 Hand-off views
+2.4 Hand-off views
 ------------------
 
 ``make handoff`` built the views of both revisions from the layouts of
@@ -105,7 +188,7 @@ run R4 (run H7, 10 minutes on 4 threads). Each passed the view check,
 at +0.328 ns for ``che`` and +0.322 ns for ``che-eco``, within 1 ps of
 sign-off, and the SDC that sources a missing file failed as planned.
 
-2 Release 1.1
+3 Release 1.1
 =============
 
 ``make signoff`` ran once on a fresh clone of commit 2648ecc (run R2),
@@ -116,7 +199,7 @@ in the project's own checkout. An earlier clean run of commit 641a7ff was
 stopped after the base's steps, once runs E15 and E16 had changed the ECO
 stage; its base verdict was the same.
 
-2.1 Steps
+3.1 Steps
 ---------
 
 The following table gives each step of ``scripts/signoff.sh`` with its
@@ -145,7 +228,7 @@ eco-reset          299      stopped: rebuilt the base from the revision's RTL
                             netlist after the fix: 5 of 5 checks pass
 =================  =======  ===============================================
 
-2.2 Verdicts
+3.2 Verdicts
 ------------
 
 The verdict lines were::
@@ -191,7 +274,7 @@ to ``memory0.bypass_word[22]`` (+0.094 ns at ff_n40C_1v95, in both modes),
 and in mode ``shift`` the reset port's delay limit to
 ``output_stage.dmp_im[10]`` (+4.438 ns).
 
-2.3 Release bars
+3.3 Release bars
 ----------------
 
 ``signoff run signoff/che.toml --release`` ran on the base in the
@@ -203,7 +286,7 @@ and the revision ``che-eco`` laid out within its budget but not signed
 off.
 
 
-3 Release 1.0
+4 Release 1.0
 =============
 
 ``make signoff`` ran once on a fresh clone of commit c9d3385, with an
@@ -213,7 +296,7 @@ figures, then made the revision ``che-eco`` by its ECO stage on the
 base's routed database and did the same for it. It started at 01:22 and
 ended at 03:51, 149.5 minutes in all on 15 cores.
 
-3.1 Steps
+4.1 Steps
 ---------
 
 The following table gives each step of ``scripts/signoff.sh`` with its
@@ -239,7 +322,7 @@ eco-scan           7        8 of 8 chains, 9,212 flops
 eco-reset          2        5 of 5 checks on the RTL and the routed netlist
 =================  =======  ===============================================
 
-3.2 Verdicts
+4.2 Verdicts
 ------------
 
 The verdict lines were::
@@ -271,7 +354,7 @@ reused nets was not tried. The missing figure ``eco_cells`` was recorded
 after this run by a run of the ``frozen`` and ``goals`` checks on the same
 layout (184 cells), so the record check has it for the next run.
 
-3.3 Release bars
+4.3 Release bars
 ----------------
 
 ``signoff run --release`` was not run on either configuration, because

@@ -93,9 +93,9 @@ act directly, and the tester holds them while it shifts."""
 # Decks
 # ---------------------------------------------------------------------------
 # The GDS carries the fill of li1 to met5, drawn by the same script as the base's.
-# Magic's full rules (magic = true) had not finished reading the flattened
-# GDS after 78 of their 180 minutes, so they stay off; scripts/fill_check.py
-# checks the fill against the spacing rules instead.
+# Magic's full rules (magic = true) were still reading the flattened GDS
+# when they timed out after 180 minutes, so they stay off, and
+# scripts/fill_check.py checks the fill against the spacing rules instead.
 [decks]
 density = true
 
