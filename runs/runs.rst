@@ -99,6 +99,7 @@ F-T4   che, draft       sign-off       +0.324  0.00    +0.093   \-        0     
 E21    che-eco draft    ECO, routed    \-      \-      \-       \-        \-     366,388   ``decap_fill.rst``
 E22    che-eco draft    ECO, routed    \-      \-      \-       \-        \-     366,388   ``decap_fill.rst``
 E23    che-eco draft    sign-off       +0.322  0.00    +0.093   \-        0      366,388   ``decap_fill.rst``
+R8     both, 0a1573d    sign-off       +0.322  0.00    +0.093   \-        0      368,431   ``release.rst``
 M1     1 tap, ca32e92   final views    \-      \-      \-       \-        \-     368,431   ``content_stages.rst``
 M2     1 tap, ca32e92   no stage       \-      \-      \-       \-        \-     368,431   ``content_stages.rst``
 M3     1 tap, ca32e92   fill           \-      \-      \-       \-        \-     368,431   ``content_stages.rst``
@@ -194,7 +195,9 @@ timing and deck checks alone, and run F-T3 the worst setup and hold at the
 slow corner with the fill extracted as grounded metal. Runs E21 and E22
 are the ECO's trials on the filled base, which went over the cell budget
 or slow, and run E23 gives sign-off's logic, timing and deck checks on the
-ECO that was kept.
+ECO that was kept. Run R8 is ``make signoff`` from a clean clone of
+release 1.3's layout scripts; like run R4, its row gives the worst setup
+and hold of the two revisions.
 Run F-B1 computed the most fill that the kit's rules allow over the
 spine and drew a trial fill on a copy of the routed base, which was not
 timed and not taken into the flow.
