@@ -89,6 +89,16 @@ revisions, as in release 1.2.
 
 RELEASETEXT
 
+1.4 Hand-off views
+------------------
+
+``make handoff`` built the views of both revisions from the layouts of
+run R8 (run H8, 7 minutes on 4 threads). Each passed the view check, 20
+of 20 items, with the worst setup in mode ``func`` at the slow corner at
++0.323 ns for ``che`` and +0.321 ns for ``che-eco``, within 2 ps of
+sign-off, and each planted fault of the views failed as planned. The
+views time the layout without its fill, as sign-off does.
+
 2 Release 1.2
 =============
 
