@@ -178,9 +178,8 @@ E18 and E19 give sign-off's ``equiv``, ``frozen``, ``slack`` and
 ``electrical`` checks alone on the ECO stage's layout of the new gate,
 before and after the routed repair's slew margin. Run E20 is the
 revision's whole sign-off run with ``--record`` on the layout of run E19,
-in the project's checkout.
-check over both revisions of release 1.1, and run H6 the same check after
-the views took sign-off's extraction, on the layouts that run R2 signed off.
+in the project's checkout. Run H6 is the hand-off view check after the
+views took sign-off's extraction, on the layouts that run R2 signed off.
 Run R4 is ``make signoff`` from a clean clone of release 1.2; like runs
 R1 and R2, its row gives the worst setup and hold of the two revisions.
 Runs R5 and R6 are the revision's and the base's sign-off under the
