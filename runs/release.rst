@@ -87,7 +87,25 @@ revisions, as in release 1.2.
 1.3 Release bars and records
 ----------------------------
 
-RELEASETEXT
+``signoff run --release`` ran on both revisions in the project's own
+checkout, on the layouts of run R8, one after the other, and then
+``--record`` on each, since the release bars and ``--record`` cannot
+share a run. On ``che-eco`` (run R9, 31 minutes) the release bars gave
+SIGNOFF PASS with 31 checks passed, the lock (2 of 2) and the record (18
+of 18 figures within 2% of run E20) among them::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS che-eco: 31 passed; not applicable: rebuilt, levels, faults
+
+On ``che`` (run R10, 24 minutes) they gave SIGNOFF PASS with 30 checks
+passed, the lock (3 of 3) and the record (17 of 17) among them::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS che: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+RECORDTEXT
 
 1.4 Hand-off views
 ------------------
