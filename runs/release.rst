@@ -105,7 +105,6 @@ passed, the lock (3 of 3) and the record (17 of 17) among them::
     PASS  record       17 of 17 items passed, 0 s
     SIGNOFF PASS che: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-RECORDTEXT
 
 1.4 Hand-off views
 ------------------
