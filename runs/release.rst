@@ -105,6 +105,12 @@ passed, the lock (3 of 3) and the record (17 of 17) among them::
     PASS  record       17 of 17 items passed, 0 s
     SIGNOFF PASS che: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
+``--record`` then ran on the base (run R11, 27 minutes, SIGNOFF PASS with
+29 checks) and on the revision (run R12, 27 minutes, SIGNOFF PASS with 30
+checks), on the same layouts. They wrote release 1.3's figures into
+``runs/signoff.csv``: for ``che`` setup +0.324 ns, hold +0.093 ns,
+148.14 mW and 515,959 um2 of cells, and for ``che-eco`` setup +0.322 ns,
+hold +0.093 ns, 148.39 mW, 517,595 um2 and 187 ECO cells.
 
 1.4 Hand-off views
 ------------------

@@ -103,6 +103,8 @@ R8     both, 0a1573d    sign-off       +0.322  0.00    +0.093   \-        0     
 H8     both, 0a1573d    hand-off       +0.321  \-      +0.093   \-        \-     368,431   ``release.rst``
 R9     che-eco 0a1573d  sign-off       +0.322  0.00    +0.093   \-        0      366,388   ``release.rst``
 R10    che, 0a1573d     sign-off       +0.324  0.00    +0.093   \-        0      368,431   ``release.rst``
+R11    che, 0a1573d     sign-off       +0.324  0.00    +0.093   \-        0      368,431   ``release.rst``
+R12    che-eco 0a1573d  sign-off       +0.322  0.00    +0.093   \-        0      366,388   ``release.rst``
 M1     1 tap, ca32e92   final views    \-      \-      \-       \-        \-     368,431   ``content_stages.rst``
 M2     1 tap, ca32e92   no stage       \-      \-      \-       \-        \-     368,431   ``content_stages.rst``
 M3     1 tap, ca32e92   fill           \-      \-      \-       \-        \-     368,431   ``content_stages.rst``
@@ -202,7 +204,8 @@ release 1.3's layout scripts; like run R4, its row gives the worst setup
 and hold of the two revisions. Run H8 is the hand-off view check of both
 revisions on the layouts of run R8, and runs R9 and R10 the revision's
 and the base's sign-off under the release bars in the project's checkout,
-on the same layouts.
+on the same layouts. Runs R11 and R12 recorded the base's and the
+revision's figures with ``--record`` on those layouts.
 Run F-B1 computed the most fill that the kit's rules allow over the
 spine and drew a trial fill on a copy of the routed base, which was not
 timed and not taken into the flow.

@@ -16,17 +16,17 @@ che,timed_endpoints,31506
 che,wire_length_um,2.26949e+06
 che-eco,bench_cycles_per_pair,2
 che-eco,bench_latency_cycles,15
-che-eco,cell_area_um2,519582
+che-eco,cell_area_um2,517595
 che-eco,core_area_um2,3.31138e+06
 che-eco,die_area_um2,3.45539e+06
-che-eco,eco_cells,186
+che-eco,eco_cells,187
 che-eco,excepted_endpoints,1881
 che-eco,exceptions,14
-che-eco,hold_slack_ns,0.0938
+che-eco,hold_slack_ns,0.092625
 che-eco,max_delays_ns,12.152
 che-eco,period_ns,12.152
-che-eco,power_mw,148.452
-che-eco,setup_slack_ns,0.323036
+che-eco,power_mw,148.388
+che-eco,setup_slack_ns,0.322053
 che-eco,synth_cells,34969
 che-eco,timed_endpoints,31526
-che-eco,wire_length_um,2.28866e+06
+che-eco,wire_length_um,2.28769e+06
