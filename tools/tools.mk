@@ -137,3 +137,22 @@ $(EQ_DIR)/inputs/layout: $(LAYOUT_NETLIST) $(SYNTH_DIR)/che.v $(RTL_FILES) $(TOO
 
 eq-synth: $(EQ_DIR)/synth/passed
 eq-layout: $(EQ_DIR)/layout/passed
+
+# ----------------------------------------------------------------------------
+# ECO patch on the spare cells
+# ----------------------------------------------------------------------------
+# The patch module and its SDC come from flow/eco_metal.mk; SPARE_CELLS are
+# the types and sizes that the base's islands hold.
+SPARE_SYNTH_DIR ?= build/che-eco-metal/synth
+SPARE_MODULE    ?= build/che-eco-metal/patch/eco_patch.v
+SPARE_CELLS     ?=
+
+$(SPARE_SYNTH_DIR)/patch.v: $(SPARE_SYNTH_DIR)/inputs/patch.v
+	rm -f $@
+	mkdir -p $(@D)
+	$(GATESYN) --run-record $(@D)/run.json $(TOOLS_DIR)/spare_synth.tcl $(@D) $(SPARE_MODULE) $(SPARE_MODULE:.v=.sdc) $(SPARE_CELLS) \
+	    2> $(@D)/synth.log || { grep -E '^(ERROR|Warning)' $(@D)/synth.log | head -20; exit 1; }
+	grep -E 'FLOW-040' $(@D)/synth.log
+
+$(SPARE_SYNTH_DIR)/inputs/patch.v: $(TOOLS_DIR)/spare_synth.tcl $(SPARE_MODULE) $(SPARE_MODULE:.v=.sdc) $(CELL_LIB) FORCE
+	$(call inputs,SPARE_CELLS GATESYN)
