@@ -40,7 +40,7 @@ def main():
     arguments = parser.parse_args()
 
     netlist = parse(arguments.netlist)
-    chains, _flops, _problems = trace(netlist)
+    chains, _flops, _spares, _problems = trace(netlist)
     chain = chains[arguments.chain] if 0 <= arguments.chain < len(chains) else None
     if chain is None:
         print(f"cut_chain: chain {arguments.chain} of {arguments.netlist} is not whole")

@@ -14,6 +14,8 @@ PLAIN_FLOP = re.compile(r"^sky130_fd_sc_hd__(e)?df\w+$")
 CLOCK_GATE = re.compile(r"^sky130_fd_sc_hd__s?dlclkp_\d+$")
 BUFFER = re.compile(r"^sky130_fd_sc_hd__(buf|bufbuf|clkbuf|clkdlybuf\w*|dlygate\w*|dlymetal\w*)_\d+$")
 INVERTER = re.compile(r"^sky130_fd_sc_hd__(inv|clkinv|clkinvlp|bufinv)_\d+$")
+TIE_CELL = re.compile(r"^sky130_fd_sc_hd__conb_\d+$")
+CONSTANT = re.compile(r"^1'[bB][01]$")
 
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][\w$]*(?:\[\d+\])?|\d+'[bBhHdD][0-9a-fA-FxXzZ_]+|\d+|[(){}.,;\[\]:]")
 
@@ -108,6 +110,23 @@ def is_flop(netlist, name):
     return bool(SCAN_FLOP.match(cell) or PLAIN_FLOP.match(cell))
 
 
+def on_tie(netlist, net):
+    if net is None:
+        return False
+    if CONSTANT.match(net):
+        return True
+    driver = netlist.driver.get(net)
+    return driver is not None and driver[1] in ("HI", "LO") and bool(TIE_CELL.match(netlist.cells[driver[0]][0]))
+
+
+# Spare flops of the layout have CLK and SCE on their island's tie, so they
+# never shift and stay off the chains. A spare with either pin on another
+# net counts as a design flop and must be on a chain.
+def is_spare_flop(netlist, name):
+    pins = netlist.cells[name][1]
+    return name.startswith("spare_") and on_tie(netlist, pins.get("CLK")) and on_tie(netlist, pins.get("SCE"))
+
+
 # Buffers and inverters are followed. Repair splits a flop's fan-out with
 # inverter pairs, so a scan input can sit behind two inverters; one behind an
 # odd number would take the data turned over, which the shift bench rejects.
@@ -196,6 +215,8 @@ def trace(netlist):
         chains.append((index, roots.pop(), order))
 
     flops = [name for name in netlist.cells if is_flop(netlist, name)]
+    spares = {name for name in flops if name not in seen and is_spare_flop(netlist, name)}
+    flops = [name for name in flops if name not in spares]
     plain = [name for name in flops if not SCAN_FLOP.match(netlist.cells[name][0])]
     unchained = [name for name in flops if name not in seen]
     for name in plain[:10]:
@@ -204,7 +225,7 @@ def trace(netlist):
         problems.append(f"on no chain: {name}")
     if len(unchained) > 10:
         problems.append(f"on no chain: {len(unchained) - 10} more")
-    return chains, len(flops), problems
+    return chains, len(flops), len(spares), problems
 
 
 def main():
@@ -214,7 +235,7 @@ def main():
     arguments = parser.parse_args()
 
     netlist = parse(arguments.netlist)
-    chains, flop_count, problems = trace(netlist)
+    chains, flop_count, spare_count, problems = trace(netlist)
 
     lines = []
     for chain in chains:
@@ -225,6 +246,7 @@ def main():
         print(f"chain {index} clock {clock} length {len(order)} first {order[0]} last {order[-1]}")
     chained = sum(len(chain[2]) for chain in chains if chain)
     print(f"{flop_count} flops, {chained} on chains")
+    print(f"spare flops skipped: {spare_count}")
     for problem in problems:
         print(f"FAIL {problem}")
 
