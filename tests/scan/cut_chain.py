@@ -35,8 +35,11 @@ def main():
     parser.add_argument("netlist")
     parser.add_argument("out")
     parser.add_argument("--chain", type=int, default=3)
-    parser.add_argument("--bypass", action="store_true",
-                        help="feed the next flop from this one's input instead of leaving it open")
+    mode = parser.add_mutually_exclusive_group()
+    mode.add_argument("--bypass", action="store_true",
+                      help="feed the next flop from this one's input instead of leaving it open")
+    mode.add_argument("--unchain", action="store_true",
+                      help="bypass the flop and leave its own scan input open, so it is on no chain")
     arguments = parser.parse_args()
 
     netlist = parse(arguments.netlist)
@@ -52,14 +55,19 @@ def main():
     with open(arguments.netlist) as text:
         source = text.read()
 
-    if arguments.bypass:
+    if arguments.bypass or arguments.unchain:
         scan_input = netlist.cells[flop][1]["SCD"]
         source = reconnect_scan_input(source, order[position + 1], verilog_name(scan_input))
-        print(f"chain {arguments.chain}: flop {position + 1} of {len(order)}, {flop}, bypassed")
-    else:
+    if not arguments.bypass:
         source = reconnect_scan_input(source, flop, OPEN_NET)
         declaration = re.search(r"\n\s*wire ", source)
         source = source[:declaration.start()] + f"\n wire {OPEN_NET};" + source[declaration.start():]
+
+    if arguments.unchain:
+        print(f"chain {arguments.chain}: flop {position + 1} of {len(order)}, {flop}, taken off the chain")
+    elif arguments.bypass:
+        print(f"chain {arguments.chain}: flop {position + 1} of {len(order)}, {flop}, bypassed")
+    else:
         print(f"chain {arguments.chain}: scan input of flop {position + 1} of {len(order)}, {flop}, left open")
 
     with open(arguments.out, "w") as out:
