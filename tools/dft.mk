@@ -12,7 +12,7 @@ SIM_THREADS ?= 4
 SIM_TIMEOUT ?= 900
 DFT_DIR     ?= build/dft
 
-.PHONY: scan-sim scan-sim-bad reset-sim reset-sim-bad
+.PHONY: scan-sim scan-sim-bad scan-sim-spares reset-sim reset-sim-bad
 
 # ----------------------------------------------------------------------------
 # Inputs
@@ -32,10 +32,14 @@ SCAN_BENCH  := tests/scan/che_scan_tb.sv
 RESET_BENCH := tests/reset/che_reset_tb.sv
 SCAN_TRACE  := $(PYTHON) tests/scan/scan_chains.py
 SCAN_CUT    := $(PYTHON) tests/scan/cut_chain.py
+SCAN_SPARES := $(PYTHON) tests/scan/add_spares.py
 
 dft_comma := ,
 SCAN_PASS          := scan chains: 8 passed$(dft_comma) 0 failed
 SCAN_CUT_FAIL      := scan chains: 6 passed$(dft_comma) 2 failed
+SPARE_ISLANDS      := 12
+SPARES_SKIPPED     := spare flops skipped: 24
+SPARES_UNTIED      := spare flops skipped: 22
 RESET_PASS_RTL     := reset rtl: 5 passed$(dft_comma) 0 failed
 RESET_PASS_NETLIST := reset netlist: 5 passed$(dft_comma) 0 failed
 RESET_BAD_FAIL     := reset unreset_output: 3 passed$(dft_comma) 2 failed
@@ -107,6 +111,43 @@ $(DFT_DIR)/scan_bad/found: $(DFT_DIR)/inputs/scan_bad
 
 $(DFT_DIR)/inputs/scan_bad: $(SCAN_NETLIST) $(SCAN_BENCH) tests/scan/scan_chains.py tests/scan/cut_chain.py $(SIM_MODELS) FORCE
 	$(call inputs,POPPY SIM_SEED SCAN_CUT_FAIL,run_sim)
+
+scan-sim-spares: $(DFT_DIR)/scan_spares/found
+	@cat $<
+
+# Tied spare islands are skipped and the chains still shift; a spare flop
+# with CLK or SCE on a design net and a flop taken off chain 7 must fail
+$(DFT_DIR)/scan_spares/found: $(DFT_DIR)/inputs/scan_spares
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	cp $(SCAN_NETLIST) $(@D)/whole.v
+	$(SCAN_SPARES) --islands $(SPARE_ISLANDS) $(@D)/whole.v $(@D)/che.v
+	$(SCAN_TRACE) $(@D)/che.v --out $(@D)/chains.txt > $(@D)/chains.log
+	grep -x '$(SPARES_SKIPPED)' $(@D)/chains.log
+	$(call run_sim,$(@D),che_scan_tb,$(@D)/che.v $(SCAN_BENCH),+chains=$(@D)/chains.txt +pattern_seed=$(SIM_SEED))
+	$(call sim_passes,$(@D),$(SCAN_PASS))
+
+	$(SCAN_SPARES) --islands $(SPARE_ISLANDS) --live-clock --live-enable $(@D)/whole.v $(@D)/untied.v
+	! $(SCAN_TRACE) $(@D)/untied.v > $(@D)/untied.log
+	grep FAIL $(@D)/untied.log
+	grep -qx '$(SPARES_UNTIED)' $(@D)/untied.log
+	grep -qx 'FAIL on no chain: spare_0_sdfxtp_1_0' $(@D)/untied.log
+	grep -qx 'FAIL on no chain: spare_0_sdfxtp_1_1' $(@D)/untied.log
+	test $$(grep -c '^FAIL' $(@D)/untied.log) = 2
+
+	$(SCAN_CUT) --chain 7 --unchain $(@D)/che.v $(@D)/unchained.v > $(@D)/unchained_cut.log
+	cat $(@D)/unchained_cut.log
+	! $(SCAN_TRACE) $(@D)/unchained.v > $(@D)/unchained.log
+	grep FAIL $(@D)/unchained.log
+	grep -qx '$(SPARES_SKIPPED)' $(@D)/unchained.log
+	flop=$$(sed -n 's/^chain 7: flop [0-9]* of [0-9]*, \(.*\), taken off the chain$$/\1/p' $(@D)/unchained_cut.log); \
+	  test -n "$$flop" && grep -Fqx "FAIL on no chain: $$flop" $(@D)/unchained.log
+	test $$(grep -c '^FAIL' $(@D)/unchained.log) = 1
+	echo "scan-sim-spares: tied spares skipped, untied spare and unchained flops found" > $@
+
+$(DFT_DIR)/inputs/scan_spares: $(SCAN_NETLIST) $(SCAN_BENCH) tests/scan/scan_chains.py tests/scan/cut_chain.py \
+                               tests/scan/add_spares.py $(SIM_MODELS) FORCE
+	$(call inputs,POPPY SIM_SEED SCAN_PASS SPARE_ISLANDS SPARES_SKIPPED SPARES_UNTIED,run_sim)
 
 # ----------------------------------------------------------------------------
 # Reset from X
