@@ -57,6 +57,7 @@ step early          make early
 # test structures
 step scan           make scan-sim
 step scan-bad       make scan-sim-bad
+step scan-spares    make scan-sim-spares
 step reset          make reset-sim
 step reset-bad      make reset-sim-bad
 step equivalence-placed make eq-layout LAYOUT_NETLIST=build/che/flow/results/sky130hd/che/base/che_placed.v
