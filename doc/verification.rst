@@ -611,6 +611,15 @@ pairs, so a link can pass two inverters. The tracer fails on a link through
 an odd number of them, a break, a fork, a chain with two clocks, a plain
 flop or a flop on no chain.
 
+Spare flops are the one exception. After the clock tree the layout places
+islands of spare cells, and every input of each island's cells is held by
+the island's tie cell ``spare_<k>_tie`` on net ``spare_<k>_lo``. A flop
+whose name begins with ``spare_`` and whose ``CLK`` and ``SCE`` are both on
+a net driven by a tie cell, or on a constant, never shifts. The tracer
+leaves it out of the flop count and reports the number left out in the
+line ``spare flops skipped: N``. A spare flop with either pin on any other
+net counts as a design flop, so it fails when it is on no chain.
+
 Every chain takes the same sequence:
 
 * zeros, more than the longest chain holds, then a single one, whose
@@ -658,6 +667,32 @@ measures 95 flops with 94 bits wrong, and the run ends in an error with 6
 chains passed and 2 failed. The trace rejects the copy as well. The target
 passes only when both failures appear.
 
+``make -f tools/dft.mk scan-sim-spares`` adds 12 islands of 31 spare cells,
+with two spare flops each, to a copy of the netlist with
+``tests/scan/add_spares.py``. The tracer must skip 24 spare flops on this
+copy, and the bench must pass on it. Two further copies must fail the
+trace, each with exactly its own failure lines:
+
+* island 0's first spare flop clocked from a design clock net and its
+  second with ``SCE`` on a design scan-enable net, which leaves both on no
+  chain while the other 22 are skipped;
+* chain 7's 49th flop taken off its chain by ``tests/scan/cut_chain.py
+  --unchain``, which feeds the next flop from its scan input and leaves its
+  own open, so the chain stays whole at 95 flops and that flop is on no
+  chain.
+
+The following table gives the results on the routed netlist of release
+1.3 (run R8), ``build/che/final/che.v``.
+
+======================  ===============  ===================  ==========  =========================
+Netlist                 Flops on chains  Spare flops skipped  Trace       Bench
+======================  ===============  ===================  ==========  =========================
+As routed               6,668            0                    pass        8 chains passed, 0 failed
+12 tied islands         6,668            24                   pass        8 chains passed, 0 failed
+Two spare flops untied  6,668            22                   2 failures  not run
+One flop off chain 7    6,667            24                   1 failure   not run
+======================  ===============  ===================  ==========  =========================
+
 8.2 Reset from X
 ----------------
 
@@ -697,6 +732,12 @@ The routed netlist of run D1 passes all five checks, with no unknown
 output at any of the 1,811 samples. The routed netlist of run F3, whose
 chains ended on the pass-through and the ring's holding register, failed
 the assert and known checks, with ``scan_out`` unknown at 948 samples.
+
+Spare islands in the routed netlist leave the result unchanged. A spare
+flop stays X throughout, because its clock is tied low, but no spare cell
+drives anything and the checks sample only the block's outputs. The routed
+netlist of run R8 passes all five checks both as routed and with the 12
+islands of ``scan-sim-spares``.
 
 ``make -f tools/dft.mk reset-sim-bad`` runs the RTL with ``che_output.sv``
 edited by ``tests/cases/reset_output_unreset.sed``, which takes the
