@@ -13,6 +13,13 @@ import sys
 SPACER  = ("SPACER",)
 WELLTAP = ("WELLTAP",)
 
+# Island cells of the layout
+LIBRARY     = "sky130_fd_sc_hd__"
+SPARE_TYPES = {f"{gate}_{size}" for gate in ("inv", "buf", "nand2", "nor2", "xor2", "xnor2", "mux2", "a21oi", "o21ai")
+               for size in (1, 2, 4)} | {"sdfxtp_1", "diode_2"}
+SPARE_TIE   = re.compile(r"^spare_(\d+)_tie$")
+SPARE_CELL  = re.compile(r"^spare_(\d+)_(\w+)_\d+$")
+
 
 class InputError(Exception):
     pass
@@ -51,10 +58,31 @@ def read_def(path):
     section = re.search(r"^COMPONENTS\s+(\d+)\s*;(.*?)^END COMPONENTS", text, re.S | re.M)
     if not units or not rows or not section:
         raise InputError(f"{path}: no UNITS, ROW or COMPONENTS section")
-    components = re.findall(r"^\s*-\s+\S+\s+(\S+)", section.group(2), re.M)
+    components = re.findall(r"^\s*-\s+(\S+)\s+(\S+)", section.group(2), re.M)
     if len(components) != int(section.group(1)):
         raise InputError(f"{path}: {len(components)} components read of {section.group(1)}")
     return int(units.group(1)), rows, components
+
+
+# Spare cells wait unconnected for a later metal fix. Like decaps they are
+# not the design's logic, so they stay out of its cell count and
+# utilization. A spare_ name that fits no island cell stops the run, so that
+# a design cell is never left out by its name alone.
+def split_spares(components):
+    design, spares = [], []
+    for name, master in components:
+        if not name.startswith("spare_"):
+            design.append(master)
+            continue
+        tie = SPARE_TIE.match(name)
+        cell = SPARE_CELL.match(name)
+        if tie and master == LIBRARY + "conb_1":
+            spares.append((tie.group(1), master))
+        elif cell and cell.group(2) in SPARE_TYPES and master == LIBRARY + cell.group(2):
+            spares.append((cell.group(1), master))
+        else:
+            raise InputError(f"{name} of {master} is named as a spare but is no island cell")
+    return design, spares
 
 
 def main():
@@ -66,6 +94,7 @@ def main():
     try:
         masters, sites = read_lefs(arguments.lef)
         scale, rows, components = read_def(arguments.def_file)
+        components, spares = split_spares(components)
     except InputError as error:
         print(f"error: {error}")
         return 1
@@ -87,7 +116,8 @@ def main():
     # Cells by kind
     area = collections.Counter()
     count = collections.Counter()
-    unknown = sorted({master for master in components if master not in masters})
+    unknown = sorted({master for master in components + [master for _island, master in spares]
+                      if master not in masters})
     if unknown:
         print(f"error: {len(unknown)} masters without a LEF, such as {unknown[0]}")
         return 1
@@ -104,6 +134,13 @@ def main():
         area[group] += size
         count[group] += 1
 
+    spare_area = collections.Counter()
+    spare_count = collections.Counter()
+    for _island, master in spares:
+        spare_area[master] += masters[master][0]
+        spare_count[master] += 1
+    islands = {island for island, _master in spares}
+
     free = core - area["macro"]
     if free <= 0 or count["logic"] == 0:
         print("error: no free core or no logic cells")
@@ -116,8 +153,14 @@ def main():
     print(f"{'logic_um2':<24} {area['logic']:12.0f}   {count['logic']} cells")
     print(f"{'tap_um2':<24} {area['tap']:12.0f}   {count['tap']} cells")
     print(f"{'fill_um2':<24} {area['fill']:12.0f}   {count['fill']} cells")
+    print(f"{'spare_um2':<24} {sum(spare_area.values()):12.1f}   {len(spares)} cells in {len(islands)} islands")
     print(f"{'utilization_pct':<24} {100 * (area['logic'] + area['tap']) / free:12.2f}")
     print(f"{'logic_utilization_pct':<24} {100 * area['logic'] / free:12.2f}")
+
+    # Spare cells by type and size
+    for master in sorted(spare_area):
+        label = "spare_" + master[len(LIBRARY):] + "_um2"
+        print(f"{label:<24} {spare_area[master]:12.1f}   {spare_count[master]} cells")
     return 0
 
 
