@@ -542,6 +542,9 @@ def check_scan(report, layout, masters, plan_chains):
                     result.append((instance, pin, inversions))
         return result
 
+    # The layout places spare islands after the clock tree, so the placed DEF
+    # holds no spare flop. On a later DEF the spare flops, on no chain and
+    # with SCE tied, fail the chain and enable items.
     registers = [n for n, c in layout.components.items()
                  if PLAIN_FLOP.search(c["master"]) or SCAN_FLOP.search(c["master"])]
     plain = [n for n in registers if not SCAN_FLOP.search(layout.components[n]["master"])]
