@@ -90,7 +90,7 @@ ECO_ENV = ECO_BASE_DB=$(FLOW_RESULTS)/6_final.odb ECO_PATCH=$(ECO_WORK)/patch.tc
 
 ECO_LAYOUT_INPUTS = $(ECO_WORK)/patch.tcl $(FINAL)/che.v $(FLOW_RESULTS)/6_final.odb \
                     $(SLOW_CELL_LIB) $(RUNTIME_VIEWS)/$(SRAM).lib $(FLOW_CONSTRAINTS) $(PLATFORM_DIR)/setRC.tcl $(ECO_RCX_RULES) \
-                    $(PADDING) $(addprefix $(PROJECT_ROOT)/flow/,eco.tcl decaps.tcl track_fill.tcl)
+                    $(PADDING) $(addprefix $(PROJECT_ROOT)/flow/,eco.tcl eco_common.tcl decaps.tcl track_fill.tcl)
 ECO_LAYOUT        = $(addprefix $(ECO_RESULTS)/6_final.,def odb v spef)
 
 $(ECO_LAYOUT) &: $(ECO_RESULTS)/inputs/6_final
@@ -107,7 +107,7 @@ $(ECO_RESULTS)/inputs/6_final: $(ECO_LAYOUT_INPUTS) FORCE
 # with the layer map that carries the fill
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/inputs/6_final.gds
 	cd $(ECO_WORK) && $(PINNED) $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PROJECT_ROOT)/flow/config.mk \
-	  WORK_HOME=$(ECO_WORK) FLOW_VARIANT=eco NUM_CORES=$(THREADS) $(FLOW_SETTINGS) KLAYOUT_TECH_FILE=$(FILL_TECH) do-gds > $(ECO_LOGS)/gds.log 2>&1 \
+	  WORK_HOME=$(ECO_WORK) FLOW_VARIANT=eco NUM_CORES=$(THREADS) $(FLOW_SETTINGS) KLAYOUT_TECH_FILE=$(FILL_TECH) GDS_FILES="$(CELL_GDS)" do-gds > $(ECO_LOGS)/gds.log 2>&1 \
 	  || { tail -20 $(ECO_LOGS)/gds.log; exit 1; }
 
 $(ECO_RESULTS)/inputs/6_final.gds: $(ECO_RESULTS)/6_final.def $(FILL_TECH) $(CELL_GDS) FORCE
