@@ -213,6 +213,34 @@ proc clear_tie_sides {ties} {
   utl::info FLW 983 "$gone decap cells beside [llength $ties] tie cells taken out"
 }
 
+# The kit's and2_0 leaves a 0.16 um notch in its npc layer at the edge of
+# its own origin, which breaks npc.2 (0.27 um) against a decap's npc there.
+# A decap on that side goes, and the filler stage puts a plain filler in.
+proc clear_notch_sides {} {
+  set block [ord::get_db_block]
+  set notched [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sky130_fd_sc_hd__and2_0"} {
+      continue
+    }
+    set box [$inst getBBox]
+    set edge [expr {[$inst getOrient] in {R0 MX} ? [$box xMin] : [$box xMax]}]
+    dict set notched [$box yMin],$edge 1
+  }
+  set gone 0
+  foreach inst [$block getInsts] {
+    if {![is_decap $inst]} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {[dict exists $notched [$box yMin],[$box xMax]] || [dict exists $notched [$box yMin],[$box xMin]]} {
+      odb::dbInst_destroy $inst
+      incr gone
+    }
+  }
+  utl::info FLW 985 "$gone decap cells beside the npc notch of and2_0 taken out"
+}
+
 # ----------------------------------------------------------------------------
 # Insertion
 # ----------------------------------------------------------------------------
@@ -231,6 +259,7 @@ proc insert_decaps {} {
     }
   }
   clear_tie_sides $ties
+  clear_notch_sides
   global_connect
 
   set count [dict create]

@@ -165,7 +165,7 @@ DRT_INPUTS       = $(STOCK_INPUTS) $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_RESULTS)/5
 ROUTE_INPUTS     = $(STOCK_INPUTS) $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_1_grt.sdc $(FLOW_CONSTRAINTS) \
                    $(addprefix $(PROJECT_ROOT)/flow/,route_eco.tcl decaps.tcl track_fill.tcl)
 FINAL_INPUTS     = $(STOCK_INPUTS) $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc \
-                   $(FILL_TECH) $(FILL_RULES) \
+                   $(FILL_TECH) $(FILL_RULES) $(CELL_GDS) \
                    $(addprefix $(PROJECT_ROOT)/flow/,fill_margins.tcl post_density_fill.tcl track_fill.tcl)
 
 # A stage removes its own results and runs alone. The stock flow is told
@@ -212,13 +212,14 @@ $(FLOW_RESULTS)/inputs/5_route:     $(ROUTE_INPUTS)
 $(STOCK_RECORDS): FORCE
 	$(call inputs,OPENROAD_EXE,STOCK_FLOW)
 
-# The platform's settings name its own fill rules and layer map, so the
-# run-time ones are given on the command line. The cells stream from the
-# platform's GDS: the kit's and2_0 has a notch in its npc layer that breaks
-# npc.2 beside a decap or another cell, which the platform's copy fills. The
-# final views go first, so that a failed stage leaves none from an earlier
-# layout.
-FINISH_OPTIONS = FILL_CONFIG=$(FILL_RULES) KLAYOUT_TECH_FILE=$(FILL_TECH)
+# The platform's settings name its own fill rules, layer map and cell GDS,
+# so the run-time ones are given on the command line. The cells stream from
+# the kit's own GDS, since Magic's rules find licon.8a faults in some of the
+# platform's copies; the decap step keeps decaps off the npc notch of the
+# kit's and2_0. The final views go first, so that a failed stage leaves none
+# from an earlier layout.
+CELL_GDS       = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds $(KIT_SRAMS)/gds/$(SRAM).gds
+FINISH_OPTIONS = FILL_CONFIG=$(FILL_RULES) KLAYOUT_TECH_FILE=$(FILL_TECH) GDS_FILES="$(CELL_GDS)"
 FINAL_RESULTS  = $(addprefix $(FLOW_RESULTS)/6_final.,gds def odb v spef)
 
 $(FINAL_RESULTS) &: $(FLOW_RESULTS)/inputs/6_final
