@@ -5,7 +5,9 @@
 """Prints the density of diffusion, poly and li1 to met5 over 700 um windows
 stepped by 70 um, and the whole-die density, for the windows over the spine
 apart from those over the macros; exits 1 when a window is out of its
-limits or the input cannot be read."""
+limits or the input cannot be read. For the windows over the spine it also
+gives the share of the window under the macros and each layer's density
+over the rest of the window, which decide nothing."""
 
 import argparse
 import sys
@@ -87,13 +89,18 @@ def layer_indexes(layout, number, datatypes, fill):
     return indexes
 
 
-def spine(layout, top, macro, die):
-    """The widest gap between the macro columns, in um from the die's left."""
+def placements(layout, top, macro):
+    """Box of every placement of the macro, in database units."""
     cell = layout.cell(macro)
     if cell is None:
         raise InputError(f"no macro {macro} in the layout")
-    spans = sorted((inst.dbbox().left, inst.dbbox().right) for inst in top.each_inst()
-                   if inst.cell_index == cell.cell_index())
+    return [cell.bbox().transformed(trans) for inst in top.each_inst()
+            if inst.cell_index == cell.cell_index() for trans in inst.cell_inst.each_cplx_trans()]
+
+
+def spine(layout, boxes, macro, die):
+    """The widest gap between the macro columns, in um from the die's left."""
+    spans = sorted((box.left * layout.dbu, box.right * layout.dbu) for box in boxes)
     if len(spans) < 2:
         raise InputError(f"{len(spans)} placements of {macro}, no spine between them")
     columns = [list(spans[0])]
@@ -122,7 +129,9 @@ def tile_grid(die):
     return columns, rows, tile_box
 
 
-def tile_areas(layout, top, die, threads):
+def tile_areas(layout, top, die, threads, footprints):
+    """Shape area of every layer in each tile, and with macro footprints
+    given, the shape area outside them and the footprints' own area."""
     processor = kdb.TilingProcessor()
     processor.dbu = layout.dbu
     processor.frame = die
@@ -130,7 +139,14 @@ def tile_areas(layout, top, die, threads):
     processor.tile_size(TILE, TILE)
     processor.threads = threads
 
-    areas = {}
+    areas, outside, macro = {}, {}, {}
+    if footprints is not None:
+        # The processor holds no reference to a region input, so the caller
+        # must keep it alive until execute returns, or the run crashes.
+        processor.input("footprints", footprints)
+        processor.output("footprint_area", TileAreas(macro))
+        processor.queue("_output(footprint_area, (footprints & _tile).area)")
+
     for name, number, datatypes, fill, _, _ in LAYERS:
         indexes = layer_indexes(layout, number, datatypes, fill)
         if not indexes:
@@ -141,9 +157,32 @@ def tile_areas(layout, top, die, threads):
             inputs.append(f"{name}_{position}")
         areas[name] = {}
         processor.output(f"{name}_area", TileAreas(areas[name]))
-        processor.queue(f"_output({name}_area, (({' + '.join(inputs)}) & _tile).area)")
+        if footprints is None:
+            processor.queue(f"_output({name}_area, (({' + '.join(inputs)}) & _tile).area)")
+            continue
+        outside[name] = {}
+        processor.output(f"{name}_outside", TileAreas(outside[name]))
+        processor.queue(f"var shapes = ({' + '.join(inputs)}) & _tile; _output({name}_area, shapes.area); "
+                        f"_output({name}_outside, (shapes - footprints).area)")
+
     processor.execute("density")
-    return areas
+    return areas, outside, macro
+
+
+def table_row(name, group, whole, values, lowest, highest, tile_box):
+    """A line of the table, and the windows out of the limits."""
+    low = min(values, key=values.get)
+    high = max(values, key=values.get)
+    if lowest is None:
+        out, worst = [], low
+        limits, count = f"{'none':>11}", f"{'-':>4}"
+    else:
+        out = [window for window, value in values.items() if not lowest <= value <= highest]
+        worst = low if values[low] - lowest < highest - values[high] else high
+        limits, count = f"{lowest:5.0%}-{highest:<4.0%}", f"{len(out):4d}"
+    corner = tile_box(*worst)
+    return (f"{name:<6} {group:<7} {whole:6.1%} {values[low]:7.1%} {values[high]:8.1%} {limits}  {count}  "
+            f"({corner.left:.0f}, {corner.bottom:.0f})"), out
 
 
 def main():
@@ -157,8 +196,10 @@ def main():
     try:
         layout, top = read_layout(args.gds)
         die = die_box(layout, top)
-        between = spine(layout, top, args.macro, die) if args.macro else None
-        areas = tile_areas(layout, top, die, args.threads)
+        boxes = placements(layout, top, args.macro) if args.macro else []
+        between = spine(layout, boxes, args.macro, die) if args.macro else None
+        footprints = kdb.Region(boxes) if boxes else None
+        areas, outside, macro = tile_areas(layout, top, die, args.threads, footprints)
     except InputError as error:
         print(f"FAIL input: {error}")
         return 1
@@ -185,47 +226,75 @@ def main():
     records = []
     failed = False
 
+    def cells(window):
+        x, y = window
+        return [(ix, iy) for ix in range(x, x + WINDOW) for iy in range(y, y + WINDOW)]
+
     print(f"die {die.width():.2f} x {die.height():.2f} um, {len(windows)} windows of "
           f"{WINDOW * TILE:.0f} um stepped by {TILE:.0f} um")
     if between:
         spine_count = sum(1 for value in kinds.values() if value == "spine")
         print(f"spine {between[0]:.2f} to {between[1]:.2f} um: {spine_count} windows centred over it, "
               f"{len(windows) - spine_count} over the macros")
-    print(f"{'layer':<6} {'windows':<7} {'die':>6} {'lowest':>7} {'highest':>8} {'limits':>11}  {'out':>4}  "
-          f"worst window (um)")
+
+    # Macro share of the spine windows
+    spine_windows = [window for window in windows if kinds[window] == "spine"]
+    share, open_area = {}, {}
+    if spine_windows and len(macro) != len(tile_area):
+        print(f"FAIL {args.macro}: {len(macro)} of {len(tile_area)} tiles measured")
+        failed = True
+        spine_windows = []
+    for window in spine_windows:
+        area = sum(tile_area[cell] for cell in cells(window))
+        covered = sum(macro[cell] for cell in cells(window))
+        share[window] = covered / area
+        open_area[window] = area - covered
+
+    header = (f"{'layer':<6} {'windows':<7} {'die':>6} {'lowest':>7} {'highest':>8} {'limits':>11}  "
+              f"{'out':>4}  worst window (um)")
+    print(header)
+    beside = {}
     for name, _, _, _, lowest, highest in LAYERS:
         if len(areas[name]) != len(tile_area):
             print(f"FAIL {name}: {len(areas[name])} of {len(tile_area)} tiles measured")
             failed = True
             continue
+        beside[name] = {window: sum(outside[name][cell] for cell in cells(window)) / open_area[window]
+                        for window in spine_windows if open_area[window] > 0}
         densities = {}
-        for x, y in windows:
-            cells = [(ix, iy) for ix in range(x, x + WINDOW) for iy in range(y, y + WINDOW)]
-            densities[(x, y)] = sum(areas[name][cell] for cell in cells) / sum(tile_area[cell] for cell in cells)
-            records.append((name, kinds[(x, y)], x, y, densities[(x, y)]))
+        for window in windows:
+            window_cells = cells(window)
+            densities[window] = (sum(areas[name][cell] for cell in window_cells)
+                                 / sum(tile_area[cell] for cell in window_cells))
+            records.append((name, kinds[window], *window, densities[window], share.get(window),
+                            beside[name].get(window)))
         whole = sum(areas[name].values()) / die.area()
         for group in groups:
             values = {window: value for window, value in densities.items() if kinds[window] == group}
-            low = min(values, key=values.get)
-            high = max(values, key=values.get)
-            if lowest is None:
-                corner = tile_box(*low)
-                print(f"{name:<6} {group:<7} {whole:6.1%} {values[low]:7.1%} {values[high]:8.1%} "
-                      f"{'none':>11}  {'-':>4}  ({corner.left:.0f}, {corner.bottom:.0f})")
-                continue
-            out = [window for window, value in values.items() if not lowest <= value <= highest]
-            worst = low if values[low] - lowest < highest - values[high] else high
-            corner = tile_box(*worst)
-            print(f"{name:<6} {group:<7} {whole:6.1%} {values[low]:7.1%} {values[high]:8.1%} "
-                  f"{lowest:5.0%}-{highest:<4.0%}  {len(out):4d}  ({corner.left:.0f}, {corner.bottom:.0f})")
+            line, out = table_row(name, group, whole, values, lowest, highest, tile_box)
+            print(line)
             failed = failed or bool(out)
 
+    # Spine windows without the macros, reported only
+    if share:
+        print(f"spine windows outside the {args.macro} footprints, not judged: "
+              f"footprints {min(share.values()):.1%} to {max(share.values()):.1%} of each window")
+        print(header)
+        open_die = die.area() - sum(macro.values())
+        for name, _, _, _, lowest, highest in LAYERS:
+            if beside.get(name):
+                whole = sum(outside[name].values()) / open_die
+                print(table_row(name, "outside", whole, beside[name], lowest, highest, tile_box)[0])
+
     if args.windows:
+        def figure(value):
+            return "-" if value is None else f"{value:.4f}"
         with open(args.windows, "w") as stream:
-            stream.write("layer\twindows\tx_um\ty_um\tdensity\n")
-            for name, group, x, y, value in records:
+            stream.write("layer\twindows\tx_um\ty_um\tdensity\tmacro_share\toutside_density\n")
+            for name, group, x, y, value, covered, remainder in records:
                 box = tile_box(x, y)
-                stream.write(f"{name}\t{group}\t{box.left:.2f}\t{box.bottom:.2f}\t{value:.4f}\n")
+                stream.write(f"{name}\t{group}\t{box.left:.2f}\t{box.bottom:.2f}\t{value:.4f}\t"
+                             f"{figure(covered)}\t{figure(remainder)}\n")
 
     print("FAIL density" if failed else "PASS density")
     return 1 if failed else 0
