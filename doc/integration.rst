@@ -291,11 +291,44 @@ met5       45%       58.0%         56.9%
 No window passes its maximum. Over the SRAMs the macro itself is at about
 18%, 21%, 21%, 5% and 2% on li1 to met4 and takes no fill under its
 obstruction, so those windows need density from the macro's own
-allowance or from chip-level handling of the macro area. Over the spine, diffusion comes from cells
-and decaps alone, and met3 and met4 stay short where the block's own
-routing takes most of the tracks. The chip level must not fill over the
-block again. Windows that straddle the block's outline need the chip's
-fill around it.
+allowance or from chip-level handling of the macro area. The chip level
+must not fill over the block again. Windows that straddle the block's
+outline need the chip's fill around it.
+
+The spine is 506.68 um wide, so every window centred over it also takes
+in 193 to 325 um of SRAM columns across its width, and the SRAM
+footprints cover 23.3% to 45.1% of the window's area. The macro is nearly
+empty on met3 and met4 and sparse on diffusion, and that part of the
+window keeps those three layers under their minimum. Over the rest of
+each window every layer meets its minimum, and met3 and met4 keep at
+least 4.5 and 5.8 points of margin. The following table gives the lowest
+and highest density of the 91 spine windows, over the whole window and
+over the part outside the SRAM footprints. The figures were measured by
+``scripts/density.py`` as of commit d451948, with the arguments of
+``make final-density``, on the final GDS of run R8, built from commit
+0a1573d.
+
+=========  =========  ================  =================
+Layer      Minimum    Whole window      Outside the SRAMs
+=========  =========  ================  =================
+diff       33%        26.9% to 35.0%    38.7% to 42.8%
+poly       none       26.0% to 31.7%    33.4% to 38.6%
+li1        35%        41.3% to 49.6%    56.9% to 60.7%
+met1       35%        38.7% to 43.4%    50.1% to 50.8%
+met2       35%        37.0% to 43.3%    48.2% to 51.4%
+met3       35%        26.0% to 38.5%    39.5% to 49.1%
+met4       35%        24.3% to 33.3%    40.8% to 43.9%
+met5       45%        58.0% to 59.4%    58.2% to 59.7%
+=========  =========  ================  =================
+
+The revision ``che-eco`` of run R8 gives the same figures within 0.4
+points, with diffusion, met3 and met4 at least 38.7%, 39.4% and 40.7%
+outside the SRAMs. The spine windows therefore need density in the SRAM
+area inside them, from the same chip-level handling of the macro areas
+as the windows over the SRAMs.
+Note that li1 outside the SRAMs passes 60% in 13 spine windows (14 in
+``che-eco``), so li1 added over the macros of those windows must stay
+well below the maximum.
 
 Sign-off's extraction leaves fill out, as does the views' SPEF, which is
 sign-off's. With the fill extracted as grounded metal the worst setup of
