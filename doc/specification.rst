@@ -917,8 +917,10 @@ met5        20 x 7, 10 x 5     none        none             59%, straps included
 ==========  =================  ==========  ===============  ====================
 
 The spine's windows then hold 37% to 50% on li1 to met2 (run F-T4). On
-met3 and met4 the spine's routing takes most tracks, and its windows stay
-under the minimum, as does diffusion, which decaps raise to 27% to 35%.
+met3 and met4 they stay under the minimum, as does diffusion, which
+decaps raise to 27% to 35%. The SRAM footprints cover 23% to 45% of each
+of these windows, and outside them every layer meets its minimum (run
+R8, integration notes, section 10).
 
 The SRAMs get no fill on li1 to met4, whose obstructions cover 97% to
 99% of each macro, and no decaps. The macro's own density is under the
