@@ -98,9 +98,9 @@ def placements(layout, top, macro):
             if inst.cell_index == cell.cell_index() for trans in inst.cell_inst.each_cplx_trans()]
 
 
-def spine(layout, boxes, macro, die):
+def spine(layout, top, macro, die):
     """The widest gap between the macro columns, in um from the die's left."""
-    spans = sorted((box.left * layout.dbu, box.right * layout.dbu) for box in boxes)
+    spans = sorted((box.left * layout.dbu, box.right * layout.dbu) for box in placements(layout, top, macro))
     if len(spans) < 2:
         raise InputError(f"{len(spans)} placements of {macro}, no spine between them")
     columns = [list(spans[0])]
@@ -196,9 +196,8 @@ def main():
     try:
         layout, top = read_layout(args.gds)
         die = die_box(layout, top)
-        boxes = placements(layout, top, args.macro) if args.macro else []
-        between = spine(layout, boxes, args.macro, die) if args.macro else None
-        footprints = kdb.Region(boxes) if boxes else None
+        between = spine(layout, top, args.macro, die) if args.macro else None
+        footprints = kdb.Region(placements(layout, top, args.macro)) if args.macro else None
         areas, outside, macro = tile_areas(layout, top, die, args.threads, footprints)
     except InputError as error:
         print(f"FAIL input: {error}")
