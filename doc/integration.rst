@@ -304,7 +304,7 @@ each window every layer meets its minimum, and met3 and met4 keep at
 least 4.5 and 5.8 points of margin. The following table gives the lowest
 and highest density of the 91 spine windows, over the whole window and
 over the part outside the SRAM footprints. The figures were measured by
-``scripts/density.py`` as of commit d451948, with the arguments of
+``scripts/density.py`` as of commit 0c4e091, with the arguments of
 ``make final-density``, on the final GDS of run R8, built from commit
 0a1573d.
 
