@@ -161,7 +161,7 @@ CTS_INPUTS       = $(STOCK_INPUTS) $(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/3
 GRT_INPUTS       = $(STOCK_INPUTS) $(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/4_cts.sdc \
                    $(PADDING) $(PROJECT_ROOT)/flow/post_global_route.tcl
 DRT_INPUTS       = $(STOCK_INPUTS) $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_RESULTS)/5_1_grt.sdc \
-                   $(addprefix $(PROJECT_ROOT)/flow/,pre_detail_route.tcl decaps.tcl track_fill.tcl)
+                   $(addprefix $(PROJECT_ROOT)/flow/,pre_detail_route.tcl spares.tcl decaps.tcl track_fill.tcl)
 ROUTE_INPUTS     = $(STOCK_INPUTS) $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_1_grt.sdc $(FLOW_CONSTRAINTS) \
                    $(addprefix $(PROJECT_ROOT)/flow/,route_eco.tcl decaps.tcl track_fill.tcl)
 FINAL_INPUTS     = $(STOCK_INPUTS) $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc \
@@ -210,7 +210,7 @@ $(FLOW_RESULTS)/inputs/5_2_route:   $(DRT_INPUTS)
 $(FLOW_RESULTS)/inputs/5_route:     $(ROUTE_INPUTS)
 
 $(STOCK_RECORDS): FORCE
-	$(call inputs,OPENROAD_EXE,STOCK_FLOW)
+	$(call inputs,OPENROAD_EXE THREADS,STOCK_FLOW)
 
 # The platform's settings name its own fill rules, layer map and cell GDS,
 # so the run-time ones are given on the command line. The cells stream from
@@ -227,7 +227,7 @@ $(FINAL_RESULTS) &: $(FLOW_RESULTS)/inputs/6_final
 	$(call stock_stage,$(FINISH_OPTIONS) finish,5_route.odb 5_route.sdc)
 
 $(FLOW_RESULTS)/inputs/6_final: $(FINAL_INPUTS) FORCE
-	$(call inputs,OPENROAD_EXE,STOCK_FLOW FINISH_OPTIONS)
+	$(call inputs,OPENROAD_EXE THREADS,STOCK_FLOW FINISH_OPTIONS)
 
 layout-floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 

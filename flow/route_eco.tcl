@@ -19,6 +19,36 @@ proc extract_routed {} {
   report_check_types -max_slew -max_capacitance -max_fanout -violators
 }
 
+# The router's antenna repair puts its cells down without the tie cells'
+# padding, so a cell in a tie's free site is placed again with the new ones
+proc tie_neighbours {} {
+  set block [ord::get_db_block]
+  set sides [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__conb_1"} {
+      set box [$inst getBBox]
+      dict set sides [$box yMin],[$box xMin] 1
+      dict set sides [$box yMin],[$box xMax] 1
+    }
+  }
+  set found {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] ne "CORE" || [$master getName] eq "sky130_fd_sc_hd__conb_1" || [is_decap $inst]} {
+      continue
+    }
+    set box [$inst getBBox]
+    foreach edge [list [$box xMax] [$box xMin]] {
+      if {[dict exists $sides [$box yMin],$edge]} {
+        lappend found $inst
+        break
+      }
+    }
+  }
+  utl::info FLW 986 "[llength $found] cells in a tie cell's free site placed again"
+  return [lsort -unique $found]
+}
+
 # Nets keep a fifth of each limit in hand on this extraction. Sign-off's
 # maximum-RC extraction read a long antenna-buffered net 17% slower than
 # this one (0.516 against 0.441 ns), past the 0.5 ns limit with a tenth.
@@ -36,7 +66,7 @@ proc repair_routed {} {
       -repair_tns 100 -match_cell_footprint -verbose
   }
 
-  set placed {}
+  set placed [tie_neighbours]
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
