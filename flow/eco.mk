@@ -101,7 +101,7 @@ $(ECO_LAYOUT) &: $(ECO_RESULTS)/inputs/6_final
 	grep -E 'FLW-0970|FLW-0969|^worst slack|DRC violations' $(ECO_LOGS)/eco.log
 
 $(ECO_RESULTS)/inputs/6_final: $(ECO_LAYOUT_INPUTS) FORCE
-	$(call inputs,ECO_STATIC_REGISTERS OPENROAD_EXE,ECO_ENV)
+	$(call inputs,ECO_STATIC_REGISTERS OPENROAD_EXE THREADS,ECO_ENV)
 
 # The GDS is merged by the stock flow's own step, in a variant of its own,
 # with the layer map that carries the fill

@@ -241,13 +241,18 @@ foreach inst $created {
 set size_cap [expr {[info exists ::env(ECO_SIZE_CAP)] ? $::env(ECO_SIZE_CAP) : 8}]
 set repair_buffers [expr {[info exists ::env(ECO_REPAIR_BUFFERS)] ? $::env(ECO_REPAIR_BUFFERS) : ""}]
 if {$repair_buffers ne ""} {
-  set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__buf_* */sky130_fd_sc_hd__clkbuf_* */sky130_fd_sc_hd__dly* */sky130_fd_sc_hd__inv_* */sky130_fd_sc_hd__clkinv*}]
+  set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__buf_* */sky130_fd_sc_hd__bufbuf_* */sky130_fd_sc_hd__bufinv_* */sky130_fd_sc_hd__clkbuf_*
+                               */sky130_fd_sc_hd__dly* */sky130_fd_sc_hd__inv_* */sky130_fd_sc_hd__clkinv*}]
   unset_dont_use [get_lib_cells [lmap cell $repair_buffers {string cat */ $cell}]]
 }
 
 foreach inst $created {
   set master_name [[$inst getMaster] getName]
   if {![regexp {^(.*)_(\d+)$} $master_name -> function size]} {
+    continue
+  }
+  # spare flops come in size 1 alone
+  if {$repair_buffers ne "" && [[$inst getMaster] isSequential]} {
     continue
   }
   set loads 0

@@ -136,6 +136,7 @@ proc release_base {} {
 # A new cell where decaps stood can have base wires over its pins, since a
 # decap has none. A net left open is therefore routed again together with
 # every net whose wires pass within 1.5 um of the fault.
+set ::eco_route_options {}
 proc route_faults_again {reports} {
   for {set round 0} {$round < 3} {incr round} {
     set stream [open $reports/eco_drc.rpt]
@@ -188,13 +189,16 @@ proc route_faults_again {reports} {
     }
     global_route -end_incremental
     detailed_route -output_drc $reports/eco_drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 \
-      -via_in_pin_bottom_layer met1 -via_in_pin_top_layer met1 -verbose 1
+      -via_in_pin_bottom_layer met1 -via_in_pin_top_layer met1 -verbose 1 {*}$::eco_route_options
   }
 }
 
 proc route_touched {nets reports} {
   foreach net $nets {
-    set wire [$net getWire]
+    # repair may have taken out a net of its own buffers
+    if {[catch {$net getWire} wire]} {
+      continue
+    }
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
     }
