@@ -1,9 +1,9 @@
 #!/usr/bin/env bash
 # ============================================================================
-# signoff.sh   Both revisions from a clean build, with verdicts
+# signoff.sh   Every configuration from a clean build, with verdicts
 # ============================================================================
 # Every step runs even after a failure, so one run shows every miss. The
-# revision starts from the base's routed database, so it follows the base.
+# revisions start from the base's routed database, so they follow the base.
 
 cd "$(dirname "$0")/.."
 mkdir -p build/release
@@ -34,7 +34,7 @@ judge() {
     verdicts+=("$name: ${verdict:-no verdict}")
 }
 
-rm -rf build/che build/che-eco build/signoff/che build/signoff/che-eco
+rm -rf build/che build/che-eco build/che-eco-metal build/signoff/che build/signoff/che-eco build/signoff/che-eco-metal
 
 # base
 step base-layout      make synth layout-final layout-picture
@@ -58,6 +58,18 @@ step eco-fill         make eco-fill
 step eco-cells        make eco-cells
 step eco-scan         make eco-scan-sim
 step eco-reset        make eco-reset-sim
+
+# metal-only revision on the base's spares
+step metal-layout     make eco-spare-patch eco-metal-layout
+step metal-signoff    signoff run signoff/che_eco_metal.toml --out build/signoff/che-eco-metal
+judge metal-signoff
+step metal-equivalence make eco-metal-equivalence
+step metal-cells      make eco-metal-cells
+step metal-figures    make eco-metal-figures
+step metal-density    make eco-metal-density
+step metal-fill       make eco-metal-fill
+step metal-scan       make eco-metal-scan-sim
+step metal-reset      make eco-metal-reset-sim
 
 echo "=== verdicts"
 for verdict in "${verdicts[@]}"; do
