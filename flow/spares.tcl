@@ -39,7 +39,7 @@ set ::spare_background_pitch {126 138}
 set ::spare_channel_pitch    220
 set ::spare_repeater_pitch   120
 set ::spare_driver_reach     25
-set ::spare_patch_pitch      45
+set ::spare_patch_pitch      100
 set ::spare_flop_leaves      {4 2}
 
 # ----------------------------------------------------------------------------
@@ -184,11 +184,14 @@ proc spare_sites {} {
     }
   }
 
-  # Patch logic round the decided cells, and beside the write line
+  # Patch logic in a ring round the decided cells, and beside the write
+  # line. The middle of the ring stays free for a patch laid in as new
+  # cells (che-eco), three quarters of which lie within 48 um of the
+  # decided cells' mean: islands at 60 um pushed it out to -1.7 ns.
   set decided [spare_mean [spare_match $::spare_decided_patterns]]
   set write [spare_mean [spare_match $::spare_write_patterns]]
   set pitch [expr {$::spare_patch_pitch * $micron}]
-  foreach {dx dy} {0 0 -1 0 1 0 0 -1 0 1 -1 -1 1 -1 -1 1 1 1} {
+  foreach {dx dy} {-1 0 1 0 0 -1 0 1 -1 -1 1 -1 -1 1 1 1} {
     lappend islands [list patch [list [expr {[lindex $decided 0] + $dx * $pitch}] [expr {[lindex $decided 1] + $dy * $pitch}]]]
   }
   lappend islands [list patch $write]
