@@ -241,6 +241,41 @@ proc clear_notch_sides {} {
   utl::info FLW 985 "$gone decap cells beside the npc notch of and2_0 taken out"
 }
 
+# A logic cell against that edge breaks npc.2 as well (12 places in run
+# SB4), so such an and2_0 becomes the and2_1 of the same footprint, whose
+# npc has no notch. Returns the cells swapped, whose nets need routing.
+proc swap_notched_and2 {} {
+  set block [ord::get_db_block]
+  set whole [[ord::get_db] findMaster sky130_fd_sc_hd__and2_1]
+  set edges [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "CORE" || [is_decap $inst]} {
+      continue
+    }
+    set box [$inst getBBox]
+    dict set edges [$box yMin],[$box xMax],right 1
+    dict set edges [$box yMin],[$box xMin],left 1
+  }
+  set swapped {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sky130_fd_sc_hd__and2_0"} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {[$inst getOrient] in {R0 MX}} {
+      set against [dict exists $edges [$box yMin],[$box xMin],right]
+    } else {
+      set against [dict exists $edges [$box yMin],[$box xMax],left]
+    }
+    if {$against} {
+      $inst swapMaster $whole
+      lappend swapped $inst
+    }
+  }
+  utl::info FLW 987 "[llength $swapped] and2_0 cells with a cell against their npc notch made and2_1"
+  return $swapped
+}
+
 # ----------------------------------------------------------------------------
 # Insertion
 # ----------------------------------------------------------------------------

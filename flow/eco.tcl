@@ -313,6 +313,13 @@ check_placement -verbose
 # ----------------------------------------------------------------------------
 # Route the touched nets
 # ----------------------------------------------------------------------------
+foreach inst [swap_notched_and2] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+      dict set touched [$iterm getNet] 1
+    }
+  }
+}
 route_touched [dict keys $touched] $reports
 
 # ----------------------------------------------------------------------------

@@ -11,4 +11,5 @@ insert_spares
 global_route -end_incremental
 
 source $::env(FLOW_SCRIPTS)/decaps.tcl
+swap_notched_and2
 insert_decaps

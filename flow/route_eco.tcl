@@ -66,6 +66,7 @@ proc repair_routed {} {
       -repair_tns 100 -match_cell_footprint -verbose
   }
 
+  swap_notched_and2
   set placed [tie_neighbours]
   foreach inst [$block getInsts] {
     set name [$inst getName]
