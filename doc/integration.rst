@@ -258,6 +258,19 @@ and pin plan, so the chip floorplan does not change between them, but the
 GDS, netlists, SPEF and timing models of one revision must not be mixed
 with those of the other.
 
+The base carries 1,329 spare cells in 93 islands, each tied low through
+its own ``conb_1`` (specification, section 15). They stand over the spine
+on a pitch of about 126 by 138 um, along the middle channel every 220 um,
+in a ring round the decided-cell registers of the canceller, beside every
+base driver of the erasure patch, every 120 um along the patch's long
+runs and beside six leaves of the decision path's gated clock. A change
+made before the base's masks are cut takes ``che-eco``, which adds cells.
+A change made after it must take a metal-only revision on the spares,
+``che-eco-metal``, which shares every cell and the li1 and met5 layers
+with the base and changes met1 to met4 and their vias alone. That
+revision has not closed yet (``signoff/pending``, row ``che-eco-metal``),
+so only ``che`` and ``che-eco`` are delivered.
+
 10 Fill and density
 ===================
 

@@ -1094,3 +1094,85 @@ faded writes are skipped, and a small threshold also skips ordinary cells
 of a dense constellation, whose channel then stops tracking. No bound is
 set for them. The threshold for each constellation is left to the field
 trial.
+
+15 Spare cells and revision che-eco-metal
+=========================================
+
+15.1 Spare cells
+----------------
+
+The base carries spare cells, so that a change made after its masks are
+cut can be made in the metal layers alone. The spares stand in islands
+that a layout stage puts into the free sites after the last repair of
+placement and before detailed routing, so the logic and the clock tree
+keep the places that they have without them. Each island has its own tie
+cell (``sky130_fd_sc_hd__conb_1``), and every input of its cells is tied
+low through the tie's ``LO`` output, which holds every output constant.
+Outputs are left open. A spare flip-flop is the design's scan type
+(``sky130_fd_sc_hd__sdfxtp_1``) with its clock, data, scan data and scan
+enable tied low, so it is on no chain and no clock tree. Every spare is
+named ``spare_K_TYPE_N`` after its island ``K``, and the tie
+``spare_K_tie`` drives the net ``spare_K_lo``.
+
+The types are the inverter, the buffer, ``nand2``, ``nor2``, ``xor2``,
+``xnor2``, ``mux2``, ``a21oi`` and ``o21ai`` in sizes 1, 2 and 4, the
+scan flip-flop and the antenna diode ``diode_2``. A metal-only change
+cannot resize a cell, and ``che-eco`` closed only with its patch cells
+sized up to 8 by the distance to their loads, so every logic type comes
+in three sizes. The following table gives the islands.
+
+=============  =======  ========================================================  ============================================
+Island         Count    Cells                                                     Site
+=============  =======  ========================================================  ============================================
+Background     46       one of each logic type in sizes 1 or 2, buffers and       a pitch of about 126 by 138 um over the
+                        inverters in sizes 2 and 4, one flop, one diode (15)      spine and of 220 um along the middle channel
+Patch          9        the erasure patch's types in sizes 1, 2 and 4,            a ring of eight at 100 um round the decided
+                        five buffers, two diodes (42)                             cells, and one beside the write line
+Driver         18       ``buf_2``, ``buf_4``, ``inv_2`` (3)                       beside each base driver of the patch, shared
+                                                                                  by drivers within 25 um
+Repeater       14       ``buf_2``, two ``buf_4``, ``inv_2``, ``inv_4``,           every 120 um along the threshold run and the
+                        ``diode_2`` (6)                                           run from the decided cells to the write line
+Flop           6        three flops, ``buf_2``, ``diode_2`` (5)                   beside a register of the four leaves of the
+                                                                                  decision path's gated clock nearest the
+                                                                                  decided cells and the two nearest the write
+                                                                                  line
+=============  =======  ========================================================  ============================================
+
+The drivers that the erasure patch loads are the threshold bits
+``ring.active_config[35:32]``, ``update.p2_line[18]``,
+``update.branch_line[18]``, ``update.write_line[19:18]``, the pilot bit
+``ici.carrier_line[14][7]`` and the decided cells ``ici.decided_cell_*``
+and ``ici.decided_code_*``. A leaf of the gated clock takes at most three
+new sinks, each within 150 um of a register on it, because in ``che-eco``
+a farther sink took a leaf's slew over the 150 ps limit.
+
+The counts come from a trial of ``che-eco`` on the routed base of release
+1.3, with its patch mapped by synthesis onto the spare types, every cell
+held at a spare's size and repair allowed the spare buffers alone (run
+W5, ``runs/spare_cells.rst``). Its need and the islands' count near each
+site are compared there. Spare cells are reported apart from the design's
+instances everywhere, like decaps, and are no part of the size estimate.
+
+The ring of patch islands leaves the middle free, because ``che-eco``
+places three quarters of its new cells within 48 um of the mean of the
+decided cells, and islands there pushed them out of reach of their
+timing.
+
+15.2 Revision che-eco-metal
+---------------------------
+
+``che-eco-metal`` makes the change of section 14 in the metal layers
+alone. Its RTL and testbench are those of ``che-eco``. The revision's patch
+is written as a module of cell functions and mapped by synthesis onto the
+spare types. Each patch cell takes the nearest free spare of its function
+and wanted size to the place that ``che-eco``'s placement gives it, with
+sizes chosen by the distance to the loads as in ``che-eco`` but held at 4
+and below. The spares leave their tie nets and take the patch's nets, and
+the changed nets are routed on met1 to met4. A used spare flop takes its
+clock from a leaf of the decision path's gated clock, at most three a
+leaf and within 150 um of a register on it, and joins the nearest chain
+of that clock. Timing and slew are mended with spare buffers alone,
+antennas with metal bridges or spare diodes. All met1 to met4 fill is set
+aside while the patch is routed and repaired and is then drawn again over
+the whole die, and li1 and met5 with their fill stay as the base drew
+them. No cell is added, moved, removed or resized.

@@ -117,6 +117,17 @@ M9     1 tap, c04d7f7   placement      \-      \-      \-       \-        \-    
 M10    1 tap, c04d7f7   no stage       \-      \-      \-       \-        \-     368,431   ``content_stages.rst``
 M11    both, 1ca1409    ECO, routed    \-      \-      \-       \-        \-     368,431   ``content_stages.rst``
 M12    both, 1ca1409    no stage       \-      \-      \-       \-        \-     368,431   ``content_stages.rst``
+W5     spare patch      ECO, routed    +0.055  \-      +0.352   \-        0      368,431   ``spare_cells.rst``
+SB1    che, spares      route          \-      \-      \-       \-        \-     368,431   ``spare_cells.rst``
+SB4    che, spares      route          +0.206  \-      +0.062   \-        0      368,431   ``spare_cells.rst``
+R13    che, SB4         sign-off       +0.321  0.00    +0.088   \-        12     368,431   ``spare_cells.rst``
+SB5    che, spares      route          \-      \-      \-       \-        0      368,431   ``spare_cells.rst``
+E24    che-eco on SB2   ECO, routed    -0.900  \-      \-       \-        0      366,388   ``spare_cells.rst``
+E25    che-eco on SB3   ECO, routed    -1.711  \-      +0.350   \-        0      366,388   ``spare_cells.rst``
+E26    che-eco on SB4   ECO, routed    -0.047  \-      +0.343   \-        0      366,388   ``spare_cells.rst``
+E27    che-eco on SB5   ECO, routed    -0.181  \-      +0.352   \-        0      366,388   ``spare_cells.rst``
+X1     metal on SB3     ECO, routed    -6.108  \-      \-       \-        0      \-        ``spare_cells.rst``
+X2     metal on SB4     ECO, routed    -12.33  \-      \-       \-        0      \-        ``spare_cells.rst``
 =====  ===============  =============  ======  ======  =======  ========  =====  ========  ===========================
 
 Overflow at global route counts the gcell edges that run into the 20%
@@ -213,6 +224,9 @@ Run D2 redid the fill of the base on the routed layout of release 1.0 and
 gives sign-off's ``slack`` and ``drc`` checks alone. Run H3 gives the
 worst setup and hold of the hand-off view check, on the views' own
 extraction, over both revisions, both modes and three corners.
+Runs W5, E24 to E27, X1 and X2 give the slack of the ECO's own extraction
+at the slow corner, and the routed bases of runs SB4 and SB5 that of the
+routed repair's. Run R13's DRC count is sign-off's 12 npc.2 markers.
 Runs M1 to M12 checked that the build stages are judged by the content of
 their inputs. Runs M2, M5, M8, M10 and M12 ran no stage after every tracked
 file was touched. Run M4 was stopped in the ECO layout, and run M7 shows the

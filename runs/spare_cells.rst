@@ -1,0 +1,218 @@
+.. ============================================================================
+.. spare_cells.rst   Runs W5, SB1 to SB5, E24 to E27, X1, X2, spare cells
+.. ============================================================================
+
+===================================================================
+Runs W5, SB1 to SB5, E24 to E27, X1 and X2: spare cells in the base
+===================================================================
+
+Release 1.3 closed ``che-eco`` with 187 new cells, which is a change made
+before the base's masks are cut. These runs size and place spare cells in
+the base for a change made after that, lay the base out again with them,
+run ``che-eco`` on the new base and make a first metal-only run of the
+same change on the spares. Every layout run used 8 threads, pinned, apart
+from the trial (4), since a run repeats exactly only at a fixed count.
+
+1 Trial of the patch on spare types (run W5)
+============================================
+
+The revision's patch (128 cells) was written out as a module of cell
+functions by ``flow/eco_spare_patch.py``, mapped by synthesis onto the
+spare types alone and read back as a patch: 140 logic cells of the types
+``nand2``, ``o21ai``, ``nor2``, ``a21oi``, ``inv``, ``xor2`` and ``xnor2``,
+and 5 flops. ``make eco-spare-trial`` then ran ``flow/eco.tcl`` on the
+routed base of release 1.3 (``TRIAL_BASE``, the layout of run R8) with
+every cell held at a size of at most 4, flops at 1, and repair allowed
+the buffers ``buf_1``, ``buf_2`` and ``buf_4`` alone. Three faults of the
+ECO script came to light first and were mended for both ECOs: repair
+picked the kit's ``probe_p_8`` as a buffer, whose pins had no access
+(two opens); a cell placed where decaps stood had base wires over its
+pins, so a net left open is now routed again with every net whose wires
+pass within 1.5 um of the fault; and repair flops and ``bufbuf`` cells
+were allowed in the trial.
+
+The trial routed with no violation. Its own extraction, at the slow
+corner with the kit's maximum-RC rules, gave:
+
+======================  ==========================================
+Figure                  Run W5
+======================  ==========================================
+Cells added             214 (140 logic, 69 buffers, 5 flops)
+Worst setup, hold       +0.055 ns, +0.352 ns
+Slew                    patch pins up to 0.55 ns against 0.5 ns
+Antenna diodes          18
+Logic sizes             2 for most, 4 for 10 (none of size 1)
+Buffers                 27 ``buf_1``, 23 ``buf_2``, 19 ``buf_4``
+======================  ==========================================
+
+Buffers alone in sizes up to 4 left 16 patch pins up to 0.05 ns over the
+slew limit, which a metal-only change must mend with more buffers or
+other layers. ``scripts/eco_sites.py`` counted the trial's cells by
+site::
+
+    site                                logic  buffer  flop
+    beside P2 and branch                    0       3     0
+    beside decided cells                  129      42     0
+    beside pilot bit                        0       1     0
+    beside threshold                        0       7     0
+    beside write line                       2       0     0
+    run, y 1000-1200 um                     0       1     0
+    run, y 200-400 um                       2       2     1
+    run, y 400-600 um                       1       7     1
+    run, y 600-800 um                       3       5     1
+    run, y 800-1000 um                      3       1     2
+    total                                 140      69     5
+
+2 Islands in the base (runs SB1 to SB4)
+=======================================
+
+``flow/spares.tcl`` finds its sites by query and puts every island's
+cells at its centre; the legalizer then moves them alone, with every
+other cell locked, to the nearest free sites. The counts follow run W5.
+Within 160 um of the mean of the decided cells the islands of run SB4
+hold 359 logic cells and 80 buffers, against the 129 logic cells and 42
+buffers that the trial placed beside the decided cells. Of the 221 spare
+buffers, the rest stand beside the other drivers and along the runs,
+where the trial used 12 and 17. Six leaves of the gated clock carry three
+spare flops each, against the trial's five flops.
+
+============  ==========================================  ===============  =======================
+Run           Change                                      Base cells kept  ``che-eco`` on it
+============  ==========================================  ===============  =======================
+SB1           islands at the end of the clock tree stage  39,029 of 43,712  not run
+SB2           before detailed routing, patch islands on   43,575 of 43,712  E24: 272 cells, -0.900 ns
+              a 3 by 3 grid at 45 um over the decided
+              cells
+SB3           patch islands in a ring of 8 at 60 um       43,574 of 43,712  E25: 203 cells, -1.711 ns
+SB4           ring of 8 at 100 um                         43,577 of 43,712  E26: 193 cells, see below
+============  ==========================================  ===============  =======================
+
+In run SB1 the islands went in after the tree and its repair, and the
+global-route stage's repair then decided differently around them: 2,805
+cells moved, 1,928 were resized and 210 clock-master cells changed. From
+run SB2 on the islands go in ahead of detailed routing, with incremental
+global routes of their ties, and the logic and the tree keep release 1.3's
+layout. ``scripts/compare_places.py`` against the layout of run R8 gave
+for run SB4::
+
+    logic before        43712
+    logic after         43701
+    same                43577
+    moved                  57
+    resized                16
+    removed                70
+    added                  59
+    clock before         1047
+    clock same           1047
+    clock changed           0
+
+The moved cells are antenna diodes and the cells that the routed repair
+placed again, and the removed and added ones are antenna diodes and
+repair buffers of the stages after global routing, which run again on the
+new routes. Every cell of the clock tree keeps its place and size.
+
+Runs SB2 and SB3 put the patch islands where ``che-eco`` places its
+cells: three quarters of that patch lie within 48 um of the mean of the
+decided cells. Its legalizer then moved cells up to 86 um, and the patch
+needed more buffers and missed setup. The ring of run SB4 leaves that
+middle free. Run SB1's fill stage also failed its padding check: the
+router's antenna repair had put a buffer (``antload75``) against a spare
+tie cell, so the routed repair now places such a cell again.
+
+The kit's cell GDS is streamed again, and 37 decaps beside the npc notch
+of ``and2_0`` were taken out in run SB4. The spares of run SB4, by
+``scripts/spare_figures.py`` (leakage from the kit's typical Liberty with
+every input low, the flop and tie at their mean)::
+
+    all            1329     9337.7         3.8  in 93 islands
+
+========================  =================  ==================
+Figure                    Release 1.3 (R8)   Run SB4
+========================  =================  ==================
+Spare cells               0                  1,329 in 93 islands
+Spare area                0                  9,338 um2
+Decap cells               41,360             40,391
+Decap area                441,585 um2        432,158 um2
+========================  =================  ==================
+
+Sign-off on the base of run SB4 (run R13, 27 minutes) passed 29 checks
+and failed ``drc`` alone::
+
+    FAIL  drc          3 of 4 items passed, 1601 s
+        fail rule/npc.2: 12 of 'npc.2 : min. npc spacing, should be manually
+        merged if less than : 0.27um' at (1028.18, 1116.43) in che, ...
+    SIGNOFF FAIL che (not signed off): 29 passed; failed: drc
+
+Every one of the 12 markers lies at the notched edge of an ``and2_0``
+against a logic cell (an ``o21ai``, ``buf_1`` or ``clkbuf_1``), a case that
+the decap rule alone did not cover. Such an ``and2_0`` now becomes the
+``and2_1`` of the same footprint and pins, whose npc has no notch, before
+detailed routing and in each routed repair (run SB5). The run's other
+figures: setup +0.321 ns, hold +0.088 ns, 148.15 mW, LVS and antennas
+clean, and sign-off's equivalence passed with the spare flops in the
+netlist.
+
+Run SB5 made 108 such swaps before detailed routing and none in the
+routed repairs. Against the layout of run R8 it keeps 43,463 of the
+43,712 logic cells in place and size, with 130 resized (the swaps among
+them) and every one of the 1,047 clock cells unchanged. Sign-off on run
+SB5 is run R14 (section 6).
+
+3 ``che-eco`` on the new base (runs E24 to E27)
+================================================
+
+The revision's ECO is unchanged but for the mended faults of section 1
+and the swap of notched ``and2_0`` cells before it routes. The following
+table gives its runs on the new bases, with the setup of its own
+extraction at the slow corner, which read +0.055 ns on release 1.3 where
+sign-off read +0.322 ns (run R8).
+
+=====  ====  =====================  ======================  ==============
+Run    Base  Cells added, at most   Own setup at the slow   Antenna diodes
+             200                    corner
+=====  ====  =====================  ======================  ==============
+E24    SB2   272                    -0.900 ns               \-
+E25    SB3   203                    -1.711 ns               58
+E26    SB4   193                    -0.047 ns               51
+E27    SB5   195, and 1 resized     -0.181 ns               22
+=====  ====  =====================  ======================  ==============
+
+Sign-off was not run on any of them, so the revision's bars on the new
+base (section 4 of the release) stay open.
+
+4 Metal-only runs (runs X1 and X2)
+==================================
+
+``flow/eco_metal.tcl`` ran on the routed base of run SB3. It places the
+patch as ``che-eco`` would, assigns each cell of the synthesized spare
+patch to the nearest free spare of its function and wanted size, rewires
+the spares, joins the five flag-line flops to leaves of the gated clock
+and to the nearest chains, and routes the changed nets. It assigned all
+145 cells (mean distance from the wanted place 50 um, largest 126 um) and
+routed with no violation, but its own extraction read -6.108 ns before
+repair, with 95 slew violations. Repair with spare buffers wanted 111
+buffers and stopped (FLW-0954), since no free ``buf_4`` stood near one of
+them. Its logic had been held at size 1 unless a load was far, and the
+router's own antenna repair added a diode. Both were changed for the next
+run: cells are wanted at size 2 at least, as ``che-eco`` sizes them, and
+the router mends antennas with metal bridges alone.
+
+Run X2, on the base of run SB4 with those changes, assigned every cell
+(mean distance 78 um, largest 161 um, since the patch ring now stands
+100 um out), routed with metal bridges alone (57 jumpers, no diode) and
+no violation, and read -12.327 ns and 114 slew violations before repair.
+Repair wanted 164 buffers and stopped again where no free ``buf_4`` stood
+near one. The islands hold mostly size 1, while the trial used size 2
+for most of its logic, and the ring that leaves ``che-eco`` its room puts
+the spares twice as far from the patch's places as the grid of run SB2
+did. The island mix, and islands that serve both revisions, are the next
+change to the base.
+
+5 Not run
+=========
+
+The metal-only revision has not closed, so sign-off, the proofs, the
+scan and reset simulations and the fill checks of ``che-eco-metal`` were
+not run. Sign-off of ``che-eco`` on the new base, ``make signoff`` from a
+clean checkout, the hand-off views, the release bars and Magic's rules
+were not run on it either.
