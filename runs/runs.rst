@@ -122,6 +122,7 @@ SB1    che, spares      route          \-      \-      \-       \-        \-    
 SB4    che, spares      route          +0.206  \-      +0.062   \-        0      368,431   ``spare_cells.rst``
 R13    che, SB4         sign-off       +0.321  0.00    +0.088   \-        12     368,431   ``spare_cells.rst``
 SB5    che, spares      route          \-      \-      \-       \-        0      368,431   ``spare_cells.rst``
+R14    che, SB5         sign-off       +0.326  0.00    +0.095   \-        0      368,431   ``spare_cells.rst``
 E24    che-eco on SB2   ECO, routed    -0.900  \-      \-       \-        0      366,388   ``spare_cells.rst``
 E25    che-eco on SB3   ECO, routed    -1.711  \-      +0.350   \-        0      366,388   ``spare_cells.rst``
 E26    che-eco on SB4   ECO, routed    -0.047  \-      +0.343   \-        0      366,388   ``spare_cells.rst``

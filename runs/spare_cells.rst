@@ -156,7 +156,18 @@ Run SB5 made 108 such swaps before detailed routing and none in the
 routed repairs. Against the layout of run R8 it keeps 43,463 of the
 43,712 logic cells in place and size, with 130 resized (the swaps among
 them) and every one of the 1,047 clock cells unchanged. Sign-off on run
-SB5 is run R14 (section 6).
+SB5 (run R14, 29 minutes) passed every check, ``drc`` with no npc.2
+marker::
+
+    PASS  drc          3 of 3 items passed, 1714 s
+    SIGNOFF PASS che: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    figures: ... power_mw=148.16 ... setup_slack_ns=0.32623 hold_slack_ns=0.095484
+
+On the same layout the project's own steps gave: scan shift through all
+eight chains with the 64 spare flops skipped by the tracer, the four-state
+reset simulation (5 of 5), utilization 51.47% with the spares reported
+apart, and the fill check with no marker. The window density and the
+fill timing were not run on it.
 
 3 ``che-eco`` on the new base (runs E24 to E27)
 ================================================
