@@ -377,7 +377,9 @@ proc join_scan_chain {inst flops_name touched_name} {
 # only while the pipeline is empty, and on the goal die they stand 1,100 um
 # from the decision registers, so their pull left the patch's first stage
 # halfway between and 0.38 ns short.
-proc patch_places {created wiring rewired} {
+# Given places of the cells (fixed), one round from those places: the
+# metal-only ECO draws its patch together on the spares that way.
+proc patch_places {created wiring rewired {fixed {}}} {
   global block
   set static_registers [expr {[info exists ::env(ECO_STATIC_REGISTERS)] ? $::env(ECO_STATIC_REGISTERS) : ""}]
   set anchors [dict create]
@@ -437,7 +439,7 @@ proc patch_places {created wiring rewired} {
   set start [list [expr {round([::tcl::mathop::+ {*}[lmap p $all_anchors {lindex $p 0}]] / [llength $all_anchors])}] \
                   [expr {round([::tcl::mathop::+ {*}[lmap p $all_anchors {lindex $p 1}]] / [llength $all_anchors])}]]
   foreach inst $created {
-    dict set place $inst $start
+    dict set place $inst [expr {[dict exists $fixed $inst] ? [dict get $fixed $inst] : $start}]
   }
   # A net of k cells pulls each of them with a weight of 1 / (k - 1), so the
   # gates that fan out to far macros do not drag the patch apart. A net from
@@ -452,7 +454,7 @@ proc patch_places {created wiring rewired} {
     }
     dict set net_weight $name [expr {$weight / max(1, [llength $members] - 1)}]
   }
-  for {set round 0} {$round < 60} {incr round} {
+  for {set round 0} {$round < ([dict size $fixed] ? 1 : 60)} {incr round} {
     foreach inst $created {
       set sum_x 0.0
       set sum_y 0.0

@@ -90,7 +90,7 @@ foreach inst $stand_ins {
     }
   }
   set span [ord::dbu_to_microns $span]
-  set size [expr {$register ? 1 : ($loads >= 4 || $span > 100 ? 4 : 2)}]
+  set size [expr {$register ? 1 : ($loads >= 4 || $span > 60 ? 4 : 2)}]
   dict set wanted $inst [list $function $size]
 }
 
@@ -127,30 +127,6 @@ utl::info FLW 950 "[tcl::mathop::+ {*}[lmap list [dict values $free] {llength $l
 # ----------------------------------------------------------------------------
 # Assignment
 # ----------------------------------------------------------------------------
-# Every pair of patch cell and free spare of its function is ranked by
-# distance, with 20 um added for each step of size away from the wanted
-# one, and taken greedily from the nearest. A register takes a spare flop
-# only within 150 um of a register on a leaf of its clock.
-set pairs {}
-set step_cost [ord::microns_to_dbu 20]
-foreach inst $stand_ins {
-  lassign [dict get $wanted $inst] function size
-  lassign [dict get $cell_of $inst] name master_name register
-  set here [dict get $target $inst]
-  set sizes [expr {$register ? {1} : {1 2 4}}]
-  set function [expr {$register ? "sky130_fd_sc_hd__sdfxtp" : $function}]
-  foreach spare_size $sizes {
-    set master ${function}_$spare_size
-    if {![dict exists $free $master]} {
-      continue
-    }
-    set penalty [expr {$step_cost * abs(log($spare_size) - log($size)) / log(2)}]
-    foreach spare [dict get $free $master] {
-      lappend pairs [list [expr {round([distance [inst_center $spare] $here] + $penalty)}] $inst $spare]
-    }
-  }
-}
-
 # Leaves of the patch's clocks that can take a flop at a place
 proc leaf_near {ref point} {
   set best ""
@@ -170,29 +146,110 @@ proc leaf_near {ref point} {
   return $best
 }
 
-set assigned [dict create]
-set taken [dict create]
-foreach pair [lsort -integer -index 0 $pairs] {
-  lassign $pair cost inst spare
-  if {[dict exists $assigned $inst] || [dict exists $taken $spare]} {
-    continue
+# Every pair of patch cell and free spare of its function is ranked by
+# distance, with 20 um added for each step of size above the wanted one
+# and 80 um for each step below it, and taken greedily from the nearest. A register takes a spare flop
+# only within 150 um of a register on a leaf of its clock.
+proc assign_spares {target} {
+  global stand_ins wanted cell_of free leaf_of
+  set pairs {}
+  set step_cost [ord::microns_to_dbu 20]
+  foreach inst $stand_ins {
+    lassign [dict get $wanted $inst] function size
+    lassign [dict get $cell_of $inst] name master_name register
+    set here [dict get $target $inst]
+    set sizes [expr {$register ? {1} : {1 2 4}}]
+    set function [expr {$register ? "sky130_fd_sc_hd__sdfxtp" : $function}]
+    foreach spare_size $sizes {
+      set master ${function}_$spare_size
+      if {![dict exists $free $master]} {
+        continue
+      }
+      set steps [expr {(log($spare_size) - log($size)) / log(2)}]
+      set penalty [expr {$steps < 0 ? -4 * $step_cost * $steps : $step_cost * $steps}]
+      foreach spare [dict get $free $master] {
+        lappend pairs [list [expr {round([distance [inst_center $spare] $here] + $penalty)}] $inst $spare]
+      }
+    }
   }
-  lassign [dict get $cell_of $inst] name master_name register connections
-  if {$register} {
-    set leaf [leaf_near [lrange [dict get $connections CLK] 1 end] [inst_center $spare]]
-    if {$leaf eq ""} {
+  set ::leaf_added [dict create]
+  set leaf_of [dict create]
+  set assigned [dict create]
+  set taken [dict create]
+  foreach pair [lsort -integer -index 0 $pairs] {
+    lassign $pair cost inst spare
+    if {[dict exists $assigned $inst] || [dict exists $taken $spare]} {
       continue
     }
-    dict incr ::leaf_added $leaf
-    dict set leaf_of $inst $leaf
+    lassign [dict get $cell_of $inst] name master_name register connections
+    if {$register} {
+      set leaf [leaf_near [lrange [dict get $connections CLK] 1 end] [inst_center $spare]]
+      if {$leaf eq ""} {
+        continue
+      }
+      dict incr ::leaf_added $leaf
+      dict set leaf_of $inst $leaf
+    }
+    dict set assigned $inst $spare
+    dict set taken $spare 1
   }
-  dict set assigned $inst $spare
-  dict set taken $spare 1
+  foreach inst $stand_ins {
+    if {![dict exists $assigned $inst]} {
+      utl::error FLW 951 "no free spare for [lindex [dict get $cell_of $inst] 0] ([lindex [dict get $wanted $inst] 0])"
+    }
+  }
+  return $assigned
 }
-foreach inst $stand_ins {
-  if {![dict exists $assigned $inst]} {
-    utl::error FLW 951 "no free spare for [lindex [dict get $cell_of $inst] 0] ([lindex [dict get $wanted $inst] 0])"
+
+# The first assignment follows che-eco's places, which lie between the
+# islands. Each cell is then drawn to the spares of what it connects to,
+# and the patch assigned again, so that a cone gathers on few islands.
+# The rounds can swing between assignments, so the one whose patch nets
+# are shortest, by half perimeter, is kept.
+proc patch_length {assigned} {
+  global stand_ins wiring
+  set points [dict create]
+  foreach inst $stand_ins {
+    foreach {pin ref} [lindex [dict get $wiring $inst] 1] {
+      if {$pin ni {CLK RESET_B SET_B}} {
+        dict lappend points $ref [inst_center [dict get $assigned $inst]]
+      }
+    }
   }
+  set total 0
+  dict for {ref list} $points {
+    if {[lindex $ref 0] ne "new"} {
+      set driver [net_driver [resolve $ref]]
+      if {$driver ne "NULL"} {
+        lappend list [inst_center [$driver getInst]]
+      }
+    }
+    set xs [lmap point $list {lindex $point 0}]
+    set ys [lmap point $list {lindex $point 1}]
+    incr total [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  }
+  return $total
+}
+
+set wanted_place $target
+set assigned [assign_spares $target]
+set best [list [patch_length $assigned] $assigned]
+for {set round 0} {$round < 12} {incr round} {
+  set points [dict map {inst spare} $assigned {inst_center $spare}]
+  set target [patch_places $stand_ins $wiring $eco_rewired $points]
+  set assigned [assign_spares $target]
+  set length [patch_length $assigned]
+  utl::info FLW 959 "assignment round [expr {$round + 1}]: patch nets [ord::dbu_to_microns $length] um"
+  if {$length < [lindex $best 0]} {
+    set best [list $length $assigned]
+  }
+}
+set assigned [lindex $best 1]
+utl::info FLW 959 "assignment kept: patch nets [ord::dbu_to_microns [lindex $best 0]] um"
+set assigned [assign_spares [dict map {inst spare} $assigned {inst_center $spare}]]
+set taken [dict create]
+dict for {inst spare} $assigned {
+  dict set taken $spare 1
 }
 
 set record [open $reports/eco_assignment.txt w]
@@ -200,7 +257,7 @@ puts $record [format "%-36s %-28s %-32s %10s" "patch cell" "spare" "type" "dista
 foreach inst $stand_ins {
   set spare [dict get $assigned $inst]
   puts $record [format "%-36s %-28s %-32s %10.1f" [lindex [dict get $cell_of $inst] 0] [$spare getName] \
-    [[$spare getMaster] getName] [ord::dbu_to_microns [distance [inst_center $spare] [dict get $target $inst]]]]
+    [[$spare getMaster] getName] [ord::dbu_to_microns [distance [inst_center $spare] [dict get $wanted_place $inst]]]]
 }
 close $record
 foreach inst $stand_ins {
@@ -302,12 +359,14 @@ set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__buf_* */sky130_fd_sc_hd__bufbuf_
                              */sky130_fd_sc_hd__dly* */sky130_fd_sc_hd__inv_* */sky130_fd_sc_hd__clkinv*}]
 unset_dont_use [get_lib_cells [lmap size {1 2 4} {string cat */sky130_fd_sc_hd__buf_ $size}]]
 
+set buffer_reach [ord::microns_to_dbu 80]
 set buffer_rounds 0
-for {set round 0} {$round < 3} {incr round} {
+for {set round 0} {$round < 4} {incr round} {
   extract_parasitics -ext_model_file $::env(ECO_RCX_RULES)
   write_spef $reports/eco_metal.spef
   read_spef $reports/eco_metal.spef
   report_worst_slack -max -digits 3
+  report_checks -path_delay max -fields {slew cap fanout} -digits 3
 
   set before [dict create]
   foreach inst [$block getInsts] {
@@ -331,14 +390,18 @@ for {set round 0} {$round < 3} {incr round} {
   incr buffer_rounds
 
   set changed [dict create]
+  set taken_back 0
   foreach buffer $added {
     set master [[$buffer getMaster] getName]
     if {![regexp {__buf_(\d+)$} $master -> size]} {
       utl::error FLW 953 "repair added [$buffer getName] ($master), which no spare stands for"
     }
+    # A spare buffer stands in only within reach of the buffer's place, the
+    # wanted size or larger first; farther off it would lengthen the net
+    # that it was meant to split, so the buffer is then taken back.
     set best ""
     foreach spare_size {1 2 4} {
-      if {$spare_size < $size || ![dict exists $free sky130_fd_sc_hd__buf_$spare_size]} {
+      if {![dict exists $free sky130_fd_sc_hd__buf_$spare_size]} {
         continue
       }
       foreach spare [dict get $free sky130_fd_sc_hd__buf_$spare_size] {
@@ -346,18 +409,32 @@ for {set round 0} {$round < 3} {incr round} {
           continue
         }
         set gap [distance [inst_center $spare] [inst_center $buffer]]
-        if {$best eq "" || $gap < [lindex $best 0]} {
-          set best [list $gap $spare]
+        set cost [expr {$gap + ($spare_size < $size ? $buffer_reach : 0)}]
+        if {$gap <= $buffer_reach && ($best eq "" || $cost < [lindex $best 0])} {
+          set best [list $cost $spare $gap]
         }
       }
     }
-    if {$best eq ""} {
-      utl::error FLW 954 "no free spare buffer of size $size or more near [$buffer getName]"
-    }
-    set spare [lindex $best 1]
     set input [[$buffer findITerm A] getNet]
     set output [[$buffer findITerm X] getNet]
     odb::dbInst_destroy $buffer
+    dict set changed $input 1
+    dict set touched $input 1
+    if {$best eq ""} {
+      foreach iterm [$output getITerms] {
+        $iterm disconnect
+        $iterm connect $input
+      }
+      foreach bterm [$output getBTerms] {
+        $bterm disconnect
+        $bterm connect $input
+      }
+      odb::dbNet_destroy $output
+      incr taken_back
+      continue
+    }
+    lassign $best cost spare gap
+    set best [list $gap $spare]
     $spare setDoNotTouch 0
     foreach iterm [$spare getITerms] {
       if {[$iterm getSigType] ni {POWER GROUND} && [$iterm getNet] ne "NULL"} {
@@ -376,7 +453,8 @@ for {set round 0} {$round < 3} {incr round} {
     lappend used $spare
     dict set spare_cell $spare "repair buffer [ord::dbu_to_microns [lindex $best 0]] um from its place"
   }
-  route_metal [dict keys $changed] $reports
+  utl::info FLW 948 "round [expr {$round + 1}]: [expr {[llength $added] - $taken_back}] spare buffers used, $taken_back buffers without a spare in reach taken back"
+  route_metal [lmap net [dict keys $changed] {expr {[catch {$net getName}] ? [continue] : $net}}] $reports
 }
 utl::info FLW 955 "$buffer_rounds rounds of repair with spare buffers"
 

@@ -10,9 +10,9 @@
 set ::spare_contents [dict create \
   background {inv_2 1 inv_4 1 buf_2 1 buf_4 1 nand2_1 1 nand2_2 1 nor2_1 1 nor2_2 1 xor2_1 1 xnor2_1 1
               mux2_1 1 a21oi_1 1 o21ai_1 1 sdfxtp_1 1 diode_2 1} \
-  patch      {nand2_1 4 nand2_2 2 nand2_4 1 nor2_1 3 nor2_2 2 nor2_4 1 o21ai_1 3 o21ai_2 2 o21ai_4 1
-              a21oi_1 2 a21oi_2 2 a21oi_4 1 inv_1 2 inv_2 1 inv_4 1 xor2_1 2 xor2_2 1 xnor2_1 1 xnor2_2 1
-              mux2_1 1 mux2_2 1 buf_1 2 buf_2 2 buf_4 1 diode_2 2} \
+  patch      {nand2_1 1 nand2_2 10 nand2_4 1 nor2_1 1 nor2_2 7 nor2_4 1 o21ai_1 1 o21ai_2 8 o21ai_4 1
+              a21oi_1 1 a21oi_2 6 a21oi_4 1 inv_2 3 inv_4 1 xor2_2 3 xor2_4 1 xnor2_1 1 xnor2_2 2
+              mux2_2 1 buf_1 4 buf_2 10 buf_4 10 diode_2 3} \
   driver     {buf_2 1 buf_4 1 inv_2 1} \
   repeater   {buf_2 1 buf_4 2 inv_2 1 inv_4 1 diode_2 1} \
   flop       {sdfxtp_1 3 buf_2 1 diode_2 1}]
@@ -39,7 +39,7 @@ set ::spare_background_pitch {126 138}
 set ::spare_channel_pitch    220
 set ::spare_repeater_pitch   120
 set ::spare_driver_reach     25
-set ::spare_patch_pitch      100
+set ::spare_patch_offsets    {{-45 100} {45 100} {-45 165} {45 165}}
 set ::spare_flop_leaves      {4 2}
 
 # ----------------------------------------------------------------------------
@@ -184,15 +184,15 @@ proc spare_sites {} {
     }
   }
 
-  # Patch logic in a ring round the decided cells, and beside the write
-  # line. The middle of the ring stays free for a patch laid in as new
+  # Patch logic in a block north of the decided cells, and beside the write
+  # line. The block leaves the cells' own area to a patch laid in as new
   # cells (che-eco), three quarters of which lie within 48 um of the
-  # decided cells' mean: islands at 60 um pushed it out to -1.7 ns.
+  # decided cells' mean: islands over it pushed that patch to -1.7 ns.
   set decided [spare_mean [spare_match $::spare_decided_patterns]]
   set write [spare_mean [spare_match $::spare_write_patterns]]
-  set pitch [expr {$::spare_patch_pitch * $micron}]
-  foreach {dx dy} {-1 0 1 0 0 -1 0 1 -1 -1 1 -1 -1 1 1 1} {
-    lappend islands [list patch [list [expr {[lindex $decided 0] + $dx * $pitch}] [expr {[lindex $decided 1] + $dy * $pitch}]]]
+  foreach offset $::spare_patch_offsets {
+    lassign $offset dx dy
+    lappend islands [list patch [list [expr {[lindex $decided 0] + $dx * $micron}] [expr {[lindex $decided 1] + $dy * $micron}]]]
   }
   lappend islands [list patch $write]
 
