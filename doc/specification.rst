@@ -1126,8 +1126,8 @@ Island         Count    Cells                                                   
 =============  =======  ========================================================  ============================================
 Background     46       one of each logic type in sizes 1 or 2, buffers and       a pitch of about 126 by 138 um over the
                         inverters in sizes 2 and 4, one flop, one diode (15)      spine and of 220 um along the middle channel
-Patch          9        the erasure patch's types in sizes 1, 2 and 4,            a ring of eight at 100 um round the decided
-                        five buffers, two diodes (42)                             cells, and one beside the write line
+Patch          5        the erasure patch's types, mostly in size 2, with         a 2 by 2 block 100 to 165 um north of the
+                        24 buffers and three diodes (62)                          decided cells, and one beside the write line
 Driver         18       ``buf_2``, ``buf_4``, ``inv_2`` (3)                       beside each base driver of the patch, shared
                                                                                   by drivers within 25 um
 Repeater       14       ``buf_2``, two ``buf_4``, ``inv_2``, ``inv_4``,           every 120 um along the threshold run and the
@@ -1153,10 +1153,13 @@ W5, ``runs/spare_cells.rst``). Its need and the islands' count near each
 site are compared there. Spare cells are reported apart from the design's
 instances everywhere, like decaps, and are no part of the size estimate.
 
-The ring of patch islands leaves the middle free, because ``che-eco``
-places three quarters of its new cells within 48 um of the mean of the
-decided cells, and islands there pushed them out of reach of their
-timing.
+The patch block leaves the decided cells' own area free, because
+``che-eco`` places three quarters of its new cells within 48 um of their
+mean, and islands there pushed those cells out of reach of their timing.
+The block holds mostly size 2, as the trial sized the patch, and 96
+buffers, against the 42 that the trial placed beside the decided cells,
+because the spares stand farther from the patch's places than new cells
+would. The base carries 1,337 spares in 89 islands, 9,643 um2.
 
 15.2 Revision che-eco-metal
 ---------------------------
@@ -1164,15 +1167,18 @@ timing.
 ``che-eco-metal`` makes the change of section 14 in the metal layers
 alone. Its RTL and testbench are those of ``che-eco``. The revision's patch
 is written as a module of cell functions and mapped by synthesis onto the
-spare types. Each patch cell takes the nearest free spare of its function
-and wanted size to the place that ``che-eco``'s placement gives it, with
-sizes chosen by the distance to the loads as in ``che-eco`` but held at 4
-and below. The spares leave their tie nets and take the patch's nets, and
+spare types. Each patch cell first takes the nearest free spare of its
+function and wanted size to the place that ``che-eco``'s placement gives
+it, with sizes chosen by the distance to the loads as in ``che-eco`` but
+held at 4 and below. The cells are then drawn towards the spares of what
+they connect to, and the assignment with the shortest patch nets in
+twelve rounds is kept. The spares leave their tie nets and take the patch's nets, and
 the changed nets are routed on met1 to met4. A used spare flop takes its
 clock from a leaf of the decision path's gated clock, at most three a
 leaf and within 150 um of a register on it, and joins the nearest chain
-of that clock. Timing and slew are mended with spare buffers alone,
-antennas with metal bridges or spare diodes. All met1 to met4 fill is set
+of that clock. Timing and slew are mended with spare buffers alone, each
+within 80 um of the place that repair chose for it, and antennas with
+metal bridges or spare diodes. All met1 to met4 fill is set
 aside while the patch is routed and repaired and is then drawn again over
 the whole die, and li1 and met5 with their fill stay as the base drew
 them. No cell is added, moved, removed or resized.

@@ -81,7 +81,7 @@ METAL_INPUTS  = $(METAL_WORK)/patch.tcl $(filter-out $(ECO_WORK)/patch.tcl $(PRO
                 $(PROJECT_ROOT)/flow/eco_metal.tcl
 METAL_LAYOUT  = $(addprefix $(METAL_RESULTS)/6_final.,def odb v spef)
 
-.PHONY: eco-metal-layout eco-metal-cells eco-metal-equivalence eco-metal-scan-sim eco-metal-reset-sim \
+.PHONY: island-picture eco-metal-layout eco-metal-cells eco-metal-equivalence eco-metal-scan-sim eco-metal-reset-sim \
         eco-metal-figures eco-metal-density eco-metal-fill
 
 $(METAL_LAYOUT) &: $(METAL_RESULTS)/inputs/6_final
@@ -149,3 +149,16 @@ eco-metal-density: $(METAL_FINAL)/che.gds
 eco-metal-fill: $(METAL_FINAL)/che.def $(METAL_FINAL)/che.gds
 	$(call fill_rules,$(METAL_FINAL)/che.gds,$(METAL_REPORTS))
 	$(call fill_timing,$(METAL_FINAL)/che.def,$(METAL_REPORTS))
+
+# ----------------------------------------------------------------------------
+# Picture of one patch island, on the base and on the revision
+# ----------------------------------------------------------------------------
+PICTURE_ISLAND ?= 46
+
+island-picture: $(FINAL)/che.def $(METAL_FINAL)/che.def
+	for layout in base:$(FINAL)/che.def metal:$(METAL_FINAL)/che.def; do \
+	  PICTURE_DEF=$${layout#*:} PICTURE_FILE=$(METAL_REPORTS)/island_$${layout%%:*}.png PICTURE_ISLAND=$(PICTURE_ISLAND) \
+	    SRAM_LEF=$(RUNTIME_VIEWS)/$(SRAM).lef QT_QPA_PLATFORM=offscreen $(PINNED) $(PICTURE_EXE) -no_init -threads $(THREADS) -gui \
+	    -exit $(PROJECT_ROOT)/flow/island_picture.tcl > $(METAL_LOGS)/island_$${layout%%:*}.log 2>&1 || exit 1; \
+	  test -s $(METAL_REPORTS)/island_$${layout%%:*}.png || exit 1; \
+	done

@@ -1,10 +1,10 @@
 .. ============================================================================
-.. spare_cells.rst   Runs W5, SB1 to SB5, E24 to E27, X1, X2, spare cells
+.. spare_cells.rst   Runs W5, SB1 to SB6, E24 to E28, X1 to X6, spare cells
 .. ============================================================================
 
-===================================================================
-Runs W5, SB1 to SB5, E24 to E27, X1 and X2: spare cells in the base
-===================================================================
+=================================================================
+Runs W5, SB1 to SB6, E24 to E28 and X1 to X6: spare cells in the base
+=================================================================
 
 Release 1.3 closed ``che-eco`` with 187 new cells, which is a change made
 before the base's masks are cut. These runs size and place spare cells in
@@ -85,6 +85,10 @@ SB2           before detailed routing, patch islands on   43,575 of 43,712  E24:
               cells
 SB3           patch islands in a ring of 8 at 60 um       43,574 of 43,712  E25: 203 cells, -1.711 ns
 SB4           ring of 8 at 100 um                         43,577 of 43,712  E26: 193 cells, see below
+SB5           SB4 with the and2_0 swaps of R13            43,463 of 43,712  E27: 195 cells, see below
+SB6           four islands of 62, mostly size 2, in a     43,468 of 43,712  E28: 191 cells, see below
+              block 100 to 165 um north of the decided
+              cells
 ============  ==========================================  ===============  =======================
 
 In run SB1 the islands went in after the tree and its repair, and the
@@ -186,10 +190,21 @@ E24    SB2   272                    -0.900 ns               \-
 E25    SB3   203                    -1.711 ns               58
 E26    SB4   193                    -0.047 ns               51
 E27    SB5   195, and 1 resized     -0.181 ns               22
+E28    SB6   191, and 1 resized     -0.027 ns               28
 =====  ====  =====================  ======================  ==============
 
-Sign-off was not run on any of them, so the revision's bars on the new
-base (section 4 of the release) stay open.
+Sign-off of run E27 (run R15, 35 minutes) passed every check but
+``record``, whose figures were those of release 1.3::
+
+    FAIL  record       17 of 18 items passed, 0 s
+        fail eco_cells: 195, recorded as 187 (within 3.74)
+    figures: ... power_mw=148.42 ... setup_slack_ns=0.32519 hold_slack_ns=0.096135
+    SIGNOFF FAIL che-eco (not signed off): 30 passed; failed: record
+
+The patch paths, which the ECO's own extraction reads at -0.181 ns with
+the flow's constraints, meet at sign-off with more than +0.325 ns, the
+worst slack of the whole revision. Release 1.4's figures are written with
+``--record`` on the final base (section 6).
 
 4 Metal-only runs (runs X1 and X2)
 ==================================
@@ -218,6 +233,33 @@ for most of its logic, and the ring that leaves ``che-eco`` its room puts
 the spares twice as far from the patch's places as the grid of run SB2
 did. The island mix, and islands that serve both revisions, are the next
 change to the base.
+
+Runs X3 and X4 ran on a first form of the patch block with 12 buffers an
+island, and runs X5 and X6 on the base of run SB6, with 24. Each run
+changed one thing. The slack is the ECO's own, at the slow corner with the flow's
+constraints.
+
+=====  ==============================================  =============  ==========  =====================
+Run    Change                                          Before repair  End         Result
+=====  ==============================================  =============  ==========  =====================
+X3     patch block; cells drawn to the spares of       -6.591 ns      \-          stopped (FLW-0954)
+       what they connect to, eight rounds
+X4     the shortest of twelve rounds kept; a repair    -5.377 ns      -2.810 ns   78 buffers without a
+       buffer only within 80 um of a spare                                        spare in reach
+X5     24 buffers an island (SB6); size 4 for loads    -6.263 ns      -2.402 ns   ends, 263 spares
+       over 60 um                                                                 used
+X6     a spare below the wanted size costs 80 um a     -1.657 ns      -0.344 ns   ends, 249 spares
+       step                                                                       used, no slew miss
+=====  ==============================================  =============  ==========  =====================
+
+In run X3 the assignment swung between rounds (50 cells changed spare in
+the eighth), and the second repair round handed buffers to spares far
+from their places, which took the slack to -62 ns before a buffer found
+no spare. Run X5 showed the patch's worst path running through size-1
+spares of background islands, such as an ``a21oi_1`` 1.64 ns slow, which
+the penalty of run X6 keeps out. Run X6 changed no cell of the base,
+used 249 spares (145 patch cells and 104 repair buffers) and routed with
+metal bridges alone, with no antenna violation left.
 
 5 Not run
 =========
