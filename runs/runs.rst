@@ -129,6 +129,14 @@ E26    che-eco on SB4   ECO, routed    -0.047  \-      +0.343   \-        0     
 E27    che-eco on SB5   ECO, routed    -0.181  \-      +0.352   \-        0      366,388   ``spare_cells.rst``
 X1     metal on SB3     ECO, routed    -6.108  \-      \-       \-        0      \-        ``spare_cells.rst``
 X2     metal on SB4     ECO, routed    -12.33  \-      \-       \-        0      \-        ``spare_cells.rst``
+SB6    che, spares      route          \-      \-      \-       \-        0      368,431   ``spare_cells.rst``
+E28    che-eco on SB6   ECO, routed    -0.027  \-      +0.353   \-        0      366,388   ``spare_cells.rst``
+X3     metal on SB6a    ECO, routed    \-      \-      \-       \-        \-     \-        ``spare_cells.rst``
+X4     metal on SB6a    ECO, routed    -2.810  \-      \-       \-        0      \-        ``spare_cells.rst``
+X5     metal on SB6     ECO, routed    -2.402  \-      \-       \-        0      \-        ``spare_cells.rst``
+X6     metal on SB6     ECO, routed    -0.344  \-      +0.352   \-        0      \-        ``spare_cells.rst``
+X7     metal on SB6     slack, equiv   -0.009  -0.01   +0.085   \-        \-     \-        ``spare_cells.rst``
+R18    che, SB6         sign-off       +0.298  0.00    +0.094   \-        0      368,431   ``spare_cells.rst``
 =====  ===============  =============  ======  ======  =======  ========  =====  ========  ===========================
 
 Overflow at global route counts the gcell edges that run into the 20%
@@ -225,9 +233,11 @@ Run D2 redid the fill of the base on the routed layout of release 1.0 and
 gives sign-off's ``slack`` and ``drc`` checks alone. Run H3 gives the
 worst setup and hold of the hand-off view check, on the views' own
 extraction, over both revisions, both modes and three corners.
-Runs W5, E24 to E27, X1 and X2 give the slack of the ECO's own extraction
+Runs W5, E24 to E28 and X1 to X6 give the slack of the ECO's own extraction
 at the slow corner, and the routed bases of runs SB4 and SB5 that of the
-routed repair's. Run R13's DRC count is sign-off's 12 npc.2 markers.
+routed repair's. SB6a is the first form of the base of run SB6, with 12
+buffers an island. Run X7 gives sign-off's ``slack`` check alone on the
+layout of run X6, rebuilt on a new machine. Run R13's DRC count is sign-off's 12 npc.2 markers.
 Runs M1 to M12 checked that the build stages are judged by the content of
 their inputs. Runs M2, M5, M8, M10 and M12 ran no stage after every tracked
 file was touched. Run M4 was stopped in the ECO layout, and run M7 shows the

@@ -1,19 +1,19 @@
 name,figure,value
 che,bench_cycles_per_pair,2
 che,bench_latency_cycles,15
-che,cell_area_um2,515959
+che,cell_area_um2,525615
 che,core_area_um2,3.31138e+06
 che,die_area_um2,3.45539e+06
 che,excepted_endpoints,1881
 che,exceptions,14
-che,hold_slack_ns,0.092551
+che,hold_slack_ns,0.094006
 che,max_delays_ns,12.152
 che,period_ns,12.152
-che,power_mw,148.139
-che,setup_slack_ns,0.324396
+che,power_mw,148.156
+che,setup_slack_ns,0.297666
 che,synth_cells,35446
 che,timed_endpoints,31506
-che,wire_length_um,2.26949e+06
+che,wire_length_um,2.276e+06
 che-eco,bench_cycles_per_pair,2
 che-eco,bench_latency_cycles,15
 che-eco,cell_area_um2,517595

@@ -1,5 +1,5 @@
 .. ============================================================================
-.. spare_cells.rst   Runs W5, SB1 to SB6, E24 to E28, X1 to X6, spare cells
+.. spare_cells.rst   Runs W5, SB1 to SB6, E24 to E28, X1 to X7, R18, spare cells
 .. ============================================================================
 
 =================================================================
@@ -249,7 +249,7 @@ X4     the shortest of twelve rounds kept; a repair    -5.377 ns      -2.810 ns 
 X5     24 buffers an island (SB6); size 4 for loads    -6.263 ns      -2.402 ns   ends, 263 spares
        over 60 um                                                                 used
 X6     a spare below the wanted size costs 80 um a     -1.657 ns      -0.344 ns   ends, 249 spares
-       step                                                                       used, no slew miss
+       step                                                                       used, 45 slew misses
 =====  ==============================================  =============  ==========  =====================
 
 In run X3 the assignment swung between rounds (50 cells changed spare in
@@ -261,11 +261,75 @@ the penalty of run X6 keeps out. Run X6 changed no cell of the base,
 used 249 spares (145 patch cells and 104 repair buffers) and routed with
 metal bridges alone, with no antenna violation left.
 
-5 Not run
+5 Rebuilt on a new machine (runs X7 and R18)
+=============================================
+
+The machine was replaced, so the build of commit f024ec6 started from an
+empty folder at 8 threads: the base in 2 minutes 39 s, the islands as in
+run SB6 (1,337 spare cells in 89 islands, farthest 55.21 um from its
+centre), then ``che-eco`` (191 cells added, 1 resized, 28 diodes, own
+setup -0.027 ns, as in run E28) and ``che-eco-metal`` (249 spares used,
+own setup -0.344 ns, as in run X6) in 4 minutes 15 s.
+
+The last report of run X6's own timing lists 45 pins over the slew limit
+at the slow corner, which the table of section 4 had missed. Sign-off's
+``slack``, ``electrical``, ``equiv`` and ``gatesim`` checks then ran on
+``che-eco-metal`` alone (run X7)::
+
+    FAIL  electrical   9 of 19 items passed
+        fail slew/func/ss_100C_1v60: 45 pins over; worst spare_48_buf_1_2/A 3.482 ns (at most 0.5), spare_14_a21oi_1_0/Y 3.481 ns (at most 0.5)
+        fail capacitance/func/ss_100C_1v60: 1 pins over; worst spare_14_a21oi_1_0/Y 108.6 fF (at most 44.87)
+    FAIL  slack        44 of 45 items passed
+        fail setup/func/ss_100C_1v60: -0.008512 ns (at least 0), ici.decided_code_re[1]$_DFF_P_/Q to update.remodulated_rr[18]$_DFF_P_/D; 1 of 15266 endpoints miss
+    PASS  equiv        6 of 6 items passed, 34 s
+
+The slew misses have two causes. An ``a21oi_1`` of a background island,
+assigned to a patch cell that the penalty of run X6 could not place on a
+larger spare, drives 108.6 fF into another island; and four decided
+cells' flops (``ici.decided_cell_re[9]``, ``[6]``, ``ici.decided_code_re[1]``
+and ``[2]``) drive the patch's long runs and their base loads at 0.66 to
+1.57 ns. Repair took back 17 buffers that found no spare within 80 um of
+their place. The one setup miss is a base path from
+``ici.decided_code_re[1]``, slowed by the load that the patch puts on it.
+By the rule of the revision, both go into the island plan: more
+``buf_4`` and size-2 logic within 80 um of the decided cells, and a base
+laid out again. That relayout was not run in this session.
+
+Sign-off's equivalence check proves the routed metal-only netlist equal
+to the revision's synthesis. The project's own proof of that netlist
+against the revision's RTL (``make eco-metal-equivalence``) ended
+undecided at its budget of 1,800 s (exit 2): 70 compare points of
+``ici.tap_pair[0].term_im`` and ``update.partial_re`` were open, and 40
+register bits of the RTL (``combine.lower_re``, ``combine.lower_im``,
+``ici.tap_pair[0].lower_re``, ``ici.tap_pair[0].lower_im``,
+``update.sum_re``, ``update.sum_im``) found no partner, where the same
+proof of ``che-eco`` passes in under a minute. The cause was not found.
+The fill timing of ``che-eco-metal`` (``make eco-metal-fill``) read
+-0.243 ns of setup at the slow corner in the functional mode with the fill
+extracted, and +0.318 ns of hold.
+
+Sign-off of the base of run SB6 with ``--record`` (run R18, 15 minutes
+with 12 jobs) passed every check and wrote ``runs/signoff.csv``::
+
+    PASS  slack        45 of 45 items passed, 96 s
+    PASS  lvs          10 of 10 items passed, 650 s
+    PASS  drc          3 of 3 items passed, 867 s
+    figures: ... power_mw=148.16 ... setup_slack_ns=0.29767 hold_slack_ns=0.094006
+    SIGNOFF PASS che: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The project's own steps on the same build: utilization 51.47% with the
+spares apart (9,643 um2 in 89 islands), scan shift through all eight
+chains, the reset simulation, the fill check with no marker, and the fill
+timing at +0.163 ns of setup and +0.093 ns of hold pass; the window
+density fails as on release 1.3. On ``che-eco`` the own equivalence, cell
+count, scan and reset simulations and fill steps pass, and on
+``che-eco-metal`` the cell count (0 changed), the scan and reset
+simulations and the figures pass.
+
+6 Not run
 =========
 
-The metal-only revision has not closed, so sign-off, the proofs, the
-scan and reset simulations and the fill checks of ``che-eco-metal`` were
-not run. Sign-off of ``che-eco`` on the new base, ``make signoff`` from a
-clean checkout, the hand-off views, the release bars and Magic's rules
-were not run on it either.
+The metal-only revision has not closed, so its whole sign-off, its fill
+check and the hand-off views of all three configurations were not run on
+this base. ``make signoff`` from a clean checkout, the release bars and
+Magic's rules were not run on it either.
