@@ -137,6 +137,7 @@ X5     metal on SB6     ECO, routed    -2.402  \-      \-       \-        0     
 X6     metal on SB6     ECO, routed    -0.344  \-      +0.352   \-        0      \-        ``spare_cells.rst``
 X7     metal on SB6     slack, equiv   -0.009  -0.01   +0.085   \-        \-     \-        ``spare_cells.rst``
 R18    che, SB6         sign-off       +0.298  0.00    +0.094   \-        0      368,431   ``spare_cells.rst``
+R19    che-eco, SB6     sign-off       +0.296  0.00    +0.094   \-        0      366,388   ``spare_cells.rst``
 =====  ===============  =============  ======  ======  =======  ========  =====  ========  ===========================
 
 Overflow at global route counts the gcell edges that run into the 20%

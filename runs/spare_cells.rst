@@ -326,6 +326,22 @@ count, scan and reset simulations and fill steps pass, and on
 ``che-eco-metal`` the cell count (0 changed), the scan and reset
 simulations and the figures pass.
 
+Sign-off of ``che-eco`` on the same base (run R19, 15 minutes with 12
+jobs) failed one check by 4 ps::
+
+    FAIL  electrical   17 of 19 items passed, 117 s
+        fail slew/func/ss_100C_1v60: 2 pins over; worst load_slew84824/A 0.5042 ns (at most 0.5), eco_cell_119/Y 0.5042 ns (at most 0.5)
+    PASS  slack        45 of 45 items passed, 119 s
+    figures: ... power_mw=148.43 ... setup_slack_ns=0.29554 hold_slack_ns=0.094191 ... eco_cells=191
+    SIGNOFF FAIL che-eco (not signed off): 29 passed; failed: electrical
+
+The ECO's routed repair stops at the slew limit with no margin, so one
+patch cell and the repair buffer it drives end 4 ps over it on sign-off's
+extraction. The run's figures went into ``runs/signoff.csv`` with
+``--record`` and were taken out again, since they come from a failing
+run; the record keeps release 1.3's figures of ``che-eco``. The miss is
+row ``che-eco:electrical`` of ``signoff/pending``.
+
 6 Not run
 =========
 
