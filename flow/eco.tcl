@@ -326,58 +326,71 @@ route_touched [dict keys $touched] $reports
 # Repair on extracted wires
 # ----------------------------------------------------------------------------
 # The router lengthens some patch nets beyond the estimate, so the patch is
-# repaired once more on extracted wires, and what changed is routed again.
-extract_parasitics -ext_model_file $::env(ECO_RCX_RULES)
-write_spef $reports/eco_routed.spef
-read_spef $reports/eco_routed.spef
-global_route -start_incremental
-set sizes [dict create]
-foreach inst $created {
-  dict set sizes $inst [[$inst getMaster] getName]
-}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $sizes $inst]} {
-    $inst setPlacementStatus LOCKED
-  }
-}
+# repaired again on extracted wires, and what changed is routed again. The
+# routing of a repaired net can itself lengthen it: in run R19 one patch
+# cell and the buffer it drives ended 4 ps over the 0.5 ns slew limit at
+# sign-off after a single round. Rounds therefore go on, up to three, until
+# a round's repair changes no cell.
+#
 # The extraction uses the maximum-RC rules of sign-off's slow corner, so
 # the repair keeps only a 2% slew margin. On the flow's own rules nine patch
 # pins read 3% over the 0.5 ns limit at sign-off, and the 8% margin that
-# cleared them cost 21 buffers more. With these rules and no margin, two
-# pins still read 1% over the limit at sign-off.
-hold_base [expr {$repair_buffers eq "" ? $created : [lmap inst $created {expr {$inst in $patch_cells ? [continue] : $inst}}]}] $touched
-set before [llength [$block getInsts]]
-repair_design -slew_margin 2 -cap_margin 0
-if {$repair_buffers eq ""} {
-  repair_timing -setup -setup_margin 0.05 -skip_buffering -skip_gate_cloning -skip_pin_swap
-} else {
-  repair_timing -setup -setup_margin 0.05 -skip_gate_cloning -skip_pin_swap
-}
-release_base
-utl::info FLW 972 "routed repair added [expr {[llength [$block getInsts]] - $before}] cells"
+# cleared them cost 21 buffers more.
+set routed_slew_margin 2
+for {set round 1} {$round <= 3} {incr round} {
+  extract_parasitics -ext_model_file $::env(ECO_RCX_RULES)
+  write_spef $reports/eco_routed.spef
+  read_spef $reports/eco_routed.spef
+  utl::info FLW 977 "routed round $round: worst slew slack [format %.1f [expr {100.0 * [sta::max_slew_check_slack_limit]}]]% of the limit"
+  global_route -start_incremental
+  set sizes [dict create]
+  foreach inst $created {
+    dict set sizes $inst [[$inst getMaster] getName]
+  }
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $sizes $inst]} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  hold_base [expr {$repair_buffers eq "" ? $created : [lmap inst $created {expr {$inst in $patch_cells ? [continue] : $inst}}]}] $touched
+  set before [llength [$block getInsts]]
+  repair_design -slew_margin $routed_slew_margin -cap_margin 0
+  if {$repair_buffers eq ""} {
+    repair_timing -setup -setup_margin 0.05 -skip_buffering -skip_gate_cloning -skip_pin_swap
+  } else {
+    repair_timing -setup -setup_margin 0.05 -skip_gate_cloning -skip_pin_swap
+  }
+  release_base
+  utl::info FLW 972 "routed repair round $round added [expr {[llength [$block getInsts]] - $before}] cells"
 
-set retouched [dict create]
-set known [dict create]
-foreach inst $created {
-  dict set known $inst 1
-}
-patch_nets created retouched
-set changed [dict create]
-foreach inst $created {
-  if {![dict exists $sizes $inst] || [dict get $sizes $inst] ne [[$inst getMaster] getName]} {
-    foreach iterm [$inst getITerms] {
-      if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
-        dict set changed [$iterm getNet] 1
+  set retouched [dict create]
+  set known [dict create]
+  foreach inst $created {
+    dict set known $inst 1
+  }
+  patch_nets created retouched
+  set changed [dict create]
+  foreach inst $created {
+    if {![dict exists $sizes $inst] || [dict get $sizes $inst] ne [[$inst getMaster] getName]} {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+          dict set changed [$iterm getNet] 1
+        }
       }
     }
   }
+  if {![dict size $changed]} {
+    global_route -end_incremental
+    unlock_base
+    break
+  }
+  remove_fillers
+  clear_decaps [lmap inst $created {expr {[dict exists $known $inst] ? [continue] : $inst}}]
+  detailed_placement
+  unlock_base
+  check_placement -verbose
+  route_touched [dict keys $changed] $reports
 }
-remove_fillers
-clear_decaps [lmap inst $created {expr {[dict exists $known $inst] ? [continue] : $inst}}]
-detailed_placement
-unlock_base
-check_placement -verbose
-route_touched [dict keys $changed] $reports
 check_antennas
 
 # ----------------------------------------------------------------------------
