@@ -95,7 +95,7 @@ ECO_LAYOUT        = $(addprefix $(ECO_RESULTS)/6_final.,def odb v spef)
 
 $(ECO_LAYOUT) &: $(ECO_RESULTS)/inputs/6_final
 	mkdir -p $(ECO_REPORTS) $(ECO_LOGS)
-	rm -f $(ECO_RESULTS)/6_*
+	rm -f $(ECO_RESULTS)/6_* $(ECO_RESULTS)/inputs/6_final.gds
 	$(ECO_ENV) $(PINNED) $(OPENROAD_EXE) -exit -no_init -threads $(THREADS) \
 	  $(PROJECT_ROOT)/flow/eco.tcl > $(ECO_LOGS)/eco.log 2>&1 || { tail -20 $(ECO_LOGS)/eco.log; exit 1; }
 	grep -E 'FLW-0970|FLW-0969|^worst slack|DRC violations' $(ECO_LOGS)/eco.log

@@ -86,7 +86,7 @@ METAL_LAYOUT  = $(addprefix $(METAL_RESULTS)/6_final.,def odb v spef)
 
 $(METAL_LAYOUT) &: $(METAL_RESULTS)/inputs/6_final
 	mkdir -p $(METAL_REPORTS) $(METAL_LOGS)
-	rm -f $(METAL_RESULTS)/6_*
+	rm -f $(METAL_RESULTS)/6_* $(METAL_RESULTS)/inputs/6_final.gds
 	$(METAL_ENV) $(PINNED) $(OPENROAD_EXE) -exit -no_init -threads $(THREADS) \
 	  $(PROJECT_ROOT)/flow/eco_metal.tcl > $(METAL_LOGS)/eco_metal.log 2>&1 || { tail -20 $(METAL_LOGS)/eco_metal.log; exit 1; }
 	grep -E 'FLW-095[0-9]|^worst slack|DRT-9910' $(METAL_LOGS)/eco_metal.log
