@@ -34,11 +34,14 @@ judge() {
     verdicts+=("$name: ${verdict:-no verdict}")
 }
 
+# Twelve jobs take a whole run from about 35 minutes to 15
+jobs=12
+
 rm -rf build/che build/che-eco build/che-eco-metal build/signoff/che build/signoff/che-eco build/signoff/che-eco-metal
 
 # base
 step base-layout      make synth layout-final layout-picture
-step base-signoff     signoff run signoff/che.toml --out build/signoff/che
+step base-signoff     signoff run signoff/che.toml -j "$jobs" --out build/signoff/che
 judge base-signoff
 step base-figures     make -f flow/flow.mk final-utilization final-clocks
 step base-scan        make scan-sim SCAN_NETLIST=build/che/final/che.v
@@ -49,7 +52,7 @@ step base-fill-timing make -f flow/flow.mk final-fill-timing
 
 # revision
 step eco-layout       make eco-rtl eco-vectors eco-synth eco-patch eco-layout
-step eco-signoff      signoff run signoff/che_eco.toml --out build/signoff/che-eco
+step eco-signoff      signoff run signoff/che_eco.toml -j "$jobs" --out build/signoff/che-eco
 judge eco-signoff
 step eco-equivalence  make eco-equivalence
 step eco-figures      make eco-figures
@@ -61,7 +64,7 @@ step eco-reset        make eco-reset-sim
 
 # metal-only revision on the base's spares
 step metal-layout     make eco-spare-patch eco-metal-layout
-step metal-signoff    signoff run signoff/che_eco_metal.toml --out build/signoff/che-eco-metal
+step metal-signoff    signoff run signoff/che_eco_metal.toml -j "$jobs" --out build/signoff/che-eco-metal
 judge metal-signoff
 step metal-equivalence make eco-metal-equivalence
 step metal-cells      make eco-metal-cells
