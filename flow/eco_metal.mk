@@ -81,7 +81,7 @@ METAL_INPUTS  = $(METAL_WORK)/patch.tcl $(filter-out $(ECO_WORK)/patch.tcl $(PRO
                 $(PROJECT_ROOT)/flow/eco_metal.tcl
 METAL_LAYOUT  = $(addprefix $(METAL_RESULTS)/6_final.,def odb v spef)
 
-.PHONY: island-picture eco-metal-layout eco-metal-cells eco-metal-equivalence eco-metal-scan-sim eco-metal-reset-sim \
+.PHONY: island-picture eco-metal-layout eco-metal-cells eco-metal-layers eco-metal-equivalence eco-metal-scan-sim eco-metal-reset-sim \
         eco-metal-figures eco-metal-density eco-metal-fill
 
 $(METAL_LAYOUT) &: $(METAL_RESULTS)/inputs/6_final
@@ -130,6 +130,11 @@ eco-metal-cells: $(METAL_FINAL)/che.def
 # Checks of the metal-only revision
 # ----------------------------------------------------------------------------
 # The function is the revision's, so its synthesis and RTL serve the proofs
+# li1 and met5 as drawn in the base; the mcon cuts may change
+eco-metal-layers: $(FINAL)/che.gds $(METAL_FINAL)/che.gds
+	$(KLAYOUT_PY) $(PROJECT_ROOT)/scripts/layer_compare.py $^ --keep li1 met5 --show mcon --threads $(THREADS) \
+	  | tee $(METAL_REPORTS)/layers.txt; exit $${PIPESTATUS[0]}
+
 eco-metal-equivalence: $(METAL_FINAL)/che.v
 	$(ECO_SYNTH_MAKE) EQ_DIR=$(METAL_ROOT)/eq LAYOUT_NETLIST=$(METAL_FINAL)/che.v eq-synth eq-layout
 

@@ -68,6 +68,7 @@ step metal-signoff    signoff run signoff/che_eco_metal.toml -j "$jobs" --out bu
 judge metal-signoff
 step metal-equivalence make eco-metal-equivalence
 step metal-cells      make eco-metal-cells
+step metal-layers     make eco-metal-layers
 step metal-figures    make eco-metal-figures
 step metal-density    make eco-metal-density
 step metal-fill       make eco-metal-fill
