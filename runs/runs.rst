@@ -138,6 +138,17 @@ X6     metal on SB6     ECO, routed    -0.344  \-      +0.352   \-        0     
 X7     metal on SB6     slack, equiv   -0.009  -0.01   +0.085   \-        \-     \-        ``spare_cells.rst``
 R18    che, SB6         sign-off       +0.298  0.00    +0.094   \-        0      368,431   ``spare_cells.rst``
 R19    che-eco, SB6     sign-off       +0.296  0.00    +0.094   \-        0      366,388   ``spare_cells.rst``
+E29    che-eco, SB6     slack, drv     +0.296  \-      +0.094   \-        \-     366,388   ``spare_cells.rst``
+SB7    che, spares      route          \-      \-      \-       \-        \-     368,431   ``spare_cells.rst``
+E30    che-eco on SB7   ECO, routed    \-      \-      \-       \-        \-     366,388   ``spare_cells.rst``
+X8     metal on SB7     ECO, routed    -0.098  \-      +0.344   \-        \-     \-        ``spare_cells.rst``
+SB8    che, spares      route          \-      \-      \-       \-        \-     368,431   ``spare_cells.rst``
+E31    che-eco on SB8   ECO, routed    -0.028  \-      +0.350   \-        \-     366,388   ``spare_cells.rst``
+X9     metal on SB8     ECO, routed    -0.091  \-      +0.350   \-        \-     \-        ``spare_cells.rst``
+X9s    metal on SB8     slack, equiv   +0.304  0.00    +0.084   \-        \-     \-        ``spare_cells.rst``
+SB9    che, spares      route          \-      \-      \-       \-        \-     368,431   ``spare_cells.rst``
+E32    che-eco on SB9   ECO, routed    -0.287  \-      +0.352   \-        \-     366,388   ``spare_cells.rst``
+X10    metal on SB9     ECO, routed    +0.041  \-      +0.353   \-        \-     \-        ``spare_cells.rst``
 =====  ===============  =============  ======  ======  =======  ========  =====  ========  ===========================
 
 Overflow at global route counts the gcell edges that run into the 20%
@@ -239,6 +250,14 @@ at the slow corner, and the routed bases of runs SB4 and SB5 that of the
 routed repair's. SB6a is the first form of the base of run SB6, with 12
 buffers an island. Run X7 gives sign-off's ``slack`` check alone on the
 layout of run X6, rebuilt on a new machine. Run R13's DRC count is sign-off's 12 npc.2 markers.
+Run E29 gives sign-off's ``slack``, ``electrical`` and ``frozen`` checks
+alone on ``che-eco`` after the routed repair went to rounds. Runs SB7 to
+SB9 are trial bases with larger islands, laid out in a worktree of their
+own, and runs E30 to E32 and X8 to X10 give the ECO stage's own figures on
+them at the slow corner; the log of run E30 was overwritten, and its row
+keeps only its cell count in the record. Run X9s gives sign-off's
+``equiv``, ``slack``, ``electrical`` and ``frozen`` checks alone on the
+layout of run X9.
 Runs M1 to M12 checked that the build stages are judged by the content of
 their inputs. Runs M2, M5, M8, M10 and M12 ran no stage after every tracked
 file was touched. Run M4 was stopped in the ECO layout, and run M7 shows the

@@ -1,5 +1,5 @@
 .. ============================================================================
-.. spare_cells.rst   Runs W5, SB1 to SB6, E24 to E28, X1 to X7, R18, spare cells
+.. spare_cells.rst   Spare-cell runs of release 1.4
 .. ============================================================================
 
 =================================================================
@@ -342,7 +342,92 @@ extraction. The run's figures went into ``runs/signoff.csv`` with
 run; the record keeps release 1.3's figures of ``che-eco``. The miss is
 row ``che-eco:electrical`` of ``signoff/pending``.
 
-6 Not run
+6 Routed repair in rounds (run E29)
+===================================
+
+The ECO's repair on extracted wires ran once, so a net that it buffered
+or resized was routed again without being measured. Run R19 ended with
+one such pin 4 ps over the slew limit. ``flow/eco.tcl`` now extracts,
+repairs and routes the changed nets in rounds, up to three, and stops
+when a round's repair changes no cell. Run E29 rebuilt ``che-eco`` on the
+base of run SB6 with it. The worst slew of each round, on the maximum-RC
+extraction before its repair, read -20.0%, -13.4% and +2.3% of the limit,
+and the rounds added 15, 2 and 0 cells. Sign-off's ``electrical``,
+``slack`` and ``frozen`` checks then ran alone on the new layout::
+
+    FAIL  electrical   19 of 20 items passed, 66 s
+        fail pending/*: nothing fails under the pending row che-eco:electrical: remove the row
+    PASS  slack        45 of 45 items passed, 67 s
+    PASS  frozen       5 of 5 items passed, 76 s
+    figures: period_ns=12.152 setup_slack_ns=0.29554 hold_slack_ns=0.094191
+
+The only failure is the row that the fix made empty, which was removed.
+
+======================  ===================  ===================
+Figure                  Run R19              Run E29
+======================  ===================  ===================
+Cells added             191                  193
+Antenna diodes          28                   28
+Slew over the limit     2 pins, 0.5042 ns    none
+Setup, hold             +0.296, +0.094 ns    +0.296, +0.094 ns
+======================  ===================  ===================
+
+7 Larger islands (runs SB7 to SB9)
+==================================
+
+Run X7 named two causes of the metal-only revision's misses: too few
+``buf_4`` beside the decided cells, and no larger spare within the
+assignment's reach of some patch cells. Three bases were laid out with
+more buffers, each followed by ``che-eco`` and ``che-eco-metal``, in a
+worktree of their own at 8 threads. The metal-only script now also logs
+the place of each repair buffer that finds no spare within 80 um.
+
+=====  ==================================================  =============  ==========  ============
+Base   Change to the island plan of run SB6                Spares, um2    che-eco     Metal-only
+                                                                          cells       own setup
+=====  ==================================================  =============  ==========  ============
+SB7    driver islands within 10 um (28), two ``buf_4``     1,451, 10,399  218 (E30)   -0.098 ns
+       each; two ``buf_4`` in each background island                                  (X8)
+SB8    driver islands within 25 um (18), three ``buf_4``   1,489, 10,784  207 (E31)   -0.091 ns
+       each; size-2 logic in the repeater islands; two                                (X9)
+       ``buf_4`` in each background island
+SB9    as SB8 with one ``buf_4`` in each background        1,443, 10,439  203 (E32)   +0.041 ns
+       island                                                                          (X10)
+=====  ==================================================  =============  ==========  ============
+
+On the base of run SB8 the repair used 31 of the 54 ``buf_4`` of the
+driver islands and 7 of the 92 of the background islands, and only two
+buffers found no spare in reach, at (1266, 496) and (982, 1065) um.
+Sign-off's ``equiv``, ``slack``, ``electrical`` and ``frozen`` checks ran
+alone on run X9 (run X9s)::
+
+    PASS  equiv        6 of 6 items passed, 53 s
+    FAIL  electrical   17 of 19 items passed, 71 s
+        fail slew/func/ss_100C_1v60: 4 pins over; worst spare_47_inv_2_2/A 0.5814 ns (at most 0.5), spare_24_buf_4_0/X 0.5715 ns (at most 0.5)
+    PASS  slack        45 of 45 items passed, 71 s
+    FAIL  frozen       8 of 9 items passed, 83 s
+        fail layer/li1: 729 changes: _04671_ (L1M1_PR new at 1207.27 619.31), ...
+    figures: period_ns=12.152 setup_slack_ns=0.30417 hold_slack_ns=0.084201
+
+The larger islands thus close the metal-only revision's setup (-0.009 ns
+on run X7, +0.304 ns here) and leave four slew pins on the one net whose
+repair buffer found no spare. The same islands take free sites beside the
+decided cells, where ``che-eco`` places its patch, and its repair then
+added more buffers: 203 to 218 cells against the bar of 200, where the
+base of run SB6 gives 193. No base of the three serves both revisions, so
+the base stays that of run SB6, and the trials are not merged.
+
+Every failure of ``layer/li1`` is an mcon cut, the ``L1M1_PR`` via
+between li1 and met1, which the check counts as a change of li1 although
+the revision must route on mcon. ``scripts/layer_compare.py`` compares
+each datatype of li1 and met5 with the base's GDS by XOR. On run X9 it
+found no change on li1 (67/20 and 67/16) or met5, and 52.4 um2 of
+changed mcon (67/44) in 33 tiles of 100 um. Given ``che-eco``, which adds
+cells, it fails with 1,310 um2 of changed li1. The check is ``make
+eco-metal-layers``, and row ``che-eco-metal:frozen:layer/li1`` of
+``signoff/pending`` gives the reason.
+
+8 Not run
 =========
 
 The metal-only revision has not closed, so its whole sign-off, its fill
