@@ -95,10 +95,9 @@ synth-taps: $(addsuffix /che.v,$(TAPS_DIRS))
 EQ_DIR         ?= build/eq
 LAYOUT_NETLIST ?= build/che/final/che.v
 
-# words: folder, job; the inputs lie in the folder's in/ beforehand
+# words: folder, job; the netlists and stages lie in the folder's in/ beforehand
 define prove
 	cp $(2) $(1)/job.yaml
-	cp -r $(SYNTH_DIR)/stages $(1)/in/stages
 	cp $(CELL_LIB) $(1)/in/cells.lib
 	cp $(SRAM_LIB) $(1)/in/sram.lib
 	cd $$(realpath $(1)) && start=$$(date +%s) && \
@@ -116,12 +115,16 @@ $(EQ_DIR)/synth/passed: $(EQ_DIR)/inputs/synth
 	rm -rf $(@D)
 	mkdir -p $(@D)/in
 	cp $(SYNTH_DIR)/reference.v $(SYNTH_DIR)/reference.v.boxes $(SYNTH_DIR)/che.v $(@D)/in/
+	cp -r $(SYNTH_DIR)/stages $(@D)/in/stages
 	$(call prove,$(@D),$(TOOLS_DIR)/eqcheck.yaml)
 
 $(EQ_DIR)/inputs/synth: $(SYNTH_DIR)/che.v $(TOOLS_DIR)/eqcheck.yaml $(CELL_LIB) $(SRAM_LIB) FORCE
 	$(call inputs,EQCHECK,prove,$(PROOF_FILES))
 
-# scan_out goes from the reference and from a copy of the netlist
+# scan_out goes from the reference and from a copy of the netlist. The
+# stages' ladder names registers by their instances in synthesis, and a
+# metal-only ECO puts new ones on spare flops of other names, so the copy of
+# the ladder follows the netlist.
 $(EQ_DIR)/layout/passed: $(EQ_DIR)/inputs/layout
 	rm -rf $(@D)
 	mkdir -p $(@D)/in
@@ -129,10 +132,12 @@ $(EQ_DIR)/layout/passed: $(EQ_DIR)/inputs/layout
 	    --findings $(@D)/reference.findings -o $(@D)/in/reference.v $(RTL_FILES) 2> $(@D)/reference.log
 	grep -E '^(x|z|undriven|latch|full_case|parallel_case) ' $(@D)/reference.findings || true
 	$(PYTHON) $(TOOLS_DIR)/strip_outputs.py --top che --port scan_out $(LAYOUT_NETLIST) $(@D)/in/che.v
+	cp -r $(SYNTH_DIR)/stages $(@D)/in/stages
+	$(PYTHON) $(TOOLS_DIR)/layout_ladder.py $(@D)/in/stages/ladder.txt $(@D)/in/che.v
 	$(call prove,$(@D),$(TOOLS_DIR)/eqcheck_layout.yaml)
 
 $(EQ_DIR)/inputs/layout: $(LAYOUT_NETLIST) $(SYNTH_DIR)/che.v $(RTL_FILES) $(TOOLS_DIR)/eqcheck_layout.yaml \
-                         $(TOOLS_DIR)/strip_outputs.py $(CELL_LIB) $(SRAM_LIB) FORCE
+                         $(TOOLS_DIR)/strip_outputs.py $(TOOLS_DIR)/layout_ladder.py $(CELL_LIB) $(SRAM_LIB) FORCE
 	$(call inputs,ICI_TAPS GATESYN EQCHECK,prove,$(SYNTH_DIR)/stages)
 
 eq-synth: $(EQ_DIR)/synth/passed
