@@ -149,6 +149,7 @@ X9s    metal on SB8     slack, equiv   +0.304  0.00    +0.084   \-        \-    
 SB9    che, spares      route          \-      \-      \-       \-        \-     368,431   ``spare_cells.rst``
 E32    che-eco on SB9   ECO, routed    -0.287  \-      +0.352   \-        \-     366,388   ``spare_cells.rst``
 X10    metal on SB9     ECO, routed    +0.041  \-      +0.353   \-        \-     \-        ``spare_cells.rst``
+X11    metal on SB6     equivalence    \-      \-      \-       \-        \-     \-        ``spare_cells.rst``
 =====  ===============  =============  ======  ======  =======  ========  =====  ========  ===========================
 
 Overflow at global route counts the gcell edges that run into the 20%
@@ -257,7 +258,8 @@ own, and runs E30 to E32 and X8 to X10 give the ECO stage's own figures on
 them at the slow corner; the log of run E30 was overwritten, and its row
 keeps only its cell count in the record. Run X9s gives sign-off's
 ``equiv``, ``slack``, ``electrical`` and ``frozen`` checks alone on the
-layout of run X9.
+layout of run X9. Run X11 proved the routed metal-only netlist of run X6
+equal to the revision's RTL.
 Runs M1 to M12 checked that the build stages are judged by the content of
 their inputs. Runs M2, M5, M8, M10 and M12 ran no stage after every tracked
 file was touched. Run M4 was stopped in the ECO layout, and run M7 shows the

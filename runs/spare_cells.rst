@@ -303,7 +303,35 @@ undecided at its budget of 1,800 s (exit 2): 70 compare points of
 register bits of the RTL (``combine.lower_re``, ``combine.lower_im``,
 ``ici.tap_pair[0].lower_re``, ``ici.tap_pair[0].lower_im``,
 ``update.sum_re``, ``update.sum_im``) found no partner, where the same
-proof of ``che-eco`` passes in under a minute. The cause was not found.
+proof of ``che-eco`` passes in under a minute.
+
+Run X11 found the cause. The proof takes as its guide the register record
+of the revision's synthesis, which names each register by its instance in
+that netlist. The metal-only ECO put ``erasure.skip_line[1]`` to ``[5]``
+on the spare flops ``spare_21``, ``spare_23``, ``spare_24``, ``spare_88``
+and ``spare_25`` (``sdfxtp_1_0``), whose outputs carry the registers'
+names but whose instances keep their own. With five instances of the
+record missing from the netlist, the checker gave up the record as a
+whole (27,639 compare points undecided on it) and went on from the
+netlists alone, which could not relate the base's products to the RTL
+within the budget. The base's record fared the same, and neither the spare
+cells nor the rest of the base netlist were at fault: the ECO changed no
+base cell but 24 input and scan connections, and with the same five
+instances renamed, or with the five rows of the record pointed at the
+spare flops, the proof passed in 16 s. The equivalence rule now points
+each such row of the job's copy of the record at the flop that drives the
+register's net. ``make eco-metal-equivalence`` proved the routed
+metal-only netlist equal to the revision's RTL in 18 s (and the revision's
+synthesis in 19 s), with the job, constants and budget as before, and
+``make eco-equivalence`` still proves ``che-eco`` in 19 s with no row
+moved. Two copies of the metal-only netlist with one patch connection
+changed still fail the same rule. With the data pin of
+``update.write_line[19]`` taken from the patch's last inverter to its
+input, the proof found a difference in 77 s (exit 1), with a trace of
+3,246 cycles to an SRAM select, and named that flop and the ``nand2``
+before the inverter. With the inputs ``A1`` and ``B1`` of the patch's
+``a21oi`` on ``spare_50`` swapped, it ended undecided after 452 s (exit
+2), which the rule counts as a failure as well.
 The fill timing of ``che-eco-metal`` (``make eco-metal-fill``) read
 -0.243 ns of setup at the slow corner in the functional mode with the fill
 extracted, and +0.318 ns of hold.
