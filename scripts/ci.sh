@@ -32,6 +32,11 @@ fails() {
     ! "$@"
 }
 
+# sign-off configurations of the base and both revisions
+for config in che che_eco che_eco_metal; do
+    step "config-$config" signoff validate "signoff/$config.toml"
+done
+
 # vectors and model
 step vectors        make vectors-check
 step model          make model-test
@@ -39,8 +44,10 @@ step model          make model-test
 # own checks seen to fail on bad inputs
 step reserved-bad   fails python3 scripts/check_reserved.py tests/cases/reserved_missing.v
 
-# bench and mutants
+# bench and mutants of the base and of the revision, whose function the
+# metal-only revision shares
 step function       make function
+step eco-function   make eco-function
 
 # synthesis and equivalence
 step synthesis      make synth
