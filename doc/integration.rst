@@ -253,23 +253,47 @@ section 13). The threshold runs through the existing ring, configurations
 and capture register, so the revision has no new port or crossing.
 
 A revision is chosen by taking all of its views together, from
-``build/handoff/che`` or ``build/handoff/che-eco``. Both fit the same slot
-and pin plan, so the chip floorplan does not change between them, but the
-GDS, netlists, SPEF and timing models of one revision must not be mixed
-with those of the other.
+``build/handoff/che``, ``build/handoff/che-eco`` or
+``build/handoff/che-eco-metal``. All three fit the same slot and pin plan,
+so the chip floorplan does not change between them, but the GDS,
+netlists, SPEF and timing models of one revision must not be mixed with
+those of another.
 
-The base carries 1,329 spare cells in 93 islands, each tied low through
-its own ``conb_1`` (specification, section 15). They stand over the spine
-on a pitch of about 126 by 138 um, along the middle channel every 220 um,
-in a ring round the decided-cell registers of the canceller, beside every
-base driver of the erasure patch, every 120 um along the patch's long
-runs and beside six leaves of the decision path's gated clock. A change
-made before the base's masks are cut takes ``che-eco``, which adds cells.
-A change made after it must take a metal-only revision on the spares,
-``che-eco-metal``, which shares every cell and the li1 and met5 layers
-with the base and changes met1 to met4 and their vias alone. That
-revision has not closed yet (``signoff/pending``, row ``che-eco-metal``),
-so only ``che`` and ``che-eco`` are delivered.
+The base carries 1,337 spare cells in 89 islands, 9,643 um2 in all, each
+island tied low through its own ``conb_1`` (specification, section 15).
+The following table gives where they stand. Their flip-flops are on no
+scan chain and no clock tree.
+
+==========  =======  ==================================================
+Islands     Count    Place
+==========  =======  ==================================================
+background  46       over the spine on a pitch of about 126 by 138 um,
+                     and along the middle channel every 220 um
+patch       5        four in a block 100 to 165 um north of the decided
+                     cells of the canceller, one at the write line
+driver      18       beside every base driver of the erasure patch,
+                     shared within 25 um
+repeater    14       every 120 um along the patch's runs from the
+                     threshold bits to the decided cells and on to the
+                     write line
+flop        6        beside registers of six leaves of the decision
+                     path's gated clock, three flip-flops each
+==========  =======  ==================================================
+
+A change made before the base's masks are cut takes ``che-eco``, which
+adds cells. A change made after it takes the metal-only revision
+``che-eco-metal``, which uses the spares and adds, moves, removes and
+resizes no cell. Sign-off's frozen check of that revision compares it with
+the routed base and finds the cells, their places, the fill cells, the
+pins, their order, the outline and the clock tree unchanged, the clock
+tree except for the spare flip-flops that join its leaves, and met5
+unchanged. The revision changes met1 to met4 with their vias and the
+mcon cuts. The check counts each new mcon cut as a change of li1, while
+the drawn li1 is the base's (``make eco-metal-layers``, and row
+``che-eco-metal:frozen:layer/li1`` of ``signoff/pending``). That
+revision has not closed (row ``che-eco-metal``), so only ``che`` and
+``che-eco`` are delivered for tape-out, and its views are for
+planning.
 
 10 Fill and density
 ===================
@@ -361,17 +385,16 @@ The following points rest on estimates or were not checked.
   the exceptions given with ``-to`` (the false paths to ``scan_out``), so
   those arcs are tighter than the block's own constraints.
 * The view check covers pins, edges, order and outline, and times each
-  mode on the views' SPEF. Since run H6 that SPEF is byte for byte the one
-  that sign-off extracted in run R2, at every corner and for both
-  revisions. On the ten worst setup endpoints of each revision at the
-  slow corner, the views' session is pessimistic by 1 to 2 ps against
-  sign-off (+0.328 ns against +0.329 ns for ``che`` and +0.325 ns against
-  +0.326 ns for ``che-eco``). The rest comes from the timer of the views'
-  sessions, which gave that much less slack on the same parasitics,
-  constraints and libraries. Before run H6 the views' own extraction read
-  11% more capacitance and was pessimistic by up to 0.28 ns (run H5).
-* The GDS of each revision is the one that sign-off's DRC and LVS read in
-  the clean build of release 1.2 (run R4).
+  mode on the views' SPEF. In run H9 that SPEF differed from the one that
+  sign-off extracted in run R20 only in its date line, at every corner and
+  for all three configurations. The check gave the worst setup in mode
+  ``func`` at the slow corner as +0.297 ns for ``che``, +0.295 ns for
+  ``che-eco`` and -0.010 ns for ``che-eco-metal``, against sign-off's
+  +0.298 ns, +0.296 ns and -0.009 ns. The rest comes from the timer of
+  the views' sessions. Before run H6 the views' own extraction read 11%
+  more capacitance and was pessimistic by up to 0.28 ns (run H5).
+* The GDS of each configuration is the one that sign-off's DRC and LVS
+  read in the clean build of release 1.4 (run R20).
 * The abstract's antenna figures are the writer's and were not checked
   against a top.
 * The chip's drop on its own grid up to the block's straps was not
@@ -383,8 +406,7 @@ The following points rest on estimates or were not checked.
   typical corner, and the pin of ``clk_ring`` within 1 ps. Port paths can
   differ from sign-off's by that much, and were not compared path by path.
 * The timing figures of sections 5 and 6 were read from the views of run
-  H7 (the layouts of release 1.2: the base that runs F7 and R4 signed off,
-  and its ECO of runs E19 and R4) by ``make integration-figures``. On
-  these views the check timed the worst setup in mode ``func`` at the
-  slow corner at +0.328 ns for ``che`` and +0.322 ns for ``che-eco``,
-  against sign-off's +0.329 ns and +0.323 ns in run R4.
+  H9 (the layouts of run R20) by ``make integration-figures``. The
+  metal-only revision's views are of a configuration that has not closed,
+  and the least period of its slow model (12.16 ns) is over the clock's
+  12.152 ns.
