@@ -16,17 +16,33 @@ che,timed_endpoints,31506
 che,wire_length_um,2.276e+06
 che-eco,bench_cycles_per_pair,2
 che-eco,bench_latency_cycles,15
-che-eco,cell_area_um2,517595
+che-eco,cell_area_um2,527322
 che-eco,core_area_um2,3.31138e+06
 che-eco,die_area_um2,3.45539e+06
-che-eco,eco_cells,187
+che-eco,eco_cells,193
 che-eco,excepted_endpoints,1881
 che-eco,exceptions,14
-che-eco,hold_slack_ns,0.092625
+che-eco,hold_slack_ns,0.094191
 che-eco,max_delays_ns,12.152
 che-eco,period_ns,12.152
-che-eco,power_mw,148.388
-che-eco,setup_slack_ns,0.322053
+che-eco,power_mw,148.426
+che-eco,setup_slack_ns,0.29554
 che-eco,synth_cells,34969
 che-eco,timed_endpoints,31526
-che-eco,wire_length_um,2.28769e+06
+che-eco,wire_length_um,2.29607e+06
+che-eco-metal,bench_cycles_per_pair,2
+che-eco-metal,bench_latency_cycles,15
+che-eco-metal,cell_area_um2,525615
+che-eco-metal,core_area_um2,3.31138e+06
+che-eco-metal,die_area_um2,3.45539e+06
+che-eco-metal,eco_cells,0
+che-eco-metal,excepted_endpoints,1881
+che-eco-metal,exceptions,14
+che-eco-metal,hold_slack_ns,0.084611
+che-eco-metal,max_delays_ns,12.152
+che-eco-metal,period_ns,12.152
+che-eco-metal,power_mw,148.562
+che-eco-metal,setup_slack_ns,-0.008512
+che-eco-metal,synth_cells,34969
+che-eco-metal,timed_endpoints,31526
+che-eco-metal,wire_length_um,2.30466e+06
