@@ -1,10 +1,142 @@
 .. ============================================================================
-.. release.rst   Clean builds of both revisions, releases 1.0 to 1.3
+.. release.rst   Clean builds and release bars, releases 1.0 to 1.4
 .. ============================================================================
 
 ===================================================
-Releases 1.0 to 1.3: ``make signoff`` from clean
+Releases 1.0 to 1.4: ``make signoff`` from clean
 ===================================================
+
+0 Release 1.4
+=============
+
+``make signoff`` ran once on a fresh clone of commit 0614bb4 (run R20),
+with an empty build folder. It started at 18:50 and ended at 19:56, 66
+minutes on 15 cores, with every step run to its end and each sign-off run
+given 12 jobs. A first start of the same run on commit 4830c31 was stopped
+in the base's sign-off, once the metal-only revision's own proof had been
+mended (run X11), so that the clean run would carry the mend. The build
+of every layout used 8 threads.
+
+0.1 Steps
+---------
+
+The following table gives each step of ``scripts/signoff.sh`` with its
+time and outcome.
+
+==================  =======  ===============================================
+Step                Time s   Outcome
+==================  =======  ===============================================
+base-layout         117      synthesis, layout with spares, decaps and
+                             track fill, picture
+base-signoff        854      SIGNOFF PASS: 30 checks passed
+base-figures        9        utilization 51.47%, spares apart (9,643 um2)
+base-scan           5        8 of 8 chains
+base-reset          1        5 of 5 checks on the RTL and the routed netlist
+base-density        50       fails: diffusion, met3 and met4 under their
+                             minimum over the spine, and every layer but
+                             met5 over the SRAMs (open rows)
+base-fill-check     37       no marker on li1 to met4
+base-fill-timing    173      +0.163 ns setup, +0.093 ns hold, both modes
+eco-layout          103      193 cells added, none moved, 28 antenna diodes
+eco-signoff         904      SIGNOFF FAIL on ``record`` alone (193 cells
+                             against release 1.3's 187); 30 checks passed
+eco-equivalence     49       the revision's synthesis and its routed
+                             netlist each proved equal to its RTL (16 s
+                             and 18 s)
+eco-figures         10       utilization 51.63%
+eco-density         43       fails as the base's does
+eco-fill            225      no fill marker; +0.161 ns setup, +0.093 ns
+                             hold with the fill extracted
+eco-cells           5        193 cells added and moved of at most 200
+eco-scan            13       8 of 8 chains
+eco-reset           12       5 of 5 checks
+metal-layout        102      145 patch cells and 104 repair buffers on
+                             249 spares, no cell added, moved, removed or
+                             resized
+metal-signoff       895      SIGNOFF FAIL: frozen (li1), slack, electrical
+                             and record failed, 27 checks passed
+metal-equivalence   44       the routed netlist proved equal to the RTL
+metal-cells         6        0 cells added, moved, removed or resized
+metal-layers        18       li1 and met5 unchanged, mcon changed over
+                             53.6 um2
+metal-figures       9        utilization 51.47%
+metal-density       33       fails as the base's does
+metal-fill          211      no fill marker; -0.243 ns setup at the slow
+                             corner in mode func with the fill extracted
+metal-scan          15       8 of 8 chains
+metal-reset         13       5 of 5 checks
+==================  =======  ===============================================
+
+The figures of each configuration's sign-off in run R20::
+
+    che:           power_mw=148.16 setup_slack_ns=0.29767 hold_slack_ns=0.094006
+    che-eco:       power_mw=148.43 setup_slack_ns=0.29554 hold_slack_ns=0.094191 eco_cells=193
+    che-eco-metal: power_mw=148.56 setup_slack_ns=-0.008512 hold_slack_ns=0.084611 eco_cells=0
+
+The metal-only revision's failures in run R20 are those of run X7, with
+the frozen check added, which no earlier run of it had reached::
+
+    FAIL  electrical   9 of 19 items passed, 86 s
+        fail slew/func/ss_100C_1v60: 45 pins over; worst spare_48_buf_1_2/A 3.482 ns (at most 0.5), spare_14_a21oi_1_0/Y 3.481 ns (at most 0.5)
+    FAIL  slack        44 of 45 items passed, 88 s
+        fail setup/func/ss_100C_1v60: -0.008512 ns (at least 0), ici.decided_code_re[1]$_DFF_P_/Q to update.remodulated_rr[18]$_DFF_P_/D; 1 of 15266 endpoints miss, by 0.008512 ns in all
+    FAIL  frozen       8 of 9 items passed, 198 s
+        fail layer/li1: 766 changes: _00567_ (L1M1_PR new at 1125.85 517.31), ...
+    ERROR record       0 of 1 items passed, 0 s
+        error run: runs/signoff.csv has no row for che-eco-metal: run once with --record, and commit it
+
+Its ``drc``, ``lvs``, ``antenna``, ``routing``, ``equiv``, ``gatesim`` and
+``rtl`` checks pass. Every failure but ``record`` is a row of
+``signoff/pending``.
+
+0.2 Records, release bars and views
+-----------------------------------
+
+The sign-off command then ran in a clone of the same commit on the
+layouts of run R20, one whole run at a time with 12 jobs. With
+``--record`` it wrote each configuration's figures into
+``runs/signoff.csv``, and under the release bars it judged the two
+configurations that have no open row of the command. The following table
+gives the runs.
+
+=====  =================  =============  ======  =============================================
+Run    Configuration      Options        Time s  Verdict
+=====  =================  =============  ======  =============================================
+R21    ``che``            ``--record``   825     SIGNOFF PASS, 29 checks, 15 figures written
+R22    ``che-eco``        ``--record``   903     SIGNOFF PASS, 30 checks, 16 figures written,
+                                                 ``eco_cells`` 187 to 193
+R23    ``che-eco-metal``  ``--record``   927     SIGNOFF FAIL on frozen, slack and electrical,
+                                                 27 checks passed, 16 figures written
+R24    ``che``            ``--release``  869     SIGNOFF PASS, 30 checks
+R25    ``che-eco``        ``--release``  901     SIGNOFF PASS, 31 checks
+=====  =================  =============  ======  =============================================
+
+Run R23 read the rows of ``signoff/pending`` of commit 0614bb4, which
+held the metal-only revision under a row of the project's own, so its
+verdict is FAIL. The rows keyed by check that followed
+(``che-eco-metal:slack``, ``:electrical`` and ``:frozen:layer/li1``) list
+the same three failures. The figures of ``che-eco-metal`` in the record
+are those of a configuration that has not closed.
+
+``make handoff`` in the same clone wrote and checked the views of all
+three configurations in 6 minutes (run H9): 20 of 20 view checks passed
+on each. Its SPEF differs from sign-off's extraction of run R20 only in
+the date line, at each corner, and it timed the worst setup in mode
+``func`` at the slow corner at +0.297 ns, +0.295 ns and -0.010 ns for
+``che``, ``che-eco`` and ``che-eco-metal``. The layout picture and the
+island pictures of run R20 are the same files, byte for byte, as those
+committed from run SB6.
+
+The test command of continuous integration (``.ci/run``) passed on a
+clone of commit 50c0195 with an empty ``HOME``, 22 steps in 12 minutes
+while sign-off runs shared the machine.
+
+Magic's full rules were started once on the base of run R20 (run F-M2),
+alongside the runs above, through sign-off's ``drc`` check with
+``[decks] magic`` set in a configuration outside the repository and
+patience 3, which allows Magic 180 minutes. Magic read the flattened
+646 MB GDS in about 3 minutes and was still checking it 149 minutes in,
+when this record was written.
 
 1 Release 1.3
 =============

@@ -150,6 +150,14 @@ SB9    che, spares      route          \-      \-      \-       \-        \-    
 E32    che-eco on SB9   ECO, routed    -0.287  \-      +0.352   \-        \-     366,388   ``spare_cells.rst``
 X10    metal on SB9     ECO, routed    +0.041  \-      +0.353   \-        \-     \-        ``spare_cells.rst``
 X11    metal on SB6     equivalence    \-      \-      \-       \-        \-     \-        ``spare_cells.rst``
+R20    all, 0614bb4     sign-off       -0.009  -0.01   +0.085   \-        0      368,431   ``release.rst``
+R21    che, 0614bb4     sign-off       +0.298  0.00    +0.094   \-        0      368,431   ``release.rst``
+R22    che-eco 0614bb4  sign-off       +0.296  0.00    +0.094   \-        0      366,388   ``release.rst``
+R23    metal, 0614bb4   sign-off       -0.009  -0.01   +0.085   \-        0      366,388   ``release.rst``
+R24    che, 0614bb4     sign-off       +0.298  0.00    +0.094   \-        0      368,431   ``release.rst``
+R25    che-eco 0614bb4  sign-off       +0.296  0.00    +0.094   \-        0      366,388   ``release.rst``
+H9     all, 0614bb4     hand-off       -0.010  \-      +0.085   \-        \-     368,431   ``release.rst``
+F-M2   che, 0614bb4     DRC            \-      \-      \-       \-        \-     368,431   ``release.rst``
 =====  ===============  =============  ======  ======  =======  ========  =====  ========  ===========================
 
 Overflow at global route counts the gcell edges that run into the 20%
@@ -260,6 +268,15 @@ keeps only its cell count in the record. Run X9s gives sign-off's
 ``equiv``, ``slack``, ``electrical`` and ``frozen`` checks alone on the
 layout of run X9. Run X11 proved the routed metal-only netlist of run X6
 equal to the revision's RTL.
+Run R20 is ``make signoff`` from a clean clone of release 1.4; like runs
+R1, R2 and R4, its row gives the worst setup and hold of its
+configurations, here those of ``che-eco-metal``, which has not closed
+(``che`` +0.298 ns and ``che-eco`` +0.296 ns). Runs R21 to R23 recorded
+the figures of the three configurations with ``--record``, and runs R24
+and R25 are the base's and the revision's sign-off under the release
+bars, all in a clone of the same commit on the layouts of run R20. Run H9
+gives the worst setup and hold of the hand-off view check over the three
+configurations, and run F-M2 Magic's full rules on the base.
 Runs M1 to M12 checked that the build stages are judged by the content of
 their inputs. Runs M2, M5, M8, M10 and M12 ran no stage after every tracked
 file was touched. Run M4 was stopped in the ECO layout, and run M7 shows the

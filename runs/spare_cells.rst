@@ -2,9 +2,9 @@
 .. spare_cells.rst   Spare-cell runs of release 1.4
 .. ============================================================================
 
-=================================================================
-Runs W5, SB1 to SB6, E24 to E28 and X1 to X6: spare cells in the base
-=================================================================
+====================================================================
+Runs W5, SB1 to SB9, E24 to E32, X1 to X11 and R18, R19: spare cells
+====================================================================
 
 Release 1.3 closed ``che-eco`` with 187 new cells, which is a change made
 before the base's masks are cut. These runs size and place spare cells in
@@ -76,9 +76,9 @@ buffers, the rest stand beside the other drivers and along the runs,
 where the trial used 12 and 17. Six leaves of the gated clock carry three
 spare flops each, against the trial's five flops.
 
-============  ==========================================  ===============  =======================
-Run           Change                                      Base cells kept  ``che-eco`` on it
-============  ==========================================  ===============  =======================
+============  ==========================================  ================  ===========================
+Run           Change                                      Base cells kept   ``che-eco`` on it
+============  ==========================================  ================  ===========================
 SB1           islands at the end of the clock tree stage  39,029 of 43,712  not run
 SB2           before detailed routing, patch islands on   43,575 of 43,712  E24: 272 cells, -0.900 ns
               a 3 by 3 grid at 45 um over the decided
@@ -89,7 +89,7 @@ SB5           SB4 with the and2_0 swaps of R13            43,463 of 43,712  E27:
 SB6           four islands of 62, mostly size 2, in a     43,468 of 43,712  E28: 191 cells, see below
               block 100 to 165 um north of the decided
               cells
-============  ==========================================  ===============  =======================
+============  ==========================================  ================  ===========================
 
 In run SB1 the islands went in after the tree and its repair, and the
 global-route stage's repair then decided differently around them: 2,805
@@ -458,7 +458,8 @@ eco-metal-layers``, and row ``che-eco-metal:frozen:layer/li1`` of
 8 Not run
 =========
 
-The metal-only revision has not closed, so its whole sign-off, its fill
-check and the hand-off views of all three configurations were not run on
-this base. ``make signoff`` from a clean checkout, the release bars and
-Magic's rules were not run on it either.
+The island plan that would serve both revisions was not found in this
+release, so the metal-only revision stays open on the base of run SB6,
+and no whole sign-off run was made on the trial bases of runs SB7 to SB9.
+The clean build, the release bars, the records and the hand-off views of
+release 1.4 are in ``runs/release.rst``.
