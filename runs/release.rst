@@ -134,9 +134,9 @@ while sign-off runs shared the machine.
 Magic's full rules were started once on the base of run R20 (run F-M2),
 alongside the runs above, through sign-off's ``drc`` check with
 ``[decks] magic`` set in a configuration outside the repository and
-patience 3, which allows Magic 180 minutes. Magic read the flattened
-646 MB GDS in about 3 minutes and was still checking it 149 minutes in,
-when this record was written.
+patience 3, which allows Magic 180 minutes. Magic took from 18:56 to
+20:52 to read the flattened 646 MB GDS and was still checking it at
+21:20, 147 minutes in, when this record was written.
 
 1 Release 1.3
 =============
