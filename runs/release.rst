@@ -115,8 +115,11 @@ Run R23 read the rows of ``signoff/pending`` of commit 0614bb4, which
 held the metal-only revision under a row of the project's own, so its
 verdict is FAIL. The rows keyed by check that followed
 (``che-eco-metal:slack``, ``:electrical`` and ``:frozen:layer/li1``) list
-the same three failures. The figures of ``che-eco-metal`` in the record
-are those of a configuration that has not closed.
+the same three failures. With them and the recorded figures, sign-off's
+``slack``, ``electrical``, ``frozen`` and ``record`` checks alone on the
+same layout (run X12) gave OPEN on the first three, each under its row,
+and PASS on ``record``. The figures of ``che-eco-metal`` in the record are
+those of a configuration that has not closed.
 
 ``make handoff`` in the same clone wrote and checked the views of all
 three configurations in 6 minutes (run H9): 20 of 20 view checks passed

@@ -158,6 +158,7 @@ R24    che, 0614bb4     sign-off       +0.298  0.00    +0.094   \-        0     
 R25    che-eco 0614bb4  sign-off       +0.296  0.00    +0.094   \-        0      366,388   ``release.rst``
 H9     all, 0614bb4     hand-off       -0.010  \-      +0.085   \-        \-     368,431   ``release.rst``
 F-M2   che, 0614bb4     DRC            \-      \-      \-       \-        \-     368,431   ``release.rst``
+X12    metal, 0614bb4   slack, drv     -0.009  -0.01   +0.085   \-        \-     366,388   ``release.rst``
 =====  ===============  =============  ======  ======  =======  ========  =====  ========  ===========================
 
 Overflow at global route counts the gcell edges that run into the 20%
@@ -276,7 +277,9 @@ the figures of the three configurations with ``--record``, and runs R24
 and R25 are the base's and the revision's sign-off under the release
 bars, all in a clone of the same commit on the layouts of run R20. Run H9
 gives the worst setup and hold of the hand-off view check over the three
-configurations, and run F-M2 Magic's full rules on the base.
+configurations, and run F-M2 Magic's full rules on the base. Run X12
+gives sign-off's ``slack``, ``electrical``, ``frozen`` and ``record``
+checks alone on ``che-eco-metal`` with the rows keyed by check.
 Runs M1 to M12 checked that the build stages are judged by the content of
 their inputs. Runs M2, M5, M8, M10 and M12 ran no stage after every tracked
 file was touched. Run M4 was stopped in the ECO layout, and run M7 shows the
