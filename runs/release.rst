@@ -134,12 +134,19 @@ The test command of continuous integration (``.ci/run``) passed on a
 clone of commit 50c0195 with an empty ``HOME``, 22 steps in 12 minutes
 while sign-off runs shared the machine.
 
-Magic's full rules were started once on the base of run R20 (run F-M2),
-alongside the runs above, through sign-off's ``drc`` check with
-``[decks] magic`` set in a configuration outside the repository and
-patience 3, which allows Magic 180 minutes. Magic took from 18:56 to
-20:52 to read the flattened 646 MB GDS and was still checking it at
-21:20, 147 minutes in, when this record was written.
+Magic's full rules ran once on the base of run R20 (run F-M2), alongside
+the runs above, through sign-off's ``drc`` check with ``[decks] magic``
+set in a configuration outside the repository and patience 3, which
+allows Magic 180 minutes. Magic took from 18:56 to 20:52 to read the
+flattened 646 MB GDS, and the whole check took 10,290 s (171 minutes)::
+
+    PASS  drc          3 of 3 items passed, 10290 s
+    deck | ran 236 KLayout rules, Magic's full rules, density
+
+Magic's log ends with "No errors found." Its rules stay off in the
+configurations, since they would add nearly three hours to every
+sign-off run, and ``che-eco`` and ``che-eco-metal`` were not checked by
+them.
 
 1 Release 1.3
 =============

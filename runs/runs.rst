@@ -157,7 +157,7 @@ R23    metal, 0614bb4   sign-off       -0.009  -0.01   +0.085   \-        0     
 R24    che, 0614bb4     sign-off       +0.298  0.00    +0.094   \-        0      368,431   ``release.rst``
 R25    che-eco 0614bb4  sign-off       +0.296  0.00    +0.094   \-        0      366,388   ``release.rst``
 H9     all, 0614bb4     hand-off       -0.010  \-      +0.085   \-        \-     368,431   ``release.rst``
-F-M2   che, 0614bb4     DRC            \-      \-      \-       \-        \-     368,431   ``release.rst``
+F-M2   che, 0614bb4     DRC            \-      \-      \-       \-        0      368,431   ``release.rst``
 X12    metal, 0614bb4   slack, drv     -0.009  -0.01   +0.085   \-        \-     366,388   ``release.rst``
 =====  ===============  =============  ======  ======  =======  ========  =====  ========  ===========================
 
