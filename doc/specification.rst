@@ -35,8 +35,7 @@ the reference model in ``model/`` computes every output bit of the block
 from the same definitions. Where a figure of the DVB-T2 standard (ETSI EN 302
 755, *Frame structure channel coding and modulation for a second generation
 digital terrestrial television broadcasting system*) is used, its section
-is given. Section 5.8 lists the figures that could not be checked against
-the standard while this specification was written.
+is given. Section 5.8 says where the standard's figures were taken from.
 
 2 Notation
 ==========
@@ -381,18 +380,33 @@ symbol. The symbol index ``l`` counts from 0 at the first P2 symbol.
 ----------------------
 
 The pilot reference of carrier ``k`` in symbol ``l`` is
-``r = w_k xor pn_l``, and a pilot's sign is ``s = 1 - 2*r``. ``w_k`` is the
-output of an 11-bit shift register with taps for ``x**11 + x**2 + 1``, set
-to all ones at carrier 0 of each symbol and advanced once per carrier
-(EN 302 755, section 9.2.2)::
+``r = w_k xor pn_l``, and a pilot's sign is ``s = 1 - 2*r`` (EN 302 755,
+section 9.2.2). ``w_k`` is the output of an 11-bit shift register with
+taps for ``x**11 + x**2 + 1``, set to all ones at carrier 0 of each symbol
+and advanced once per carrier::
 
     w_k = reg[10];  next reg = {reg[9:0], reg[10] xor reg[8]}
 
-``pn_l`` is bit ``l`` of the frame sequence, taken here from a 9-bit
-register with taps for ``x**9 + x**5 + 1``, set to all ones at ``l = 0``
-and advanced once per symbol::
+``pn_l`` is chip ``l`` of the standard's frame sequence of 2624 chips, with
+chip 0 at the first P2 symbol. The following hexadecimal digits give the
+chips in order, most significant bit first, so ``pn_0`` to ``pn_7`` are
+0, 1, 0, 0, 1, 1, 0 and 1::
 
-    pn_l = reg[8];  next reg = {reg[7:0], reg[8] xor reg[4]}
+    4DC2AF7B D8C3C9A1 E76C9A09 0AF1C311 4F07FCA2 808E9462 E9AD7B71 2D6F4AC8
+    A59BB069 CC50BF11 49927E6B B1C9FC8C 18BB949B 30CD09DD D749E704 F57B41DE
+    C7E7B176 E12C5657 432B51B0 B812DF0E 14887E24 D80C97F0 9374AD76 270E58FE
+    1774B278 1D8D3821 E393F2EA 0FFD4D24 DE20C05D 0BA1703D 10E52D61 E013D837
+    AA62D007 CC2FD76D 23A3E125 BDE8A9A7 C02A98B7 0251C556 F6341EBD ECB801AA
+    D5D9FB8C BEA80BB6 19096527 A8C475B3 D8DB28AF 8543A00E C3480DFF 1E2CDA9F
+    985B523B 879007AA 5D0CE58D 21B18631 006617F6 F769EB94 7F924EA5 161EC2C0
+    488B63ED 7993BA8E F4E552FA 32FC3F1B DB199239 02BCBBE5 DDABB824 126E0845
+    9CA6CFA0 267E5294 A98C6325 69791E60 EF659AEE 9518CDF0 8D878336 90C1B791
+    83ED127E 53360CD8 6514859A 28B5494F 51AA4882 419A25A2 D01A5F47 AA27301E
+    79A5370C CB3E197F
+
+The sequence covers the longest frame of the standard. The ring's fields
+allow longer frames (up to ``16 + 4095 + 1`` symbols), and in those the
+block takes ``pn_l`` as 0 for ``l`` of 2624 and more.
 
 5.3 Pilot positions
 -------------------
@@ -415,25 +429,77 @@ PP8      6      16     7/3
 
 A carrier is a pilot by the first rule of its symbol's kind that applies.
 
-=================  ==================================================  ==========
-Symbol             Pilot rule, in order                                Kind
-=================  ==================================================  ==========
-P2                 ``k mod 3 = 0``                                     P2
-Data               ``k mod (Dx*Dy) = Dx * (l mod Dy)``                 scattered
-Data               ``k = 0`` or ``k = Kmax``                           edge
-Data               ``k`` in the continual-pilot table                  continual
-Frame-closing      ``k mod Dx = 0``, or ``k = 0``, or ``k = Kmax``     closing
-Frame-closing      ``k`` in the continual-pilot table                  continual
-=================  ==================================================  ==========
+=================  ===================================================  ==========
+Symbol             Pilot rule, in order                                 Kind
+=================  ===================================================  ==========
+P2                 ``k mod 3 = 0``                                      P2
+Data               ``k mod (Dx*Dy) = Dx * (l mod Dy)``                  scattered
+Data               ``k = 0`` or ``k = Kmax``                            edge
+Data               ``k`` in the continual-pilot table below             continual
+Frame-closing      ``k mod Dx = 0``, or ``k = 0``, or ``k = Kmax``      closing
+Frame-closing      ``k = Kmax - 1`` in 1K with PP4 or PP5, 2K with PP7  closing
+=================  ===================================================  ==========
 
-The continual-pilot table of the block's ROM is the following.
+The frame-closing symbol has no continual pilots (EN 302 755, section
+9.2.7). The continual pilots depend on the FFT size and the pattern. The
+standard lists them for the largest FFT size, and in 1K and 2K each listed
+position is taken modulo 1632 (EN 302 755, section 9.2.4 and annex G),
+which gives the carriers of the following table. A pattern that the
+standard does not allow with the FFT size (PP6 to PP8 in 1K, PP6 and PP8
+in 2K) has no continual pilots, and its frame-closing symbol has no pilot
+at ``Kmax - 1``.
 
-=========  =====================================================================
-FFT size   Carriers
-=========  =====================================================================
-1K         116 255 285 430 518 546 601 646 744
-2K         116 255 285 430 518 546 601 646 744 1043 1150 1274 1391 1502 1610
-=========  =====================================================================
+========  =======  ======================================================================
+FFT size  Pattern  Carriers
+========  =======  ======================================================================
+1K        PP1      30 45 87 116 255 261 285 303 363 430 518 546 549 601 646 672 690 744
+                   768 810
+1K        PP2      116 120 126 312 318 390 426 430 468 474 518 528 558 576 601 646 708
+                   726 744 834
+1K        PP3      36 116 126 132 186 240 258 318 342 354 396 426 430 438 518 582 601 624
+                   646 756 768 816
+1K        PP4      36 96 108 116 132 144 264 288 324 430 518 552 564 636 646 648 768 780
+                   792 828
+1K        PP5      12 24 36 48 72 108 116 120 168 204 228 396 430 518 576 601 646 804 816
+2K        PP1      4 30 45 87 116 136 255 261 278 285 303 363 425 430 499 518 546 549 601
+                   629 646 672 690 744 768 776 810 814 898 919 951 985 1002 1017 1022
+                   1201 1207 1224 1277 1293 1302 1371 1495 1522 1560
+2K        PP2      91 116 120 126 312 318 361 390 426 430 468 474 518 528 558 576 601 646
+                   708 726 744 776 814 834 871 898 966 985 1022 1092 1122 1146 1201 1230
+                   1296 1369 1416 1446 1495 1512 1522 1536
+2K        PP3      4 36 116 126 132 136 186 240 258 278 318 342 354 396 425 426 430 438
+                   518 582 601 624 629 646 756 768 776 814 816 919 1022 1158 1170 1188
+                   1201 1207 1277 1290 1488 1495 1522 1620
+2K        PP4      36 91 96 108 116 132 144 264 288 324 361 430 518 552 564 601 629 636
+                   646 648 768 776 780 792 814 828 871 898 948 985 1022 1056 1092 1152
+                   1164 1188 1201 1369 1392 1440 1452 1495 1522
+2K        PP5      4 12 24 36 48 72 108 116 120 136 168 204 228 278 396 430 518 576 601
+                   646 776 804 814 816 852 876 898 919 972 984 1022 1032 1044 1104 1201
+                   1212 1248 1277 1488 1495 1522 1572
+2K        PP7      4 91 116 120 196 216 240 264 312 360 391 430 454 456 480 485 518 528
+                   562 601 624 646 648 672 696 720 768 776 814 871 917 985 1022 1152 1201
+                   1272 1296 1344 1368 1369 1392 1399 1495 1512 1522
+========  =======  ======================================================================
+
+With these rules every data symbol has ``C_DATA`` data cells, whatever its
+``l``, and the frame-closing symbol has ``N_FC``, as the following table
+gives for the patterns that the standard allows.
+
+========  =======  ==========  ========
+FFT size  Pattern  ``C_DATA``  ``N_FC``
+========  =======  ==========  ========
+1K        PP1      764         568
+1K        PP2      768         710
+1K        PP3      798         710
+1K        PP4      804         780
+1K        PP5      818         780
+2K        PP1      1522        1136
+2K        PP2      1532        1420
+2K        PP3      1596        1420
+2K        PP4      1602        1562
+2K        PP5      1632        1562
+2K        PP7      1646        1632
+========  =======  ==========  ========
 
 5.4 Pilot values
 ----------------
@@ -458,21 +524,57 @@ P2                                  sqrt(31)/5  143    115    25, 56, 115
 
 The stream carries no frame position, so the block finds it. Every
 complete symbol (one that ends at carrier ``Kmax`` without a stream error)
-is tested for the P2 pilot grid over both branches::
+is tested for the P2 pilot grid over both branches, by the correlations of
+pilots 3 and 6 carriers apart. With ``M = Kmax/3``::
 
-    A = sum_b sum_{m=0}^{Kmax/3-1} s2_m * Y_b[3m] * conj(Y_b[3m+3])
-    B = sum_b sum_{m=0}^{Kmax/3}   (Y_b[3m]r**2 + Y_b[3m]i**2)
-    grid = 4 * (|Ar| + |Ai|) > B
+    A = sum_b sum_{m=0}^{M-1} s3_m * Y_b[3m] * conj(Y_b[3m+3])
+    C = sum_b sum_{m=0}^{M-3} s6_m * Y_b[3m] * conj(Y_b[3m+6])
+    B = sum_b sum_{m=0}^{M}   (Y_b[3m]r**2 + Y_b[3m]i**2)
+    grid = 4 * max(|Ar| + |Ai|, |Cr| + |Ci|) > B
 
-where ``s2_m = (1 - 2*w_3m) * (1 - 2*w_3m+3)``. The frame-level bit
-``pn_l`` is common to a symbol's pilots and cancels in the product. A
-symbol that ends early has no verdict.
+where ``s3_m = (1 - 2*w_3m) * (1 - 2*w_3m+3)`` and
+``s6_m = (1 - 2*w_3m) * (1 - 2*w_3m+6)``. The frame-level bit ``pn_l`` is
+common to a symbol's pilots and cancels in the products. ``C`` leaves out
+the pair that ends at carrier ``Kmax``, whose product would come after the
+verdict. A symbol that ends early has no verdict.
+
+A path at delay ``tau`` turns its share of ``A`` by ``6*pi*tau/Tu`` and its
+share of ``C`` by twice that, so one correlation alone can vanish: two
+paths of equal power ``Tu/6`` apart give ``A = 0`` and a full ``C``. For two
+paths of powers ``p0`` and ``p1`` at any delays, the larger of ``|A|`` and
+``|C|`` is at least ``sqrt(p0**2 + p1**2 - p0*p1)`` times its value for one
+path of unit power, and so at least half of it for ``p0 + p1 = 1``. The
+worst case is two equal paths ``Tu/9`` or ``2Tu/9`` apart. The following
+margins follow, with ``S`` the mean power of a P2 pilot after the channel
+and ``N0`` the noise power of a sample. They take ``|Ar| + |Ai|`` at its
+lower bound ``|A|``.
+
+=============================  ==============================  ====================================
+Symbol and channel             Margin without noise            Grid kept while
+=============================  ==============================  ====================================
+P2, one path                   ``4 * |A|`` about ``4 * B``     ``S/N0 > (M+1)/(3M-1)``, about -4.8 dB
+P2, two paths, worst delays    ``4 * |A|`` or ``4 * |C|``      ``S/N0 > (M+1)/(M-1)``, about 0 dB
+                               about ``2 * B``
+=============================  ==============================  ====================================
+
+Three or more paths can cancel both correlations, for example three of
+equal power at 0, ``Tu/9`` and ``2Tu/9``, and the search does not serve
+such a channel. On a data symbol no two scattered pilots lie 3 or 6
+carriers apart, because ``Dx*Dy`` is 12 or more, so ``A`` and ``C`` are
+sums of about ``2M`` products of independent cells with zero mean. For
+cells of unit mean power over a flat channel of power gain ``S``, ``B`` is
+about ``2*(M+1)*S`` and ``|Ar| + |Ai|`` is at most ``sqrt(2)*|A|``, so a
+false grid needs ``|A|`` or ``|C|`` above ``(M+1)*S/(2*sqrt(2))``. That
+happens on a data symbol with a probability of about ``2*exp(-M/16)``,
+that is ``4e-8`` in 1K and ``8e-16`` in 2K, and noise makes it smaller. A
+frame-closing symbol whose pilots lie every 3 or 6 carriers (``Dx`` of 3
+or 6) can show the grid.
 
 Searching, the block waits for a run of one or more grid symbols followed
 by a complete symbol without the grid. P2 symbols are the last grid symbols
-before the data, and a frame-closing symbol, which shows the grid with
-PP1, always comes before P2 symbols, so that symbol is the first data
-symbol, ``l = N_P2``. The block locks at its end, and the next symbol has
+before the data, and a frame-closing symbol, which can show the grid,
+always comes before P2 symbols, so that symbol is the first data symbol,
+``l = N_P2``. The block locks at its end, and the next symbol has
 ``l = N_P2 + 1``. A symbol without a verdict clears the run.
 
 5.6 Lock
@@ -496,17 +598,18 @@ The search restarts, and the lock and acquisition are cleared, when the
 active configuration (section 6.5) changes ``enable``, ``fft_size``,
 ``pilot_pattern``, ``l_data`` or ``closing``, and at a core reset.
 
-5.8 Figures not checked against the standard
---------------------------------------------
+5.8 Figures from the standard
+-----------------------------
 
 The standard itself was not available while this specification was
-written. The pattern separations, the carrier counts and the P2 counts
-above are as commonly quoted for EN 302 755. The amplitudes, the register
-of ``w_k``, and above all the continual-pilot table and the frame sequence
-``pn_l`` must be compared with the standard before tape-out. The
-continual-pilot table and the frame-sequence register are stand-ins of the
-right form, and the standard's values change only ROM contents and one
-register's taps.
+written. The pattern separations, the carrier and P2 counts, the
+continual-pilot positions, the frame-closing pilots and the frame sequence
+above are the standard's as public DVB-T2 implementations tabulate them.
+The standard's counts of data cells per symbol agree with them (``C_DATA``
+and ``N_FC`` in section 5.3), and the first 448 chips of the frame
+sequence have a linear complexity of 224, as the standard's sequence does.
+The amplitudes and the register of ``w_k`` have not been compared with the
+standard.
 
 6 Control
 =========
