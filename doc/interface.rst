@@ -77,6 +77,12 @@ Bits       Field                Reset  Meaning
 51:40      ``symbol``           0      ``l`` of the last symbol started, modulo 4096 (status)
 =========  ===================  =====  ==========================================================
 
+``l_data`` does not count the frame-closing symbol. EN 302 755's
+``L_data`` (the L1 field ``NUM_DATA_SYMBOLS``) counts it as the frame's
+last data symbol, so with ``closing`` set a host writes that field less 1.
+``symbol`` reads 0 while the block searches, and ``N_P2`` from the lock
+until the next symbol start.
+
 ``reserved`` passes through the received and active copies like every
 other field and is read back by a capture, so that a later revision can
 give it a meaning without changing the ring.
@@ -101,7 +107,8 @@ request seen after it has seen the request low since its last reset.
 The chain may shift again in the cycle after ``ring_update``, because the
 core copies from the holding register. The next ``ring_update`` must wait
 10 ``clk_ring`` cycles, the longest round trip of the handshake with both
-clocks at their rated frequencies. An earlier one is ignored. A ring reset
+clocks at their rated frequencies. An earlier one may be taken or
+ignored (section 5). A ring reset
 ends this wait (section 3.3).
 
 2.4 Capture

@@ -589,14 +589,17 @@ lock is checked:
 * the frame-closing symbol is not checked.
 
 A drop sets the sticky ``lock_lost`` status bit and returns the block to
-searching, with nothing written and no cell sent until it locks again.
+searching. The verdict comes after the symbol's last pair, so the symbol
+that drops the lock is written and sent whole, and nothing is written or
+sent from the next symbol on until the block locks again.
 
 5.7 Restart
 -----------
 
 The search restarts, and the lock and acquisition are cleared, when the
 active configuration (section 6.5) changes ``enable``, ``fft_size``,
-``pilot_pattern``, ``l_data`` or ``closing``, and at a core reset.
+``pilot_pattern``, ``l_data`` or ``closing``, and at a core reset. A
+restart does not set ``lock_lost``.
 
 5.8 Figures from the standard
 -----------------------------
@@ -628,9 +631,11 @@ than a T2 symbol's gap. There is no backpressure.
 The input stage checks each sample against these rules. A sample that
 breaks one sets the sticky ``stream_error`` status bit, and that sample's
 pair and every later one are dropped up to the next ``fft_sym_start``,
-which is accepted when it is itself correct. The symbol then has no
-verdict, and its carriers that were dropped are neither sent nor written.
-The errors are:
+which is accepted when it is itself correct. The dropped samples are not
+checked, except a sample with ``fft_sym_start`` high, which is checked as
+a symbol start and sets ``stream_error`` when it is wrong. The symbol then
+has no verdict, and its carriers that were dropped are neither sent nor
+written. The errors are:
 
 * ``fft_sym_start`` with branch 1 or an index other than 0;
 * a branch 0 sample whose index is not one more than the last pair's, or
@@ -640,7 +645,8 @@ The errors are:
 * an index above ``Kmax``;
 * ``fft_valid`` low in the cycle after a branch 0 sample;
 * ``fft_valid`` low in the cycle after a branch 1 sample whose index is
-  below ``Kmax``.
+  below ``Kmax``. That sample's pair is kept, and only the later pairs are
+  dropped.
 
 While the block is disabled, or in core reset, every sample is dropped
 without a check.
@@ -656,8 +662,14 @@ that follows the previous one after fewer than 40 idle cycles is not
 flagged. The symbol before it keeps its verdict when 4 or more cycles with
 ``fft_valid`` low separate its last sample from the next symbol start, and
 has no verdict after 0 to 3 such cycles. A symbol start whose pair is
-dropped takes the verdict away after 0 to 2 idle cycles only. A symbol
-without a verdict clears the search run and is not checked for the lock.
+dropped takes the verdict away after 0 to 2 idle cycles only, and clears
+the search run like a symbol without a verdict. A sample with
+``fft_sym_start`` high and branch 1 or another index is no symbol start,
+and like any other error it clears the run only where it cuts an open
+symbol. A sample other than a symbol start within the 4 cycles after a
+complete symbol's last sample is a stream error and leaves that symbol's
+verdict as it is. A symbol without a verdict clears the search run and is
+not checked for the lock.
 The symbol's kind (P2, data
 or frame-closing) follows from ``l`` when locked. While searching, nothing
 is written or sent, and only the grid test runs.
@@ -1181,8 +1193,11 @@ carries no logic and is not counted.
 --------------------
 
 The revision is judged on a QPSK stream in 1K mode with PP2 and 12 data
-symbols a frame and no frame-closing symbol, over the channel of the model
-tests at 30 dB SNR (stream seed 5, noise seed 99). The count starts with
+symbols a frame and no frame-closing symbol, with ``alpha`` 12 and
+``beta`` 15, at 30 dB SNR (stream seed 5, noise seed 99). The channel has
+three paths at 0.10, 0.125 and 0.16 ``Tu`` with powers of 0, -3 and
+-8 dB, and each path of each branch has a Doppler shift of 0.01 carrier
+spacings times the cosine of a random angle. The count starts with
 the first data symbol after acquisition. Both branches' samples are scaled
 by 0.1 (20 dB) in data symbols 3 to 5 of that frame, a step at the symbol
 boundaries, while the noise stays at its level. A decision counts as wrong
