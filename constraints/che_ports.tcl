@@ -59,3 +59,12 @@ set_output_delay {*}$ring -min 0.0        [get_ports {scan_out[7]}]
 set scan_controls [get_ports {scan_en scan_mode}]
 set_input_delay  {*}$core -max $core_scan $scan_controls
 set_input_delay  {*}$core -min 0.0        $scan_controls
+
+# scan_en also reaches chain 7 and the ring's clock gates, so it is timed
+# from the tester's edge on each clock, and each register's hold is checked
+# against its own clock's copy. The other clock's copy is no crossing, yet
+# the crossing bound of one core period would hold it to less than the
+# ring budget. One shift period bounds every path from scan_en instead.
+set_input_delay  {*}$ring -max $ring_scan -add_delay [get_ports scan_en]
+set_input_delay  {*}$ring -min 0.0        -add_delay [get_ports scan_en]
+set_max_delay $ring_period -ignore_clock_latency -from [get_ports scan_en]

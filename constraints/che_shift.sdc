@@ -16,9 +16,9 @@ set_clock_uncertainty -hold  0.05 [all_clocks]
 # ----------------------------------------------------------------------------
 # Mode
 # ----------------------------------------------------------------------------
-# Shift holds scan enable and scan mode high, so the chains shift and the
-# resets and clock gates follow the tester (interface, section 4).
-set_case_analysis 1 [get_ports scan_en]
+# Shift holds scan mode high, so the resets and clock gates follow the
+# tester (interface, section 4). Scan enable is left free and timed at the
+# scan ports' budget, to every scan flip-flop and clock gate.
 set_case_analysis 1 [get_ports scan_mode]
 
 set here [file dirname [info script]]

@@ -860,9 +860,13 @@ Clock         Mode ``func``  Mode ``shift``  Setup uncertainty             Hold
 ============  =============  ==============  ============================  =======
 
 Mode ``func`` holds ``scan_en`` and ``scan_mode`` at 0. Mode ``shift``
-holds both at 1, clocks every register at 25 MHz and times the scan ports
-against the tester's 16 ns budgets. No shift-clock uncertainty is
-specified, so the ring clock's 1.2 ns applies to every 25 MHz clock.
+holds ``scan_mode`` at 1 and leaves ``scan_en`` free, and clocks every
+register at 25 MHz, so it times the shift paths, the capture paths between
+shifts and the scan enable tree to every scan flip-flop and clock gate.
+The scan ports, ``scan_en`` among them, are timed against the tester's
+16 ns budgets on the clock of the registers that they reach, and the other
+ports against their own budgets. No shift-clock uncertainty is specified,
+so the ring clock's 1.2 ns applies to every 25 MHz clock.
 
 Timing is signed off at ss_100C_1v60 with 5% on-chip variation for setup
 and hold, and hold also at ff_n40C_1v95. The SRAMs have a typical view

@@ -77,6 +77,14 @@ modes  = ["shift"]
 reason = """With scan_mode high the reset ports bypass their synchronizers and \
 act directly, and the tester holds them while it shifts."""
 
+[[crossing]]
+scheme = "other"
+from   = ["fft_*", "llr_in*", "ring_sdi", "ring_shift", "ring_update", "ring_capture"]
+modes  = ["shift"]
+reason = """In shift the tester owns the block and the neighbours on these \
+ports are idle, so the port registers take no data from them; che_func.sdc \
+times these ports."""
+
 # ---------------------------------------------------------------------------
 # Decks
 # ---------------------------------------------------------------------------
