@@ -19,7 +19,6 @@ include flow/flow.mk
 include flow/handoff.mk
 include eco/eco.mk
 include flow/eco.mk
-include flow/eco_metal.mk
 
 # ----------------------------------------------------------------------------
 # Vectors and model

@@ -9,7 +9,7 @@ HANDOFF_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 include $(HANDOFF_ROOT)/flow/content.mk
 -include $(HANDOFF_ROOT)/tools/handoff.mk
 
-REVISIONS    ?= che che-eco che-eco-metal
+REVISIONS    ?= che che-eco
 REVISION     ?= che
 VIEWS_EXE    ?= $(shell command -v openroad)
 EXTRACT_EXE  ?= $(shell command -v openroad)

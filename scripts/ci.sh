@@ -32,8 +32,8 @@ fails() {
     ! "$@"
 }
 
-# sign-off configurations of the base and both revisions
-for config in che che_eco che_eco_metal; do
+# sign-off configurations of the base and the revision
+for config in che che_eco; do
     step "config-$config" signoff validate "signoff/$config.toml"
 done
 
@@ -44,8 +44,7 @@ step model          make model-test
 # own checks seen to fail on bad inputs
 step reserved-bad   fails python3 scripts/check_reserved.py tests/cases/reserved_missing.v
 
-# bench and mutants of the base and of the revision, whose function the
-# metal-only revision shares
+# bench and mutants of the base and of the revision
 step function       make function
 step eco-function   make eco-function
 

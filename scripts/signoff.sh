@@ -37,7 +37,7 @@ judge() {
 # Twelve jobs take a whole run from about 35 minutes to 15
 jobs=12
 
-rm -rf build/che build/che-eco build/che-eco-metal build/signoff/che build/signoff/che-eco build/signoff/che-eco-metal
+rm -rf build/che build/che-eco build/signoff/che build/signoff/che-eco
 
 # base
 step base-layout      make synth layout-final layout-picture
@@ -61,19 +61,6 @@ step eco-fill         make eco-fill
 step eco-cells        make eco-cells
 step eco-scan         make eco-scan-sim
 step eco-reset        make eco-reset-sim
-
-# metal-only revision on the base's spares
-step metal-layout     make eco-spare-patch eco-metal-layout
-step metal-signoff    signoff run signoff/che_eco_metal.toml -j "$jobs" --out build/signoff/che-eco-metal
-judge metal-signoff
-step metal-equivalence make eco-metal-equivalence
-step metal-cells      make eco-metal-cells
-step metal-layers     make eco-metal-layers
-step metal-figures    make eco-metal-figures
-step metal-density    make eco-metal-density
-step metal-fill       make eco-metal-fill
-step metal-scan       make eco-metal-scan-sim
-step metal-reset      make eco-metal-reset-sim
 
 echo "=== verdicts"
 for verdict in "${verdicts[@]}"; do
