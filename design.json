@@ -65,7 +65,11 @@
       "+test=stream_errors +verilator+quiet",
       "+test=lost_starts +verilator+quiet",
       "+test=grid_test +verilator+quiet",
-      "+test=long_echo +verilator+quiet"
+      "+test=long_echo +verilator+quiet",
+      "+test=echo_tu6 +verilator+quiet",
+      "+test=pilot_map_1k +verilator+quiet",
+      "+test=pilot_map_2k +verilator+quiet",
+      "+test=frame_sequence +verilator+quiet"
     ]
   },
   "spec": "doc/specification.rst",

@@ -4,9 +4,9 @@
  import random
  import sys
  
--from che_model import (PILOT_VALUES, STATUS_MASK, W_SEQUENCE, CheModel, Config, Sample,
--                       idle_cycles, p2_interpolate, p2_window, pair_cycles, pilot_map,
--                       predict, rnd, symbol_kind, update_data)
+-from che_model import (LARGEST_LEVEL, PILOT_VALUES, STATUS_MASK, W_SEQUENCE, CheModel, Config,
+-                       Sample, constellation_of, decide, idle_cycles, p2_interpolate, p2_window,
+-                       pair_cycles, pilot_map, predict, rnd, symbol_kind, update_data)
 +from che_model import (LARGEST_LEVEL, PILOT_VALUES, RESERVED_BITS, STATUS_MASK, W_SEQUENCE,
 +                       WRITE_CYCLE, CheModel, Config, Sample, constellation_of, decide,
 +                       erasure_distance, idle_cycles, p2_interpolate, p2_window, pair_cycles,
@@ -14,7 +14,7 @@
  from channel import BPSK, ChannelSettings, FrameFormat, Stream
  
  TAPS = 1
-@@ -264,6 +265,72 @@
+@@ -282,6 +283,72 @@
          return p2_interpolate(filled, k, kmax)
  
  
@@ -87,7 +87,7 @@
  def replay(model, bursts, variant=None, received=None):
      """Cells of bursts played on a copy of model, by symbol and carrier.
  
-@@ -303,7 +370,7 @@
+@@ -321,7 +388,7 @@
  class Run:
      def __init__(self, name, fmt, seed, settings=CHANNEL):
          self.name = name
@@ -96,7 +96,7 @@
          self.stream = Stream(fmt, settings, seed)
          self.stim = []
          self.cells = []
-@@ -549,6 +616,40 @@
+@@ -569,6 +636,40 @@
      run.capture()
      run.until(fmt.p2_count + 2)
      run.capture()
@@ -137,7 +137,7 @@
      return run
  
  
-@@ -615,6 +716,32 @@
+@@ -635,6 +736,32 @@
      run.ring("Z 85 30", 16)
      run.model.receive(sixth.word())
      disabled_then_relock()
@@ -170,7 +170,7 @@
      return run
  
  
-@@ -663,11 +790,131 @@
+@@ -683,11 +810,131 @@
      run.capture()
      for fmt in (first, second, third):
          start_at_last_p2(run, fmt, config_for(fmt))
@@ -302,7 +302,7 @@
  def run_config_update():
      fmt = FrameFormat(fft_size=0, pilot_pattern=3, l_data=2, closing=1, constellation=QPSK)
      base = config_for(fmt)
-@@ -860,9 +1107,43 @@
+@@ -880,9 +1127,43 @@
      cut_p2_symbols(run, fmt, [(2, 100, "valid_low_after_branch0"), (4, 427, None),
                                (7, 30, None), (9, 20, None), (11, 845, None),
                                (13, 850, "short"), (15, 600, "skip")])
@@ -346,7 +346,7 @@
  def run_lost_starts():
      fmt = FrameFormat(fft_size=0, pilot_pattern=3, l_data=4, closing=0, constellation=QAM16)
      run = Run("lost_starts", fmt, seed=101, settings=FLAT)
-@@ -1052,9 +1333,49 @@
+@@ -1230,9 +1511,49 @@
          send_read(run, samples, first, OtherWord, range(pairs),
                    f"symbol {second.l} starts {2 * pairs + idle} cycles after symbol {first.l}")
      run.capture()

@@ -50,6 +50,7 @@ class ChannelSettings:
     gain: float = 0.5                      # receive level, 1.0 = 128 LSB
     guard: float = 0.25
     ramp: float = 0.0                      # linear gain change per symbol
+    fading: bool = True                    # else each path at its power, random phase
 
 
 # ---------------------------------------------------------------------------
@@ -103,8 +104,11 @@ class Channel:
         powers = powers / powers.sum() * settings.gain ** 2
         paths = len(powers)
         shape = (2, paths)
-        self.gains = (np.sqrt(powers / 2)
-                      * (rng.standard_normal(shape) + 1j * rng.standard_normal(shape)))
+        if settings.fading:
+            self.gains = (np.sqrt(powers / 2)
+                          * (rng.standard_normal(shape) + 1j * rng.standard_normal(shape)))
+        else:
+            self.gains = np.sqrt(powers) * np.exp(2j * np.pi * rng.uniform(0, 1, shape))
         self.dopplers = settings.doppler * np.cos(rng.uniform(0, 2 * np.pi, shape))
         self.ramps = settings.ramp * np.exp(1j * rng.uniform(0, 2 * np.pi, shape))
         self.time = 0

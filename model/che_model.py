@@ -194,11 +194,48 @@ KMAX = {0: 852, 1: 1704}
 P2_COUNT = {0: 16, 1: 8}
 PATTERNS = {0: (3, 4), 1: (6, 2), 2: (6, 4), 3: (12, 2),
             4: (12, 4), 5: (24, 2), 6: (24, 4), 7: (6, 16)}
+# Continual pilots by FFT size and pattern (specification section 5.3): the
+# positions of EN 302 755, section 9.2.4 and annex G, modulo 1632. A pattern
+# that the standard does not allow with the size has none.
 CONTINUAL = {
-    0: (116, 255, 285, 430, 518, 546, 601, 646, 744),
-    1: (116, 255, 285, 430, 518, 546, 601, 646, 744,
-        1043, 1150, 1274, 1391, 1502, 1610),
+    (0, 0): (30, 45, 87, 116, 255, 261, 285, 303, 363, 430, 518, 546, 549, 601, 646, 672,
+             690, 744, 768, 810),
+    (0, 1): (116, 120, 126, 312, 318, 390, 426, 430, 468, 474, 518, 528, 558, 576, 601, 646,
+             708, 726, 744, 834),
+    (0, 2): (36, 116, 126, 132, 186, 240, 258, 318, 342, 354, 396, 426, 430, 438, 518, 582,
+             601, 624, 646, 756, 768, 816),
+    (0, 3): (36, 96, 108, 116, 132, 144, 264, 288, 324, 430, 518, 552, 564, 636, 646, 648,
+             768, 780, 792, 828),
+    (0, 4): (12, 24, 36, 48, 72, 108, 116, 120, 168, 204, 228, 396, 430, 518, 576, 601, 646,
+             804, 816),
+    (0, 5): (),
+    (0, 6): (),
+    (0, 7): (),
+    (1, 0): (4, 30, 45, 87, 116, 136, 255, 261, 278, 285, 303, 363, 425, 430, 499, 518, 546,
+             549, 601, 629, 646, 672, 690, 744, 768, 776, 810, 814, 898, 919, 951, 985, 1002,
+             1017, 1022, 1201, 1207, 1224, 1277, 1293, 1302, 1371, 1495, 1522, 1560),
+    (1, 1): (91, 116, 120, 126, 312, 318, 361, 390, 426, 430, 468, 474, 518, 528, 558, 576,
+             601, 646, 708, 726, 744, 776, 814, 834, 871, 898, 966, 985, 1022, 1092, 1122,
+             1146, 1201, 1230, 1296, 1369, 1416, 1446, 1495, 1512, 1522, 1536),
+    (1, 2): (4, 36, 116, 126, 132, 136, 186, 240, 258, 278, 318, 342, 354, 396, 425, 426, 430,
+             438, 518, 582, 601, 624, 629, 646, 756, 768, 776, 814, 816, 919, 1022, 1158, 1170,
+             1188, 1201, 1207, 1277, 1290, 1488, 1495, 1522, 1620),
+    (1, 3): (36, 91, 96, 108, 116, 132, 144, 264, 288, 324, 361, 430, 518, 552, 564, 601, 629,
+             636, 646, 648, 768, 776, 780, 792, 814, 828, 871, 898, 948, 985, 1022, 1056, 1092,
+             1152, 1164, 1188, 1201, 1369, 1392, 1440, 1452, 1495, 1522),
+    (1, 4): (4, 12, 24, 36, 48, 72, 108, 116, 120, 136, 168, 204, 228, 278, 396, 430, 518, 576,
+             601, 646, 776, 804, 814, 816, 852, 876, 898, 919, 972, 984, 1022, 1032, 1044, 1104,
+             1201, 1212, 1248, 1277, 1488, 1495, 1522, 1572),
+    (1, 5): (),
+    (1, 6): (4, 91, 116, 120, 196, 216, 240, 264, 312, 360, 391, 430, 454, 456, 480, 485, 518,
+             528, 562, 601, 624, 646, 648, 672, 696, 720, 768, 776, 814, 871, 917, 985, 1022,
+             1152, 1201, 1272, 1296, 1344, 1368, 1369, 1392, 1399, 1495, 1512, 1522),
+    (1, 7): (),
 }
+
+# Sizes and patterns whose frame-closing symbol has a pilot at Kmax - 1
+# (section 5.3, EN 302 755, section 9.2.7): 1K with PP4 or PP5, 2K with PP7
+CLOSING_BELOW_EDGE = {(0, 3), (0, 4), (1, 6)}
 
 # PV, PW and PG for QPSK, 16-QAM, 64-QAM
 PILOT_VALUES = {
@@ -218,16 +255,35 @@ def carrier_sequence(count=1705):
     return out
 
 
-def frame_sequence(count=4200):
-    reg, out = 0x1FF, []
-    for _ in range(count):
-        out.append((reg >> 8) & 1)
-        reg = ((reg << 1) & 0x1FF) | (((reg >> 8) ^ (reg >> 4)) & 1)
-    return out
+# The frame sequence of 2624 chips, most significant bit first, chip 0 at the
+# first P2 symbol (section 5.2, EN 302 755, section 9.2.2)
+FRAME_SEQUENCE_HEX = """
+    4DC2AF7B D8C3C9A1 E76C9A09 0AF1C311 4F07FCA2 808E9462 E9AD7B71 2D6F4AC8
+    A59BB069 CC50BF11 49927E6B B1C9FC8C 18BB949B 30CD09DD D749E704 F57B41DE
+    C7E7B176 E12C5657 432B51B0 B812DF0E 14887E24 D80C97F0 9374AD76 270E58FE
+    1774B278 1D8D3821 E393F2EA 0FFD4D24 DE20C05D 0BA1703D 10E52D61 E013D837
+    AA62D007 CC2FD76D 23A3E125 BDE8A9A7 C02A98B7 0251C556 F6341EBD ECB801AA
+    D5D9FB8C BEA80BB6 19096527 A8C475B3 D8DB28AF 8543A00E C3480DFF 1E2CDA9F
+    985B523B 879007AA 5D0CE58D 21B18631 006617F6 F769EB94 7F924EA5 161EC2C0
+    488B63ED 7993BA8E F4E552FA 32FC3F1B DB199239 02BCBBE5 DDABB824 126E0845
+    9CA6CFA0 267E5294 A98C6325 69791E60 EF659AEE 9518CDF0 8D878336 90C1B791
+    83ED127E 53360CD8 6514859A 28B5494F 51AA4882 419A25A2 D01A5F47 AA27301E
+    79A5370C CB3E197F
+"""
+
+
+def frame_sequence():
+    digits = "".join(FRAME_SEQUENCE_HEX.split())
+    return tuple((int(digit, 16) >> shift) & 1 for digit in digits for shift in (3, 2, 1, 0))
 
 
 W_SEQUENCE = carrier_sequence()
 PN_SEQUENCE = frame_sequence()
+
+
+def frame_chip(l):
+    """pn_l, which is 0 beyond the end of the sequence."""
+    return PN_SEQUENCE[l] if l < len(PN_SEQUENCE) else 0
 
 
 def scattered_group(pattern):
@@ -247,15 +303,16 @@ _pilot_cache = {}
 
 def pilot_map(kind, l, fft_size, pattern):
     """Per carrier: None, or (pilot kind, sign) for pilots."""
-    key = (kind, l % 16 if kind == "data" else 0, fft_size, pattern,
-           PN_SEQUENCE[l])
+    pn = frame_chip(l)
+    key = (kind, l % 16 if kind == "data" else 0, fft_size, pattern, pn)
     if key in _pilot_cache:
         return _pilot_cache[key]
     kmax = KMAX[fft_size]
     dx, dy = PATTERNS[pattern]
-    continual = set(CONTINUAL[fft_size])
+    continual = set(CONTINUAL[fft_size, pattern])
+    below_edge = kmax - 1 if (fft_size, pattern) in CLOSING_BELOW_EDGE else None
+    # scattered, edge and closing pilots share their values
     group = scattered_group(pattern)
-    pn = PN_SEQUENCE[l]
     table = []
     for k in range(kmax + 1):
         if kind == "p2":
@@ -268,10 +325,9 @@ def pilot_map(kind, l, fft_size, pattern):
             else:
                 pilot = None
         else:
-            if k % dx == 0 or k == 0 or k == kmax:
+            # the frame-closing symbol has no continual pilots
+            if k % dx == 0 or k == 0 or k == kmax or k == below_edge:
                 pilot = group
-            elif k in continual:
-                pilot = "continual"
             else:
                 pilot = None
         table.append(None if pilot is None
@@ -281,17 +337,22 @@ def pilot_map(kind, l, fft_size, pattern):
 
 
 def grid_verdict(y0, y1, kmax):
-    a_r = a_i = b = 0
+    """The P2 grid test over the pilots 3 and 6 carriers apart (section 5.5)."""
+    top = kmax // 3
+    a, c, b = [0, 0], [0, 0], 0
     for y in (y0, y1):
-        for m in range(kmax // 3 + 1):
+        for m in range(top + 1):
             yr, yi = y[3 * m]
             b += yr * yr + yi * yi
-            if m < kmax // 3:
-                nr, ni = y[3 * m + 3]
-                sign = (1 - 2 * W_SEQUENCE[3 * m]) * (1 - 2 * W_SEQUENCE[3 * m + 3])
-                a_r += sign * (yr * nr + yi * ni)
-                a_i += sign * (yi * nr - yr * ni)
-    return 4 * (abs(a_r) + abs(a_i)) > b
+            # A pairs pilots up to Kmax; C leaves out the pair that ends at Kmax
+            for step, last, total in ((1, top - 1, a), (2, top - 3, c)):
+                if m > last:
+                    continue
+                nr, ni = y[3 * (m + step)]
+                sign = (1 - 2 * W_SEQUENCE[3 * m]) * (1 - 2 * W_SEQUENCE[3 * (m + step)])
+                total[0] += sign * (yr * nr + yi * ni)
+                total[1] += sign * (yi * nr - yr * ni)
+    return 4 * max(abs(a[0]) + abs(a[1]), abs(c[0]) + abs(c[1])) > b
 
 
 # ---------------------------------------------------------------------------

@@ -9,9 +9,9 @@ import os
 import random
 import sys
 
-from che_model import (PILOT_VALUES, STATUS_MASK, W_SEQUENCE, CheModel, Config, Sample,
-                       idle_cycles, p2_interpolate, p2_window, pair_cycles, pilot_map,
-                       predict, rnd, symbol_kind, update_data)
+from che_model import (LARGEST_LEVEL, PILOT_VALUES, STATUS_MASK, W_SEQUENCE, CheModel, Config,
+                       Sample, constellation_of, decide, idle_cycles, p2_interpolate, p2_window,
+                       pair_cycles, pilot_map, predict, rnd, symbol_kind, update_data)
 from channel import BPSK, ChannelSettings, FrameFormat, Stream
 
 TAPS = 1
@@ -41,6 +41,24 @@ FLAT = ChannelSettings(delays=(0.0, 0.004, 0.01), powers_db=(0.0, -6.0, -12.0),
 # interpolator's delay range
 LONG_ECHO = ChannelSettings(delays=(0.0, 0.25), powers_db=(0.0, 0.0), doppler=0.01,
                             snr_db=30.0)
+
+# Two paths of amplitude 0.5 a sixth of the useful symbol time apart, with
+# random phases: the grid sum A of section 5.5 vanishes and C is whole
+ECHO_TU6 = ChannelSettings(delays=(0.0, 1 / 6), powers_db=(0.0, 0.0), doppler=0.0,
+                           snr_db=200.0, gain=0.5 ** 0.5, fading=False)
+
+# One still path without noise
+STILL = ChannelSettings(delays=(0.0,), powers_db=(0.0,), doppler=0.0, snr_db=200.0)
+
+# Data cells C_DATA of a data symbol and N_FC of the frame-closing symbol for
+# the FFT sizes and patterns that the standard allows (specification section
+# 5.3, the counts of EN 302 755), as (fft_size, pilot_pattern): (C_DATA, N_FC)
+DATA_CELLS = {
+    (0, 0): (764, 568), (0, 1): (768, 710), (0, 2): (798, 710), (0, 3): (804, 780),
+    (0, 4): (818, 780),
+    (1, 0): (1522, 1136), (1, 1): (1532, 1420), (1, 2): (1596, 1420), (1, 3): (1602, 1562),
+    (1, 4): (1632, 1562), (1, 6): (1646, 1632),
+}
 
 
 def hex52(value):
@@ -312,6 +330,7 @@ class Run:
         self.capture_count = 0
         self.clk_cycles = 0
         self.ring_cycles = 0
+        self.sent = []
 
     # stream
 
@@ -337,6 +356,7 @@ class Run:
         if gap:
             self.stim.append(f"I {gap}")
         cells = self.model.run_cycles(samples + idle_cycles(gap), reset_at)
+        self.sent = cells
         for word in received:
             self.model.receive(word)
         if cells:
@@ -846,11 +866,11 @@ def run_stream_errors():
     run.until(n_p2)
     bad("valid_low_after_branch0", 602)
     bad("start_index", 520)
-    bad("short", 647)
+    bad("short", 646)
     run.until(n_p2)
     bad("branch1_index", 602)
     bad("above_kmax")
-    bad("skip", 431)
+    bad("skip", 430)
     run.symbols(3)
     run.capture()
 
@@ -996,6 +1016,164 @@ def run_grid_test():
     return run
 
 
+# ---------------------------------------------------------------------------
+# Pilots and frame search of EN 302 755
+# ---------------------------------------------------------------------------
+
+def non_pilots(symbol):
+    return [k for k in range(symbol.fmt.kmax + 1) if not symbol.is_pilot[k]]
+
+
+def wrong_decisions(cells, symbols):
+    """Cells of data and frame-closing symbols whose decision differs from the
+    level sent, with the symbols by l."""
+    wrong = []
+    for cell in cells:
+        symbol = symbols[cell.l]
+        if symbol.kind == "p2":
+            continue
+        largest = LARGEST_LEVEL[constellation_of(symbol.fmt.constellation)]
+        if decide((cell.re, cell.im), largest) != tuple(symbol.levels[cell.index]):
+            wrong.append((cell.l, cell.index))
+    return wrong
+
+
+def run_echo_tu6():
+    formats = [FrameFormat(fft_size=0, pilot_pattern=3, l_data=1, closing=0, constellation=QPSK),
+               FrameFormat(fft_size=1, pilot_pattern=6, l_data=1, closing=0, constellation=QPSK)]
+    run = Run("echo_tu6", formats[0], seed=131, settings=ECHO_TU6)
+    run.capture()
+    for fmt in formats:
+        # from the first P2 symbol of a frame, with the shortest gaps; the
+        # update applies at the first start, at least 64 cycles after any burst
+        run.switch(fmt, 0)
+        run.update(config_for(fmt, alpha=4, beta=1))
+        n_p2 = fmt.p2_count
+        events = []
+        for frame in range(3):
+            for l in range(fmt.frame_length):
+                symbol = run.stream.next_symbol()
+                last = frame == 2 and l == fmt.frame_length - 1
+                run.send(symbol=symbol, gap=GAP if last else 40)
+                events.append((frame, l, run.model.locked, run.model.acquired))
+                # sent from the symbol after the acquisition symbol of frame 1
+                if frame == 2 or (frame == 1 and l > 0):
+                    if [cell.index for cell in run.sent] != non_pilots(symbol):
+                        raise ValueError(f"echo_tu6: symbol {l} of frame {frame} sends "
+                                         f"{len(run.sent)} cells")
+                    if symbol.kind == "data" and wrong_decisions(run.sent, {l: symbol}):
+                        raise ValueError(f"echo_tu6: wrong decisions in data symbol {l}")
+                elif run.sent:
+                    raise ValueError("echo_tu6: cells before acquisition")
+        locked = next(event for event in events if event[2])
+        acquired = next(event for event in events if event[3])
+        if locked[:2] != (0, n_p2) or acquired[:2] != (1, 0) or not all(
+                event[2] and event[3] for event in events[events.index(acquired):]):
+            raise ValueError(f"echo_tu6: locked at {locked[:2]}, acquired at {acquired[:2]}")
+        print(f"echo_tu6: {fmt.kmax + 1} carriers, locked at l = {n_p2}, acquired at the next "
+              f"l = 0, every cell after it sent and every data decision right")
+        run.capture()
+    return run
+
+
+def run_pilot_map(name, fft_size, seed):
+    """Every allowed pattern of one FFT size over a frame after acquisition,
+    with every data symbol phase and the frame-closing symbol."""
+    constellations = (QPSK, QAM16, QAM64)
+    patterns = sorted(pattern for size, pattern in DATA_CELLS if size == fft_size)
+    run = Run(name, FrameFormat(fft_size=fft_size, pilot_pattern=patterns[0]), seed)
+    run.capture()
+    for number, pattern in enumerate(patterns):
+        fmt = FrameFormat(fft_size=fft_size, pilot_pattern=pattern, l_data=4, closing=1,
+                          constellation=constellations[number % 3])
+        c_data, n_fc = DATA_CELLS[fft_size, pattern]
+        lock_and_acquire(run, fmt, config_for(fmt))
+        counts = {}
+        while run.stream.l != 0:
+            symbol = run.send()
+            counts.setdefault(symbol.kind, set()).add(len(run.sent))
+        if counts != {"p2": {fmt.kmax - fmt.kmax // 3}, "data": {c_data}, "closing": {n_fc}}:
+            raise ValueError(f"{name}: pattern {pattern} gives {counts} cells, not "
+                             f"{c_data} and {n_fc}")
+        print(f"{name}: PP{pattern + 1}, every data symbol {c_data} cells, frame-closing "
+              f"symbol {n_fc}")
+        run.capture()
+    return run
+
+
+def cut_chain(symbols, first):
+    """One burst of symbols each cut by the next one's start after its first
+    pilot from carrier first on, and the last whole."""
+    samples = []
+    for symbol in symbols[:-1]:
+        end = next(k for k in range(first, symbol.fmt.kmax) if symbol.is_pilot[k])
+        samples += symbol_pairs(symbol, 0, end)
+    return samples + symbol_pairs(symbols[-1])
+
+
+def lock_and_acquire(run, fmt, config):
+    """Enables at the last P2 symbol, locks at the first data symbol and
+    acquires at the next l = 0. The symbols between are cut after eight pairs
+    by the next start, since nothing is written or sent until acquisition."""
+    run.switch(fmt, fmt.p2_count - 1)
+    run.update(config)
+    run.symbols(2)
+    early = [run.stream.next_symbol() for _ in range(fmt.frame_length - fmt.p2_count)]
+    samples = []
+    for symbol in early[:-1]:
+        samples += symbol_pairs(symbol, 0, 7)
+    run.send(samples=samples + symbol_pairs(early[-1]), symbol=early[0])
+    if not run.model.acquired:
+        raise ValueError(f"{run.name}: not acquired at l = 0")
+    run.capture()
+
+
+def run_frame_sequence():
+    """A frame longer than the frame sequence, tracked on a flat still channel.
+
+    Whole symbols cover the P2 symbols and the first data symbols, and data
+    symbols cut on a pilot by the next symbol's start cover the rest of the
+    sequence and the symbols beyond it, where pn_l is 0."""
+    fmt = FrameFormat(fft_size=0, pilot_pattern=0, l_data=2700, closing=1, constellation=QAM64)
+    steps = [(2, 0), (4, 2), (8, 4), (3, 1), (6, 3), (5, 0), (7, 2), (2, 4), (8, 1)]
+    run = Run("frame_sequence", fmt, seed=141, settings=STILL)
+    run.capture()
+    n_p2, length = fmt.p2_count, fmt.frame_length
+
+    # one frame after the acquisition symbol, alpha and beta changed between
+    # bursts
+    lock_and_acquire(run, fmt, config_for(fmt, alpha=steps[0][0], beta=steps[0][1]))
+    sent = {}
+    wrong = []
+    chain = 300
+    step = 1
+    while True:
+        l = run.stream.l
+        if n_p2 + 16 <= l < length - 1:
+            symbols = [run.stream.next_symbol() for _ in range(min(chain, length - 1 - l))]
+            run.send(samples=cut_chain(symbols, 26), symbol=symbols[0])
+        else:
+            symbols = [run.stream.next_symbol()]
+            run.send(symbol=symbols[0])
+        sent.update((symbol.l, symbol) for symbol in symbols)
+        wrong += wrong_decisions(run.sent, sent)
+        if run.stream.l == 0:
+            break
+        if l % 8 == 0 or len(symbols) > 1:
+            alpha, beta = steps[step % len(steps)]
+            run.update(config_for(fmt, alpha=alpha, beta=beta))
+            step += 1
+    if wrong or not run.model.acquired or len(sent) != length - 1:
+        raise ValueError(f"frame_sequence: {len(wrong)} wrong decisions, first {wrong[:3]}")
+    print(f"frame_sequence: {length} symbols, every decision right through {step} settings "
+          f"of alpha and beta")
+
+    # the next P2 symbol's cells show the words that the frame-closing symbol wrote
+    run.send()
+    run.capture()
+    return run
+
+
 def run_long_echo():
     fmt = FrameFormat(fft_size=1, pilot_pattern=0, l_data=2, closing=0, constellation=QPSK)
     run = Run("long_echo", fmt, seed=121, settings=LONG_ECHO)
@@ -1068,6 +1246,10 @@ RUNS = {
     "lost_starts": run_lost_starts,
     "grid_test": run_grid_test,
     "long_echo": run_long_echo,
+    "echo_tu6": run_echo_tu6,
+    "pilot_map_1k": lambda: run_pilot_map("pilot_map_1k", 0, 153),
+    "pilot_map_2k": lambda: run_pilot_map("pilot_map_2k", 1, 152),
+    "frame_sequence": run_frame_sequence,
 }
 
 

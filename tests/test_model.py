@@ -16,12 +16,13 @@ sys.path.insert(0, os.path.join(os.path.dirname(os.path.dirname(__file__)), "mod
 import gen_cases  # noqa: E402
 import p2_weights  # noqa: E402
 from channel import BPSK, ChannelSettings, FrameFormat, Stream  # noqa: E402
-from che_model import (KMAX, LARGEST_LEVEL, LEVEL_VALUE, P2_COUNT, PILOT_VALUES,  # noqa: E402
-                       READ_CYCLE, RECIPROCAL_TABLE, SCALE_CONSTANT, WRITE_CYCLE, CheModel,
-                       Config, ModelAmbiguity, Symbol, W_SEQUENCE, erasure_distance,
-                       grid_verdict, idle_cycles, level_value, p2_pilot_estimate,
-                       p2_weights as weight_set, pair_cycles, predict, p2_window, run_events,
-                       slice_level, update_data, write_skipped)
+from che_model import (CONTINUAL, KMAX, LARGEST_LEVEL, LEVEL_VALUE, P2_COUNT,  # noqa: E402
+                       PATTERNS, PILOT_VALUES, PN_SEQUENCE, READ_CYCLE, RECIPROCAL_TABLE,
+                       SCALE_CONSTANT, WRITE_CYCLE, CheModel, Config, ModelAmbiguity, Symbol,
+                       W_SEQUENCE, erasure_distance, frame_chip, grid_verdict, idle_cycles,
+                       level_value, p2_pilot_estimate, p2_weights as weight_set, pair_cycles,
+                       pilot_map, predict, p2_window, run_events, slice_level, update_data,
+                       write_skipped)
 
 QPSK, QAM16, QAM64 = 0, 1, 2
 CENTRED = dict(delays=(0.10, 0.125, 0.16), powers_db=(0.0, -3.0, -8.0))
@@ -74,6 +75,56 @@ def test_tables_follow_their_definitions():
         a = amplitude[kind]
         assert (pv, pw) == (round(128 * a), round(128 / a))
         assert pg == tuple(round(16 * a / scale[c]) for c in (QPSK, QAM16, QAM64))
+
+
+def test_cells_per_symbol_follow_the_count_table():
+    # the allowed sizes and patterns are those with continual pilots
+    assert set(gen_cases.DATA_CELLS) == {key for key, carriers in CONTINUAL.items() if carriers}
+    for (fft_size, pattern), (c_data, n_fc) in gen_cases.DATA_CELLS.items():
+        n_p2, dy = P2_COUNT[fft_size], PATTERNS[pattern][1]
+        for l in range(n_p2, n_p2 + 2 * dy):
+            cells = pilot_map("data", l, fft_size, pattern).count(None)
+            assert cells == c_data, f"size {fft_size}, PP{pattern + 1}, l {l}: {cells} cells"
+            cells = pilot_map("closing", l, fft_size, pattern).count(None)
+            assert cells == n_fc, f"size {fft_size}, PP{pattern + 1}, closing: {cells} cells"
+
+
+def test_continual_pilots_of_1k_pp1():
+    assert CONTINUAL[0, 0] == (30, 45, 87, 116, 255, 261, 285, 303, 363, 430, 518, 546, 549,
+                               601, 646, 672, 690, 744, 768, 810)
+
+
+def linear_complexity(bits):
+    """Length of the shortest linear feedback register that makes bits
+    (Berlekamp-Massey over GF(2))."""
+    c, b = [1], [1]
+    length, shift = 0, 1
+    for n, bit in enumerate(bits):
+        for i in range(1, length + 1):
+            bit ^= c[i] & bits[n - i]
+        if not bit:
+            shift += 1
+            continue
+        t = list(c)
+        c += [0] * (len(b) + shift - len(c))
+        for i, value in enumerate(b):
+            c[i + shift] ^= value
+        if 2 * length <= n:
+            length, b, shift = n + 1 - length, t, 1
+        else:
+            shift += 1
+    return length
+
+
+def test_frame_sequence_table():
+    first = [int("".join(str(chip) for chip in PN_SEQUENCE[8 * i:8 * i + 8]), 2) for i in range(8)]
+    assert len(PN_SEQUENCE) == 2624
+    assert first == [0x4D, 0xC2, 0xAF, 0x7B, 0xD8, 0xC3, 0xC9, 0xA1]
+    # the register of w_k makes a sequence of complexity 11
+    assert linear_complexity(W_SEQUENCE[:64]) == 11
+    assert linear_complexity(PN_SEQUENCE[:448]) == 224
+    assert [frame_chip(l) for l in (0, 1, 2623)] == [0, 1, PN_SEQUENCE[2623]]
+    assert not any(frame_chip(l) for l in range(2624, 16 + 4095 + 1))
 
 
 def test_event_list_status_and_sticky_error():
@@ -281,6 +332,36 @@ def test_verdict_of_a_symbol_followed_closely():
         assert model.locked == (gap >= 3), f"gap {gap}"
 
 
+def p2_symbols(fft_size, delays, powers_db, seed):
+    """The P2 symbols of a frame over paths of fixed power and random phase,
+    without noise, of amplitude 0.5 each for two equal paths."""
+    fmt = FrameFormat(fft_size=fft_size, pilot_pattern=0, l_data=1, closing=0,
+                      constellation=QPSK)
+    settings = ChannelSettings(delays=delays, powers_db=powers_db, doppler=0.0, snr_db=200.0,
+                               gain=0.5 ** 0.5, fading=False)
+    stream = Stream(fmt, settings, seed=seed)
+    return [stream.next_symbol() for _ in range(fmt.p2_count)]
+
+
+@pytest.mark.parametrize("delay, down_db", [(1 / 6, 0.0), (0.16, 0.0), (0.18, 0.0),
+                                            (19 / 128, 0.0), (1 / 6, 0.9)])
+@pytest.mark.parametrize("fft_size", [0, 1])
+def test_grid_of_two_paths(fft_size, delay, down_db):
+    for seed in range(3):
+        for symbol in p2_symbols(fft_size, (0.0, delay), (0.0, -down_db), seed):
+            assert grid_verdict(symbol.y0, symbol.y1, KMAX[fft_size]), \
+                f"no grid at l {symbol.l}, seed {seed}"
+
+
+def test_three_equal_paths_defeat_the_search():
+    # a channel that the search does not serve (specification section 5.5)
+    for fft_size in (0, 1):
+        for seed in range(3):
+            for symbol in p2_symbols(fft_size, (0.0, 1 / 9, 2 / 9), (0.0, 0.0, 0.0), seed):
+                assert not grid_verdict(symbol.y0, symbol.y1, KMAX[fft_size]), \
+                    f"grid at l {symbol.l}, seed {seed}"
+
+
 # ---------------------------------------------------------------------------
 # Symbol error rate after acquisition
 # ---------------------------------------------------------------------------
@@ -327,7 +408,7 @@ def test_quarter_turn_pulled_back_by_next_p2():
     model = enabled_model(fmt)
     while not (model.acquired and stream.l == fmt.p2_count):
         feed(model, stream.next_symbol())
-    turned = [k for k in range(200, 600, 7) if k % 6 and k not in (255, 285, 430, 518, 546)]
+    turned = [k for k in range(200, 600, 7) if k % 6 and k not in CONTINUAL[0, 1]]
 
     # turn the stored channel and slope of each carrier by 90 degrees
     for branch in range(2):
