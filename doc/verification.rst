@@ -142,50 +142,52 @@ and the bench then reports which outcome it saw.
 All runs use 1K mode with short frames where the case allows, and the
 bursts are separated by 64 idle cycles, longer than the 56-cycle rule of
 specification section 6.5. The closer bursts of ``lost_starts``,
-``config_update``, ``stream_errors`` and ``long_echo`` are the exception.
+``config_update``, ``stream_errors`` and ``long_echo``, the 40 idle cycles
+of ``echo_tu6`` and the symbols that the next symbol start cuts in
+``frame_sequence`` and the ``pilot_map`` runs are the exception.
 Where a run restarts the search it may jump the stream to the last P2
 symbols of a frame, which the searching block cannot tell from a complete
 stream. Lengths are the simulated ``clk`` cycles and the processor time of
 a full run.
 
-================  ============================================================  ========  ========  =======
-Run               Covers                                                        Bursts    Cycles    Time
-================  ============================================================  ========  ========  =======
-workload          2K, PP7, 64-QAM, three frames sustained, reset values,        36        127,043   1.3 s
+================  ============================================================  ========  ========  ========  =======
+Run               Covers                                                        Bursts    Cells     Cycles    Time
+================  ============================================================  ========  ========  ========  =======
+workload          2K, PP7, 64-QAM, three frames sustained, reset values,        36        30,208    127,043   1.3 s
                   lock and acquisition status, throughput figure
-patterns_low      PP1 to PP4, QPSK, 16-QAM and 64-QAM, closing symbol with      88        160,295   1.6 s
+patterns_low      PP1 to PP4, QPSK, 16-QAM and 64-QAM, closing symbol with      88        41,838    160,295   1.6 s
                   PP2 and PP4, restart on each pattern change
-patterns_high     PP5 to PP8, P2 symbols whose L1 cells are 64-QAM, 16-QAM      125       225,997   2.4 s
+patterns_high     PP5 to PP8, P2 symbols whose L1 cells are 64-QAM, 16-QAM      125       64,535    225,997   2.4 s
                   and QPSK under another data constellation (case d), a
                   clipped data symbol, a last P2 symbol with full-scale
                   turning pilots, data pilots whose gradient lies just
                   below the clamp
-core_reset        Core reset in mid-burst with the handshake idle, with an      50        93,034    0.9 s
+core_reset        Core reset in mid-burst with the handshake idle, with an      50        18,932    93,034    0.9 s
                   update and a capture pending (case b), and after an update
                   was acknowledged, symbol start in the first cycle after
                   release, update just after release, relock
-ring_reset        Ring reset in mid-burst with reload from its first cycle,     41        78,613    0.7 s
+ring_reset        Ring reset in mid-burst with reload from its first cycle,     41        15,796    78,613    0.7 s
                   ring reset 15 ns (case c) and 70 ns after an update, ring
                   reset after the ring side saw an update's acknowledge with
                   the next update in the first ring cycle after release,
                   relock, and the same with ``scan_mode`` high and a 30 ns
                   reset between two ring edges
-lock              Enable during the data symbols with PP1 and a closing         62        111,941   1.2 s
+lock              Enable during the data symbols with PP1 and a closing         62        18,568    111,941   1.2 s
                   symbol (case a), missing P2 symbol, drop, sticky
                   ``lock_lost`` read and cleared, relock
-size_change       1K to 2K and back to 1K with search and acquisition restart   57        126,513   1.3 s
-config_update     Update received in mid-burst, two updates before a symbol     61        112,655   1.2 s
+size_change       1K to 2K and back to 1K with search and acquisition restart   57        31,828    126,513   1.3 s
+config_update     Update received in mid-burst, two updates before a symbol     61        26,928    112,655   1.2 s
                   start, update during a running handshake, update and
                   capture in one cycle, disable and enable again, an
                   update waiting through starts 42 and 55 cycles after the
                   last pair and applied at 56
-stream_errors     Every error of specification section 6.1 while searching,     144       258,870   2.4 s
+stream_errors     Every error of specification section 6.1 while searching,     144       40,366    258,870   2.4 s
                   an error in the last P2 symbol, errors after acquisition
                   with the rest of the symbol dropped, sticky
                   ``stream_error`` read and cleared, two acquisition
                   symbols cut, 1K P2 symbols cut after acquisition by
                   errors and by correct starts
-lost_starts       Short-delay channel, so the grid sum A is nearly real; a      103       186,415   1.8 s
+lost_starts       Short-delay channel, so the grid sum A is nearly real; a      103       23,568    186,415   1.8 s
                   start whose branch 1 sample is wrong ending a grid run;
                   after acquisition a start right after a branch 0 sample
                   and a start with a wrong branch 1 sample, ``l`` slipping
@@ -195,11 +197,11 @@ lost_starts       Short-delay channel, so the grid sum A is nearly real; a      
                   P2 symbol, the last P2 symbol followed after 0, 3 and 4
                   idle cycles while searching, a dropped start after 2 and
                   3, an acquisition symbol followed after 1
-grid_test         Grid test on made-up pilot-only symbols: the grid on branch   11        21,036    0.2 s
-                  0 alone with branch 1 as strong without it, and a symbol
-                  with carrier 0 alone after a strong last pilot, each
-                  deciding the lock
-long_echo         2K, PP1, QPSK, two equal paths at 0 and a quarter of the      78        276,661   2.9 s
+grid_test         Grid test on made-up pilot-only symbols: the grid sum A on    11        1,136     21,036    0.2 s
+                  branch 0 alone with branch 1 as strong without it, whose C
+                  cancels that of branch 0, and a symbol with carrier 0
+                  alone after a strong last pilot, each deciding the lock
+long_echo         2K, PP1, QPSK, two equal paths at 0 and a quarter of the      78        64,144    276,661   2.9 s
                   useful symbol time: lock, acquisition, and the P2 symbols
                   of that frame and the next. Then 2K with a closing symbol
                   on the three-path channel: P2 symbols cut after
@@ -207,14 +209,43 @@ long_echo         2K, PP1, QPSK, two equal paths at 0 and a quarter of the      
                   acquisition symbol cut, the last P2 symbol cut after 100
                   pairs, data symbols starting 49, 50 and 51 cycles after
                   a cut one
-================  ============================================================  ========  ========  =======
+echo_tu6          1K with PP4, then 2K with PP7, QPSK, one data symbol a        78        39,548    183,386   1.4 s
+                  frame, ``alpha`` 4 and ``beta`` 1, 40 idle cycles between
+                  bursts. Two paths of amplitude 0.5 at 0 and a sixth of the
+                  useful symbol time with random phases, without noise or
+                  Doppler, where the grid sum A vanishes and C finds the
+                  frame: three frames from the first P2 symbol, lock at the
+                  first data symbol, acquisition at the next ``l = 0``, a cell
+                  for every non-pilot carrier after it
+pilot_map_1k      PP1 to PP5 in 1K with four data symbols and a closing         115       61,956    207,349   1.7 s
+                  symbol, QPSK, 16-QAM and 64-QAM in turn: for each pattern
+                  lock, the symbols up to acquisition cut after eight pairs,
+                  and a frame after acquisition with the continual pilots of
+                  its size and pattern, every phase of ``l mod Dy`` and the
+                  frame-closing pilots, ``Kmax - 1`` with PP4 and PP5
+pilot_map_2k      The same in 2K with PP1 to PP5 and PP7, the frame-closing     90        94,564    317,155   2.5 s
+                  pilot at ``Kmax - 1`` with PP7
+frame_sequence    1K, PP1, 64-QAM, one still path without noise, a frame of     45        98,968    288,136   2.5 s
+                  2,700 data symbols and a closing symbol: lock, the symbols
+                  up to acquisition cut after eight pairs, a frame after
+                  acquisition whose P2 symbols and first 16 data symbols are
+                  whole and whose other data symbols are cut on a pilot by
+                  the next start, with ``alpha`` 2 to 8 and ``beta`` 0 to 4 in
+                  13 settings, then the next P2 symbol: every chip of the
+                  frame sequence and 93 symbols beyond it
+================  ============================================================  ========  ========  ========  =======
 
-The twelve runs are started with ``+test=<run> +verilator+quiet``
-followed by the clock period. The cycles are those that each run reports
-in sign-off run ``bench-2`` on commit 5922ca2. The times are the user and
-system time of each run of that sign-off run's own build, started by hand
-one after another on a shared machine under a load average of about 25,
-17.9 s for all twelve.
+The sixteen runs are started with ``+test=<run> +verilator+quiet``
+followed by the clock period. The cycles are those of each run's bench
+summary, which follow from the stimulus alone, and the cells those that
+the generator writes. The times of the first twelve are the user and
+system time of each run of sign-off run ``bench-2``'s own build on commit
+5922ca2, started by hand one after another on a shared machine under a
+load average of about 25, 17.9 s for all twelve. Those of the last four
+are the least of three runs on a build of the RTL of commit 41f2121, whose
+pilots are not those of specification section 5 and which fails every
+cell of them, with the error limit raised so that each run goes to its
+end, under a load average of about 4.
 
 The errors after acquisition cut data symbols. Each cut falls just after
 a pilot, so every cell before it has both neighbours (specification
@@ -262,7 +293,7 @@ stops with an error otherwise. For the cut P2 symbol the variant writes
 the kept carriers with the missing pilots as 0, and all 6 cells of
 carriers 91 to 98 in the next symbol change. For the close starts the
 variant returns the other word wherever a read meets a write of its
-carrier within one cycle, and all 10, 22 and 22 cells that read the cut
+carrier within one cycle, and all 10, 21 and 21 cells that read the cut
 symbol's words change.
 
 The last frame of ``config_update`` receives an update in the middle of
@@ -272,8 +303,8 @@ symbols therefore start 42, 55 and 56 cycles after the branch 0 sample of
 the last pair, and the update waits through the first two starts and
 applies at the third (specification section 6.5). The generator moves
 each of these starts across the rule by one cycle on copies of the model,
-and stops with an error unless cells change. They change in 2,247, 1,381
-and 773 cells.
+and stops with an error unless cells change. They change in 2,242, 1,359
+and 780 cells.
 
 Each of the following edits of a copy of the RTL was built at one tap
 and run by hand, and made the run named fail. The two edits of
@@ -365,6 +396,41 @@ The timed capture waits for a ring edge at least 1 ns clear of the next
 error then sets the sticky bit in the cycle in which the capture loads, so
 the capture reads the bit as it was and the next capture reads it set.
 
+``echo_tu6`` sends each branch through two paths of amplitude 0.5 (64
+sample LSB) at delay 0 and a sixth of the useful symbol time, 171 samples
+in 1K and 341 in 2K, with random phases. Its P2 symbols then give
+``4 * (|Ar| + |Ai|)`` of at most 0.012 ``B`` and ``4 * (|Cr| + |Ci|)`` of at
+least 3.98 ``B`` (specification section 5.5), so only ``C`` finds the
+frame. The generator stops with an error unless, at each FFT size, the
+block locks at the first data symbol of the first frame, acquires at the
+first P2 symbol of the second, sends a cell for every non-pilot carrier of
+every later symbol and decides every cell of the data symbols right.
+
+The ``pilot_map`` runs take every pattern that the standard allows with
+their FFT size. For each pattern the generator counts the cells of every
+symbol of the frame after acquisition, and stops with an error unless
+every data symbol gives ``C_DATA`` and the frame-closing symbol ``N_FC``
+of specification section 5.3, as ``DATA_CELLS`` in ``model/gen_cases.py``
+types them, and every P2 symbol 568 in 1K and 1,136 in 2K. A pilot in
+another place changes the number of cells of its symbol, and the bench
+then finds a cell that it does not expect or misses one.
+
+``frame_sequence`` tracks a frame of 2,717 symbols, longer than the 2,624
+chips of the frame sequence (specification section 5.2). From ``l = 32``
+on its data symbols come in bursts of up to 300, each cut by the next
+symbol's start after its first pilot from carrier 26 on, at 28 to 37
+pairs, and the last of each burst whole. The edge and scattered pilots of
+each cut symbol take the sign of its ``pn_l``, and the next symbol sends
+the carriers of those scattered pilots as data, so a wrong chip changes
+cells. On copies of the model one chip inverted at ``l`` = 0, 1, 17, 20,
+31, 32, 40, 331, 332, 500, 1,000, 1,501, 2,000, 2,623, 2,624 or 2,716
+changes 568 to 94,811 cells, that of the frame-closing symbol through
+the P2 symbol after it. The generator stops with an error unless every
+decision of the data and frame-closing symbols is right. In this run and
+in the ``pilot_map`` runs the symbols between the lock and the
+acquisition symbol carry nothing, since nothing is written or sent before
+acquisition, and are cut after eight pairs.
+
 4 Reference model
 =================
 
@@ -399,27 +465,46 @@ came while the block was locked.
 5 Model tests
 =============
 
-``tests/test_model.py`` runs with pytest in about two minutes. Its quality
-figures come from the channel of ``channel.py`` with three paths around
-an eighth of the useful symbol time and a Doppler shift of one hundredth
-of the carrier spacing. The long-echo tests use two equal paths at 0 and a
-quarter of the useful symbol time, without Doppler, at 40 dB SNR.
+``tests/test_model.py`` runs with pytest in about three minutes. Its
+quality figures come from the channel of ``channel.py`` with three paths
+around an eighth of the useful symbol time and a Doppler shift of one
+hundredth of the carrier spacing. The long-echo tests use two equal paths
+at 0 and a quarter of the useful symbol time, without Doppler, at 40 dB
+SNR. The grid tests take the P2 symbols of three streams of each FFT size
+over paths of fixed power and random phase, without noise or Doppler.
 
 =====================================  =======================================  ===========
 Test                                   Figure                                   Result
 =====================================  =======================================  ===========
 Tables against their definitions       every rounded constant of the tables     pass
+Cells per symbol                       ``C_DATA`` and ``N_FC`` for every        pass
+                                       allowed size and pattern and every
+                                       ``l mod Dy`` (specification section
+                                       5.3); the allowed ones are those with
+                                       continual pilots
+Continual pilots of 1K, PP1            the 20 carriers of specification         pass
+                                       section 5.3
+Frame sequence                         2,624 chips from 4D C2 AF 7B D8 C3 C9    pass
+                                       A1, linear complexity 224 over the
+                                       first 448 (11 for ``w_k``), 0 beyond
 Event list, status and sticky error    reset word, update, error read once      pass
 Lock position with a closing symbol    locks at l = 16, l right for a frame     pass
 Verdict of a symbol followed closely   for gaps of 0 to 39 idle cycles, locks   pass
                                        from 4 on, and from 3 on when the next
                                        start's pair is dropped
-Symbol error rate, QPSK at 12 dB       0.0024 over 6,180 cells, bound 0.01      pass
-Symbol error rate, 16-QAM at 20 dB     0.0047 over 6,180 cells, bound 0.02      pass
-Symbol error rate, 64-QAM at 26 dB     0.0125 over 6,180 cells, bound 0.04      pass
+Grid of two paths, 1K and 2K           a grid in every P2 symbol with equal     pass
+                                       paths Tu/6, 0.16 Tu, 0.18 Tu and 19/128
+                                       Tu apart, and Tu/6 apart with 0.9 dB
+                                       between them
+Three equal paths                      no grid in any P2 symbol with paths at   pass
+                                       0, Tu/9 and 2Tu/9, which the search
+                                       does not serve
+Symbol error rate, QPSK at 12 dB       0.0015 over 6,144 cells, bound 0.01      pass
+Symbol error rate, 16-QAM at 20 dB     0.0042 over 6,144 cells, bound 0.02      pass
+Symbol error rate, 64-QAM at 26 dB     0.0137 over 6,144 cells, bound 0.04      pass
 Quarter turn pulled back by P2         196 wrong decisions before, 0 after,     pass
-                                       -31.6 dB channel error after
-P2 update ignores L1 cells             -36.7 dB from pilots with 64-QAM L1      pass
+                                       -30.8 dB channel error after
+P2 update ignores L1 cells             -35.9 dB from pilots with 64-QAM L1      pass
                                        cells, -8.4 dB if updated from
                                        decisions
 P2 weights against their fit           committed table equal to a fresh fit,    pass
@@ -436,29 +521,32 @@ Close start shows the word read        all 22 cells of carriers 0 to 24 change  
                                        model itself
 Update waits for an empty pipeline     held at starts 42 and 55 cycles after    pass
                                        the last pair, applied at 56
-Long echo acquisition, 1K              -27.4 dB, bound -20 dB                   pass
-Long echo acquisition, 2K              -28.0 dB, bound -20 dB                   pass
-Long echo band edges, 1K               -24.8 dB lowest, -25.9 dB highest,       pass
+Long echo acquisition, 1K              -34.1 dB, bound -20 dB                   pass
+Long echo acquisition, 2K              -34.2 dB, bound -20 dB                   pass
+Long echo band edges, 1K               -40.1 dB lowest, -39.3 dB highest,       pass
                                        bound -20 dB
-Long echo band edges, 2K               -21.4 dB lowest, -20.8 dB highest,       pass
+Long echo band edges, 2K               -39.2 dB lowest, -39.5 dB highest,       pass
                                        bound -20 dB
 Erasure distance of che-eco            rounding, and threshold 2 at 23 and 24   pass
-Deep fade, che against che-eco         0.913 and 0.017 wrong after the fade,    pass
+Deep fade, che against che-eco         0.913 and 0.015 wrong after the fade,    pass
                                        bounds above 0.5 and below 0.05
 Vector check on a flipped bit          rejected                                 pass
-Stored vectors against the model       identical for all twelve runs            pass
+Stored vectors against the model       identical for all sixteen runs           pass
 =====================================  =======================================  ===========
 
 The long-echo figures are the error of the channel stored by the
 acquisition symbol against the true channel, over both branches. Over all
-carriers the interpolated ones reach -25.9 dB at 1K and -26.5 dB at 2K,
-and the pilots -34.7 dB and -34.6 dB. The band-edge tests take the 14
+carriers the interpolated ones reach -33.8 dB at 1K and -33.9 dB at 2K,
+and the pilots -34.7 dB at both. The band-edge tests take the 14
 interpolated carriers of the first and of the last window, which use the
-shifted weight sets. Their margin at 2K is under 1 dB, and the two
-outermost carriers alone lie near the -15.5 dB worst case of their weight
-set. On the three-path channel of the other tests the figures above are
-up to 0.8 dB worse than with the earlier four-pilot interpolator, which
-was centred on those delays.
+shifted weight sets, and keep about 19 dB of margin at both sizes.
+
+In the grid tests two equal paths Tu/6 apart leave ``4 * (|Ar| + |Ai|)``
+at about 0.01 ``B`` and ``4 * (|Cr| + |Ci|)`` at about 4 ``B``
+(specification section 5.5). At 0.16, 0.18 and 19/128 Tu and with 0.9 dB
+between the paths A alone stays below ``B``, at 0.26, 0.54, 0.79 and 0.42
+``B`` in 1K, and C gives the grid. Three equal paths leave both at
+0.04 ``B`` or less.
 
 6 Not covered
 =============
@@ -474,10 +562,14 @@ The following are not exercised by the bench or the model tests.
   only (section 8).
 * A cut data symbol whose last received carrier is a data carrier, whose
   cell then takes no term from carrier ``k + 1`` (specification section
-  4.5). Every data symbol that the bench cuts ends on a pilot. Among the
+  4.5). Every data symbol that the bench cuts after acquisition ends on a
+  pilot. Among the
   P2 symbols, those cut after 30 and 600 pairs in ``stream_errors`` send
   a cell (carriers 29 and 599) whose pilot neighbour never arrived.
 * The order of specification section 8 for ``D`` below 40.
+* The pair of pilots 6 carriers apart that ends at ``Kmax``, which ``C``
+  leaves out (specification section 5.5). No symbol of any run changes its
+  verdict when the pair is taken in.
 * The cases of commits 8a25564 and 5922ca2 at 2 and 3 taps, since ``make
   bench-taps`` was not run on them.
 * Complete symbols followed after 5 to 39 idle cycles in the bench. ``lost_starts``
@@ -759,17 +851,17 @@ place, and the revision's cases sit inside them.
 Case                                   Run and stimulus
 =====================================  ================================================
 Threshold 0                            ``workload`` and the other runs that write 0
-Distance equal to the threshold        ``size_change``, 16-QAM: threshold 2, carrier 195
+Distance equal to the threshold        ``size_change``, 16-QAM: threshold 2, carrier 151
                                        at 23 cell units is written
-One step above the threshold           ``size_change``: carrier 10 at 24 cell units is
+One step above the threshold           ``size_change``: carrier 19 at 24 cell units is
                                        skipped
 Pilots and P2 carriers above it        ``core_reset`` (16-QAM, threshold 9) and
                                        ``ring_reset`` (64-QAM, threshold 3) over whole
                                        frames
 Field change in mid-burst              ``size_change``: threshold lowered to 1 at
-                                       carrier 100, carrier 848 still written
-Cell beyond the outermost level        ``size_change``, 64-QAM: carrier 32 scaled to
-                                       (611, 40) and carrier 40 to (312, 609),
+                                       carrier 100, carrier 851 still written
+Cell beyond the outermost level        ``size_change``, 64-QAM: carrier 13 scaled to
+                                       (607, -446) and carrier 40 to (292, 613),
                                        both skipped at threshold 15
 Skipped write met by a read            ``long_echo``, 2K QPSK, threshold 8: data symbol
                                        8 cut after 25 pairs, carrier 1 faded to a
@@ -778,11 +870,11 @@ Skipped write met by a read            ``long_echo``, 2K QPSK, threshold 8: data
                                        of that carrier, the cycle of the skipped write
 Core reset alone                       ``core_reset``, 16-QAM, threshold 2: reset at
                                        carrier 400 of data symbol 17, the capture after
-                                       it reads 0; enabled again at 0, carrier 34 at
-                                       5/8 of a grid unit is written
+                                       it reads 0; enabled again at 0, carrier 29 at
+                                       3/8 of a grid unit is written
 Ring reset alone                       ``ring_reset``, 64-QAM, threshold 3: reset at
-                                       carrier 300 of data symbol 16, carrier 320 at
-                                       4/8 still skipped
+                                       carrier 300 of data symbol 16, carrier 321 at
+                                       5/8 still skipped
 Skipped carrier at the end of a burst  ``stream_errors``, 1K QPSK, threshold 8: data
                                        symbol 16 ends on a stream error after carrier
                                        500, faded to a quarter and skipped
@@ -800,8 +892,8 @@ runs does so.
 The last four rows of the case table are checked on copies of the model
 in the same way. A memory whose bypass forwards the word of a skipped
 write changes 2 cells of symbol 9 of ``long_echo``. Threshold 2 in place of 0 after the core
-reset changes 128 cells of the next symbol, threshold 0 in place of 3
-after the ring reset 193 cells beyond carrier 316, and a write of the last
+reset changes 115 cells of the next symbol, threshold 0 in place of 3
+after the ring reset 197 cells beyond carrier 316, and a write of the last
 carrier of the cut symbol of ``stream_errors`` 3 cells. The ring reset
 comes with a reload of the same word, which applies only at the next
 symbol start, and the carriers checked begin 16 pairs after it, past the
