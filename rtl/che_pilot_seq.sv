@@ -30,10 +30,26 @@ module che_pilot_seq (
     output logic              lock_lost_set
 );
 
-    localparam logic [10:0] W_SEED   = 11'h7ff;
-    localparam logic [8:0]  PN_SEED  = 9'h1ff;
-    localparam logic [8:0]  PN_AT_8  = 9'h107;
-    localparam logic [8:0]  PN_AT_16 = 9'h1be;
+    localparam logic [10:0] W_SEED = 11'h7ff;
+
+    // Frame sequence, pn_l at bit 2623 - l
+    localparam logic [2623:0] FRAME_CHIPS = {
+        256'h4DC2AF7B_D8C3C9A1_E76C9A09_0AF1C311_4F07FCA2_808E9462_E9AD7B71_2D6F4AC8,
+        256'hA59BB069_CC50BF11_49927E6B_B1C9FC8C_18BB949B_30CD09DD_D749E704_F57B41DE,
+        256'hC7E7B176_E12C5657_432B51B0_B812DF0E_14887E24_D80C97F0_9374AD76_270E58FE,
+        256'h1774B278_1D8D3821_E393F2EA_0FFD4D24_DE20C05D_0BA1703D_10E52D61_E013D837,
+        256'hAA62D007_CC2FD76D_23A3E125_BDE8A9A7_C02A98B7_0251C556_F6341EBD_ECB801AA,
+        256'hD5D9FB8C_BEA80BB6_19096527_A8C475B3_D8DB28AF_8543A00E_C3480DFF_1E2CDA9F,
+        256'h985B523B_879007AA_5D0CE58D_21B18631_006617F6_F769EB94_7F924EA5_161EC2C0,
+        256'h488B63ED_7993BA8E_F4E552FA_32FC3F1B_DB199239_02BCBBE5_DDABB824_126E0845,
+        256'h9CA6CFA0_267E5294_A98C6325_69791E60_EF659AEE_9518CDF0_8D878336_90C1B791,
+        256'h83ED127E_53360CD8_6514859A_28B5494F_51AA4882_419A25A2_D01A5F47_AA27301E,
+        64'h79A5370C_CB3E197F
+    };
+
+    // pn_(l+1) at bit 4095 - l, zero from chip 2624 on. The next symbol's
+    // chip is read at ~l, so that its path has no incrementer.
+    localparam logic [4095:0] CHIPS_AFTER = {FRAME_CHIPS[2622:0], 1473'd0};
 
     // ------------------------------------------------------------------------
     // Functions
@@ -158,10 +174,9 @@ module che_pilot_seq (
     logic        start;
     logic        finish;
     logic [12:0] l_index;
-    logic [8:0]  pn_state;
     logic        wrap;
     logic [12:0] l_step;
-    logic [8:0]  pn_step;
+    logic        step_pn;
     logic [3:0]  l_triple;
     logic        start_locked;
     logic        step_p2;
@@ -173,10 +188,11 @@ module che_pilot_seq (
     assign start  = car_valid & car_first;
     assign finish = car_valid & car_last;
 
-    // Next symbol index
+    // Next symbol index and its chip
+    // A wrap needs no lookup, because pn_0 is 0.
     assign wrap    = l_index >= frame_last;
     assign l_step  = wrap ? 13'd0 : l_index + 13'd1;
-    assign pn_step = wrap ? PN_SEED : {pn_state[7:0], pn_state[8] ^ pn_state[4]};
+    assign step_pn = ~wrap & ~l_index[12] & CHIPS_AFTER[~l_index[11:0]];
 
     // Kind of the next symbol
     assign start_locked = locked & ~restart;
@@ -197,6 +213,7 @@ module che_pilot_seq (
     logic       sym_data;
     logic       sym_acq;
     logic [4:0] sym_phase;
+    logic       sym_pn;
     logic       sym_open;
     logic       sym_aborted;
 
@@ -208,12 +225,14 @@ module che_pilot_seq (
             sym_data   <= 1'b0;
             sym_acq    <= 1'b0;
             sym_phase  <= '0;
+            sym_pn     <= 1'b0;
         end else if (start) begin
             sym_locked <= start_locked;
             sym_p2     <= start_locked & step_p2;
             sym_data   <= start_locked & step_data;
             sym_acq    <= start_locked & step_acq;
             sym_phase  <= step_phase;
+            sym_pn     <= step_pn;
         end
     end
 
@@ -254,7 +273,7 @@ module che_pilot_seq (
     assign carrier_p2     = start ? start_locked & step_p2 : sym_p2;
     assign carrier_data   = start ? start_locked & step_data : sym_data;
     assign carrier_acq    = start ? start_locked & step_acq : sym_acq;
-    assign carrier_pn     = start ? pn_step[8] : pn_state[8];
+    assign carrier_pn     = start ? step_pn : sym_pn;
     assign carrier_phase  = start ? step_phase : sym_phase;
 
     // Carrier sequence w_k
@@ -521,29 +540,25 @@ module che_pilot_seq (
         end
     end
 
-    // Lock, symbol index and frame sequence
+    // Lock and symbol index
     always_ff @(posedge gclk or negedge rst_n) begin
         if (!rst_n) begin
             locked   <= 1'b0;
             acquired <= 1'b0;
             l_index  <= '0;
-            pn_state <= PN_SEED;
         end else if (restart || drop_now) begin
             locked   <= 1'b0;
             acquired <= 1'b0;
             l_index  <= '0;
-            pn_state <= PN_SEED;
         end else if (lock_now) begin
             locked   <= 1'b1;
             l_index  <= p2_count;
-            pn_state <= fft_2k ? PN_AT_8 : PN_AT_16;
         end else begin
             if (acquire_now) begin
                 acquired <= 1'b1;
             end
             if (start && start_locked) begin
                 l_index  <= l_step;
-                pn_state <= pn_step;
             end
         end
     end
