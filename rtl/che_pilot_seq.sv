@@ -693,19 +693,33 @@ module che_pilot_seq (
     // Grid test
     // ------------------------------------------------------------------------
     logic                grid_pilot;
+    logic                six_pilot;
     logic                branch1_due;
+    logic                branch1_late;
+    logic                branch1_issue;
+    logic                six0_due;
+    logic                six1_due;
+    logic                six1_issue;
+    logic                slot_issue;
     logic                last_due;
     logic                prev_w;
+    logic                six_w;
+    logic                six_flip;
     logic signed [9:0]   prev0_r;
     logic signed [9:0]   prev0_i;
     logic signed [9:0]   prev1_r;
     logic signed [9:0]   prev1_i;
+    logic signed [9:0]   six0_r;
+    logic signed [9:0]   six0_i;
+    logic signed [9:0]   six1_r;
+    logic signed [9:0]   six1_i;
     logic signed [9:0]   hold1_r;
     logic signed [9:0]   hold1_i;
     logic signed [9:0]   newer_r;
     logic signed [9:0]   newer_i;
     logic signed [9:0]   older_r;
     logic signed [9:0]   older_i;
+    logic                flip;
     logic signed [19:0]  product_rr;
     logic signed [19:0]  product_ii;
     logic signed [19:0]  product_ir;
@@ -719,6 +733,7 @@ module che_pilot_seq (
     logic                operand_valid;
     logic                operand_first;
     logic                operand_paired;
+    logic                operand_six;
     logic                operand_flip;
     logic                operand_final;
     logic signed [19:0]  held_rr;
@@ -730,6 +745,7 @@ module che_pilot_seq (
     logic                held_valid;
     logic                held_first;
     logic                held_paired;
+    logic                held_six;
     logic                held_flip;
     logic                held_final;
     logic signed [20:0]  pair_re;
@@ -741,27 +757,67 @@ module che_pilot_seq (
     logic                term_valid;
     logic                term_first;
     logic                term_paired;
+    logic                term_six;
     logic                term_flip;
     logic                term_final;
+    logic                negate;
     logic signed [30:0]  add_re;
     logic signed [30:0]  add_im;
+    logic signed [30:0]  base_re;
+    logic signed [30:0]  base_im;
+    logic signed [30:0]  total_re;
+    logic signed [30:0]  total_im;
     logic signed [30:0]  sum_re;
     logic signed [30:0]  sum_im;
+    logic signed [30:0]  six_re;
+    logic signed [30:0]  six_im;
     logic        [29:0]  sum_energy;
     logic                sums_final;
     logic        [31:0]  magnitude;
+    logic        [31:0]  six_magnitude;
     logic                grid;
 
-    // Multiplier operands
-    // Branch 0 is multiplied in the pilot's own cycle and branch 1, held for
-    // it, in the next; pilots come every six cycles.
-    assign grid_pilot = car_valid & triple;
-    assign newer_r    = branch1_due ? hold1_r : y0r;
-    assign newer_i    = branch1_due ? hold1_i : y0i;
-    assign older_r    = branch1_due ? prev1_r : prev0_r;
-    assign older_i    = branch1_due ? prev1_i : prev0_i;
+    // Multiplier slots
+    // A pilot takes the 3-apart slots of branch 0 and 1 in its own cycle and
+    // the next. One with a partner six carriers back takes four instead:
+    // 3-apart branch 0, 6-apart branch 0, 6-apart branch 1, 3-apart branch 1.
+    // The last pilot has none of the 6-apart slots, which would come after
+    // the verdict. A symbol start takes the multipliers from the late slots
+    // of a symbol that it cuts short.
+    // operand_paired still holds the flag of the pilot before, which had a
+    // partner 3 back exactly when this one has a partner 6 back.
+    assign grid_pilot    = car_valid & triple;
+    assign six_pilot     = ~start & ~car_last & operand_paired;
+    assign six1_issue    = six1_due & ~start;
+    assign branch1_issue = branch1_due | (branch1_late & ~start);
+    assign slot_issue    = grid_pilot | six0_due | six1_issue | branch1_issue;
 
-    // Products Y[3m-3] * conj(Y[3m]) and |Y[3m]|^2
+    // Multiplier operands
+    always_comb begin
+        if (grid_pilot) begin
+            older_r = prev0_r;
+            older_i = prev0_i;
+        end else if (six0_due) begin
+            older_r = six0_r;
+            older_i = six0_i;
+        end else if (six1_issue) begin
+            older_r = six1_r;
+            older_i = six1_i;
+        end else begin
+            older_r = prev1_r;
+            older_i = prev1_i;
+        end
+    end
+
+    assign newer_r = grid_pilot ? y0r : hold1_r;
+    assign newer_i = grid_pilot ? y0i : hold1_i;
+
+    // s3 in the 3-apart slots, s6 in the 6-apart ones
+    assign flip = grid_pilot              ? (prev_w ^ w_bit)
+                : (six0_due | six1_issue) ? six_flip
+                :                           (prev_w ^ six_w);
+
+    // Products Y[3m-3] * conj(Y[3m]) or Y[3m-6] * conj(Y[3m]), and |Y[3m]|^2
     assign product_rr = operand_older_r * operand_newer_r;
     assign product_ii = operand_older_i * operand_newer_i;
     assign product_ir = operand_older_i * operand_newer_r;
@@ -773,34 +829,50 @@ module che_pilot_seq (
     assign energy     = 20'(held_square_r + held_square_i);
 
     // Pilot samples
+    // six0 takes Y0[3m-3] from the operand register in the cycle after the
+    // pilot, as prev0 holds Y0[3m] by then. six1 takes Y1[3m-3] from prev1
+    // before the 3-apart slot of branch 1 moves Y1[3m] there.
     always_ff @(posedge gclk) begin
         if (grid_pilot) begin
-            prev0_r <= y0r;
-            prev0_i <= y0i;
-            hold1_r <= y1r;
-            hold1_i <= y1i;
-            prev_w  <= w_bit;
+            prev0_r  <= y0r;
+            prev0_i  <= y0i;
+            hold1_r  <= y1r;
+            hold1_i  <= y1i;
+            prev_w   <= w_bit;
+            six_w    <= prev_w;
+            six_flip <= six_w ^ w_bit;
         end
-        if (branch1_due) begin
+        if (branch1_due || six0_due) begin
+            six0_r <= operand_older_r;
+            six0_i <= operand_older_i;
+        end
+        if (branch1_due || six1_issue) begin
+            six1_r <= prev1_r;
+            six1_i <= prev1_i;
+        end
+        if (branch1_issue) begin
             prev1_r <= hold1_r;
             prev1_i <= hold1_i;
         end
     end
 
     // Operand stage
-    // The branch select, each multiply and the sums take a stage each,
+    // The slot select, each multiply and the sums take a stage each,
     // because the select fans out to every partial product.
     always_ff @(posedge gclk) begin
-        if (grid_pilot || branch1_due) begin
+        if (grid_pilot || six1_issue || branch1_issue) begin
             operand_newer_r <= newer_r;
             operand_newer_i <= newer_i;
+        end
+        if (slot_issue) begin
             operand_older_r <= older_r;
             operand_older_i <= older_i;
+            operand_six     <= six0_due | six1_issue;
+            operand_flip    <= flip;
         end
         if (grid_pilot) begin
             operand_first  <= start;
             operand_paired <= ~start;
-            operand_flip   <= prev_w ^ w_bit;
         end else begin
             operand_first  <= 1'b0;
         end
@@ -816,6 +888,7 @@ module che_pilot_seq (
             held_square_r <= square_r;
             held_square_i <= square_i;
             held_paired   <= operand_paired;
+            held_six      <= operand_six;
             held_flip     <= operand_flip;
         end
         held_first <= operand_valid & operand_first;
@@ -828,6 +901,7 @@ module che_pilot_seq (
             term_im     <= pair_im;
             term_energy <= energy;
             term_paired <= held_paired;
+            term_six    <= held_six;
             term_flip   <= held_flip;
         end
         term_first <= held_valid & held_first;
@@ -840,6 +914,9 @@ module che_pilot_seq (
     always_ff @(posedge gclk or negedge rst_n) begin
         if (!rst_n) begin
             branch1_due   <= 1'b0;
+            branch1_late  <= 1'b0;
+            six0_due      <= 1'b0;
+            six1_due      <= 1'b0;
             last_due      <= 1'b0;
             operand_valid <= 1'b0;
             operand_final <= 1'b0;
@@ -849,9 +926,12 @@ module che_pilot_seq (
             term_final    <= 1'b0;
             sums_final    <= 1'b0;
         end else begin
-            branch1_due   <= grid_pilot;
+            branch1_due   <= grid_pilot & ~six_pilot;
+            branch1_late  <= six1_issue;
+            six0_due      <= grid_pilot & six_pilot;
+            six1_due      <= six0_due;
             last_due      <= grid_pilot & car_last;
-            operand_valid <= grid_pilot | branch1_due;
+            operand_valid <= slot_issue;
             operand_final <= branch1_due & last_due & ~start;
             held_valid    <= operand_valid;
             held_final    <= operand_valid & operand_final & ~start;
@@ -861,25 +941,43 @@ module che_pilot_seq (
         end
     end
 
-    // Accumulation with s2 = (1 - 2*w[3m-3]) * (1 - 2*w[3m])
-    assign add_re = term_paired ? (term_flip ? -31'(term_re) : 31'(term_re)) : 31'sd0;
-    assign add_im = term_paired ? (term_flip ? -31'(term_im) : 31'(term_im)) : 31'sd0;
+    // Accumulation with s3 = (1 - 2*w[3m-3]) * (1 - 2*w[3m]) or
+    // s6 = (1 - 2*w[3m-6]) * (1 - 2*w[3m])
+    // A negative sign inverts the term and adds one as the carry in.
+    assign negate   = term_paired & term_flip;
+    assign add_re   = term_paired ? 31'(term_re) ^ {31{term_flip}} : 31'sd0;
+    assign add_im   = term_paired ? 31'(term_im) ^ {31{term_flip}} : 31'sd0;
+    assign base_re  = term_first ? 31'sd0 : (term_six ? six_re : sum_re);
+    assign base_im  = term_first ? 31'sd0 : (term_six ? six_im : sum_im);
+    assign total_re = base_re + add_re + 31'(negate);
+    assign total_im = base_im + add_im + 31'(negate);
 
     // Accumulators
+    // The two correlations share one adder. The first term of a symbol is
+    // unpaired and adds zero, so it clears both.
     always_ff @(posedge gclk) begin
-        if (term_valid) begin
-            sum_re     <= (term_first ? 31'sd0 : sum_re) + add_re;
-            sum_im     <= (term_first ? 31'sd0 : sum_im) + add_im;
+        if (term_valid && !term_six) begin
+            sum_re     <= total_re;
+            sum_im     <= total_im;
             sum_energy <= (term_first ? 30'd0 : sum_energy) + {10'd0, term_energy};
+        end
+        if (term_valid && (term_six || term_first)) begin
+            six_re <= total_re;
+            six_im <= total_im;
         end
     end
 
-    // Verdict 4 * (|Ar| + |Ai|) > B
-    assign magnitude = 32'(sum_re[29:0] ^ {30{sum_re[30]}})
-                     + 32'(sum_im[29:0] ^ {30{sum_im[30]}})
-                     + 32'(sum_re[30])
-                     + 32'(sum_im[30]);
-    assign grid      = {magnitude, 2'b00} > {4'd0, sum_energy};
+    // Verdict 4 * max(|Ar| + |Ai|, |Cr| + |Ci|) > B
+    assign magnitude     = 32'(sum_re[29:0] ^ {30{sum_re[30]}})
+                         + 32'(sum_im[29:0] ^ {30{sum_im[30]}})
+                         + 32'(sum_re[30])
+                         + 32'(sum_im[30]);
+    assign six_magnitude = 32'(six_re[29:0] ^ {30{six_re[30]}})
+                         + 32'(six_im[29:0] ^ {30{six_im[30]}})
+                         + 32'(six_re[30])
+                         + 32'(six_im[30]);
+    assign grid          = ({magnitude, 2'b00} > {4'd0, sum_energy})
+                         | ({six_magnitude, 2'b00} > {4'd0, sum_energy});
 
     // ------------------------------------------------------------------------
     // Search and lock
