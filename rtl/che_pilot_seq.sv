@@ -30,10 +30,35 @@ module che_pilot_seq (
     output logic              lock_lost_set
 );
 
-    localparam logic [10:0] W_SEED   = 11'h7ff;
-    localparam logic [8:0]  PN_SEED  = 9'h1ff;
-    localparam logic [8:0]  PN_AT_8  = 9'h107;
-    localparam logic [8:0]  PN_AT_16 = 9'h1be;
+    localparam logic [10:0] W_SEED = 11'h7ff;
+
+    localparam logic        FFT_1K = 1'b0;
+    localparam logic        FFT_2K = 1'b1;
+    localparam logic [2:0]  PP1    = 3'd0;
+    localparam logic [2:0]  PP2    = 3'd1;
+    localparam logic [2:0]  PP3    = 3'd2;
+    localparam logic [2:0]  PP4    = 3'd3;
+    localparam logic [2:0]  PP5    = 3'd4;
+    localparam logic [2:0]  PP7    = 3'd6;
+
+    // Frame sequence, pn_l at bit 2623 - l
+    localparam logic [2623:0] FRAME_CHIPS = {
+        256'h4DC2AF7B_D8C3C9A1_E76C9A09_0AF1C311_4F07FCA2_808E9462_E9AD7B71_2D6F4AC8,
+        256'hA59BB069_CC50BF11_49927E6B_B1C9FC8C_18BB949B_30CD09DD_D749E704_F57B41DE,
+        256'hC7E7B176_E12C5657_432B51B0_B812DF0E_14887E24_D80C97F0_9374AD76_270E58FE,
+        256'h1774B278_1D8D3821_E393F2EA_0FFD4D24_DE20C05D_0BA1703D_10E52D61_E013D837,
+        256'hAA62D007_CC2FD76D_23A3E125_BDE8A9A7_C02A98B7_0251C556_F6341EBD_ECB801AA,
+        256'hD5D9FB8C_BEA80BB6_19096527_A8C475B3_D8DB28AF_8543A00E_C3480DFF_1E2CDA9F,
+        256'h985B523B_879007AA_5D0CE58D_21B18631_006617F6_F769EB94_7F924EA5_161EC2C0,
+        256'h488B63ED_7993BA8E_F4E552FA_32FC3F1B_DB199239_02BCBBE5_DDABB824_126E0845,
+        256'h9CA6CFA0_267E5294_A98C6325_69791E60_EF659AEE_9518CDF0_8D878336_90C1B791,
+        256'h83ED127E_53360CD8_6514859A_28B5494F_51AA4882_419A25A2_D01A5F47_AA27301E,
+        64'h79A5370C_CB3E197F
+    };
+
+    // pn_(l+1) at bit 4095 - l, zero from chip 2624 on. The next symbol's
+    // chip is read at ~l, so that its path has no incrementer.
+    localparam logic [4095:0] CHIPS_AFTER = {FRAME_CHIPS[2622:0], 1473'd0};
 
     // ------------------------------------------------------------------------
     // Functions
@@ -54,14 +79,372 @@ module che_pilot_seq (
     endfunction
 
     // Continual-pilot table
-    // The 2K-only carriers all lie above the 1K Kmax of 852, so one table
-    // serves both sizes.
-    function automatic logic continual_pilot(input logic [10:0] index);
-        case (index)
-            11'd116,  11'd255,  11'd285,  11'd430,  11'd518,
-            11'd546,  11'd601,  11'd646,  11'd744,  11'd1043,
-            11'd1150, 11'd1274, 11'd1391, 11'd1502, 11'd1610: return 1'b1;
-            default:                                          return 1'b0;
+    // Patterns that the standard does not allow with the FFT size have none.
+    function automatic logic continual_pilot(input logic       size_2k,
+                                             input logic [2:0] pilot_pattern,
+                                             input logic [10:0] index);
+        case ({size_2k, pilot_pattern, index})
+            {FFT_1K, PP1, 11'd30}:   return 1'b1;
+            {FFT_1K, PP1, 11'd45}:   return 1'b1;
+            {FFT_1K, PP1, 11'd87}:   return 1'b1;
+            {FFT_1K, PP1, 11'd116}:  return 1'b1;
+            {FFT_1K, PP1, 11'd255}:  return 1'b1;
+            {FFT_1K, PP1, 11'd261}:  return 1'b1;
+            {FFT_1K, PP1, 11'd285}:  return 1'b1;
+            {FFT_1K, PP1, 11'd303}:  return 1'b1;
+            {FFT_1K, PP1, 11'd363}:  return 1'b1;
+            {FFT_1K, PP1, 11'd430}:  return 1'b1;
+            {FFT_1K, PP1, 11'd518}:  return 1'b1;
+            {FFT_1K, PP1, 11'd546}:  return 1'b1;
+            {FFT_1K, PP1, 11'd549}:  return 1'b1;
+            {FFT_1K, PP1, 11'd601}:  return 1'b1;
+            {FFT_1K, PP1, 11'd646}:  return 1'b1;
+            {FFT_1K, PP1, 11'd672}:  return 1'b1;
+            {FFT_1K, PP1, 11'd690}:  return 1'b1;
+            {FFT_1K, PP1, 11'd744}:  return 1'b1;
+            {FFT_1K, PP1, 11'd768}:  return 1'b1;
+            {FFT_1K, PP1, 11'd810}:  return 1'b1;
+            {FFT_1K, PP2, 11'd116}:  return 1'b1;
+            {FFT_1K, PP2, 11'd120}:  return 1'b1;
+            {FFT_1K, PP2, 11'd126}:  return 1'b1;
+            {FFT_1K, PP2, 11'd312}:  return 1'b1;
+            {FFT_1K, PP2, 11'd318}:  return 1'b1;
+            {FFT_1K, PP2, 11'd390}:  return 1'b1;
+            {FFT_1K, PP2, 11'd426}:  return 1'b1;
+            {FFT_1K, PP2, 11'd430}:  return 1'b1;
+            {FFT_1K, PP2, 11'd468}:  return 1'b1;
+            {FFT_1K, PP2, 11'd474}:  return 1'b1;
+            {FFT_1K, PP2, 11'd518}:  return 1'b1;
+            {FFT_1K, PP2, 11'd528}:  return 1'b1;
+            {FFT_1K, PP2, 11'd558}:  return 1'b1;
+            {FFT_1K, PP2, 11'd576}:  return 1'b1;
+            {FFT_1K, PP2, 11'd601}:  return 1'b1;
+            {FFT_1K, PP2, 11'd646}:  return 1'b1;
+            {FFT_1K, PP2, 11'd708}:  return 1'b1;
+            {FFT_1K, PP2, 11'd726}:  return 1'b1;
+            {FFT_1K, PP2, 11'd744}:  return 1'b1;
+            {FFT_1K, PP2, 11'd834}:  return 1'b1;
+            {FFT_1K, PP3, 11'd36}:   return 1'b1;
+            {FFT_1K, PP3, 11'd116}:  return 1'b1;
+            {FFT_1K, PP3, 11'd126}:  return 1'b1;
+            {FFT_1K, PP3, 11'd132}:  return 1'b1;
+            {FFT_1K, PP3, 11'd186}:  return 1'b1;
+            {FFT_1K, PP3, 11'd240}:  return 1'b1;
+            {FFT_1K, PP3, 11'd258}:  return 1'b1;
+            {FFT_1K, PP3, 11'd318}:  return 1'b1;
+            {FFT_1K, PP3, 11'd342}:  return 1'b1;
+            {FFT_1K, PP3, 11'd354}:  return 1'b1;
+            {FFT_1K, PP3, 11'd396}:  return 1'b1;
+            {FFT_1K, PP3, 11'd426}:  return 1'b1;
+            {FFT_1K, PP3, 11'd430}:  return 1'b1;
+            {FFT_1K, PP3, 11'd438}:  return 1'b1;
+            {FFT_1K, PP3, 11'd518}:  return 1'b1;
+            {FFT_1K, PP3, 11'd582}:  return 1'b1;
+            {FFT_1K, PP3, 11'd601}:  return 1'b1;
+            {FFT_1K, PP3, 11'd624}:  return 1'b1;
+            {FFT_1K, PP3, 11'd646}:  return 1'b1;
+            {FFT_1K, PP3, 11'd756}:  return 1'b1;
+            {FFT_1K, PP3, 11'd768}:  return 1'b1;
+            {FFT_1K, PP3, 11'd816}:  return 1'b1;
+            {FFT_1K, PP4, 11'd36}:   return 1'b1;
+            {FFT_1K, PP4, 11'd96}:   return 1'b1;
+            {FFT_1K, PP4, 11'd108}:  return 1'b1;
+            {FFT_1K, PP4, 11'd116}:  return 1'b1;
+            {FFT_1K, PP4, 11'd132}:  return 1'b1;
+            {FFT_1K, PP4, 11'd144}:  return 1'b1;
+            {FFT_1K, PP4, 11'd264}:  return 1'b1;
+            {FFT_1K, PP4, 11'd288}:  return 1'b1;
+            {FFT_1K, PP4, 11'd324}:  return 1'b1;
+            {FFT_1K, PP4, 11'd430}:  return 1'b1;
+            {FFT_1K, PP4, 11'd518}:  return 1'b1;
+            {FFT_1K, PP4, 11'd552}:  return 1'b1;
+            {FFT_1K, PP4, 11'd564}:  return 1'b1;
+            {FFT_1K, PP4, 11'd636}:  return 1'b1;
+            {FFT_1K, PP4, 11'd646}:  return 1'b1;
+            {FFT_1K, PP4, 11'd648}:  return 1'b1;
+            {FFT_1K, PP4, 11'd768}:  return 1'b1;
+            {FFT_1K, PP4, 11'd780}:  return 1'b1;
+            {FFT_1K, PP4, 11'd792}:  return 1'b1;
+            {FFT_1K, PP4, 11'd828}:  return 1'b1;
+            {FFT_1K, PP5, 11'd12}:   return 1'b1;
+            {FFT_1K, PP5, 11'd24}:   return 1'b1;
+            {FFT_1K, PP5, 11'd36}:   return 1'b1;
+            {FFT_1K, PP5, 11'd48}:   return 1'b1;
+            {FFT_1K, PP5, 11'd72}:   return 1'b1;
+            {FFT_1K, PP5, 11'd108}:  return 1'b1;
+            {FFT_1K, PP5, 11'd116}:  return 1'b1;
+            {FFT_1K, PP5, 11'd120}:  return 1'b1;
+            {FFT_1K, PP5, 11'd168}:  return 1'b1;
+            {FFT_1K, PP5, 11'd204}:  return 1'b1;
+            {FFT_1K, PP5, 11'd228}:  return 1'b1;
+            {FFT_1K, PP5, 11'd396}:  return 1'b1;
+            {FFT_1K, PP5, 11'd430}:  return 1'b1;
+            {FFT_1K, PP5, 11'd518}:  return 1'b1;
+            {FFT_1K, PP5, 11'd576}:  return 1'b1;
+            {FFT_1K, PP5, 11'd601}:  return 1'b1;
+            {FFT_1K, PP5, 11'd646}:  return 1'b1;
+            {FFT_1K, PP5, 11'd804}:  return 1'b1;
+            {FFT_1K, PP5, 11'd816}:  return 1'b1;
+            {FFT_2K, PP1, 11'd4}:    return 1'b1;
+            {FFT_2K, PP1, 11'd30}:   return 1'b1;
+            {FFT_2K, PP1, 11'd45}:   return 1'b1;
+            {FFT_2K, PP1, 11'd87}:   return 1'b1;
+            {FFT_2K, PP1, 11'd116}:  return 1'b1;
+            {FFT_2K, PP1, 11'd136}:  return 1'b1;
+            {FFT_2K, PP1, 11'd255}:  return 1'b1;
+            {FFT_2K, PP1, 11'd261}:  return 1'b1;
+            {FFT_2K, PP1, 11'd278}:  return 1'b1;
+            {FFT_2K, PP1, 11'd285}:  return 1'b1;
+            {FFT_2K, PP1, 11'd303}:  return 1'b1;
+            {FFT_2K, PP1, 11'd363}:  return 1'b1;
+            {FFT_2K, PP1, 11'd425}:  return 1'b1;
+            {FFT_2K, PP1, 11'd430}:  return 1'b1;
+            {FFT_2K, PP1, 11'd499}:  return 1'b1;
+            {FFT_2K, PP1, 11'd518}:  return 1'b1;
+            {FFT_2K, PP1, 11'd546}:  return 1'b1;
+            {FFT_2K, PP1, 11'd549}:  return 1'b1;
+            {FFT_2K, PP1, 11'd601}:  return 1'b1;
+            {FFT_2K, PP1, 11'd629}:  return 1'b1;
+            {FFT_2K, PP1, 11'd646}:  return 1'b1;
+            {FFT_2K, PP1, 11'd672}:  return 1'b1;
+            {FFT_2K, PP1, 11'd690}:  return 1'b1;
+            {FFT_2K, PP1, 11'd744}:  return 1'b1;
+            {FFT_2K, PP1, 11'd768}:  return 1'b1;
+            {FFT_2K, PP1, 11'd776}:  return 1'b1;
+            {FFT_2K, PP1, 11'd810}:  return 1'b1;
+            {FFT_2K, PP1, 11'd814}:  return 1'b1;
+            {FFT_2K, PP1, 11'd898}:  return 1'b1;
+            {FFT_2K, PP1, 11'd919}:  return 1'b1;
+            {FFT_2K, PP1, 11'd951}:  return 1'b1;
+            {FFT_2K, PP1, 11'd985}:  return 1'b1;
+            {FFT_2K, PP1, 11'd1002}: return 1'b1;
+            {FFT_2K, PP1, 11'd1017}: return 1'b1;
+            {FFT_2K, PP1, 11'd1022}: return 1'b1;
+            {FFT_2K, PP1, 11'd1201}: return 1'b1;
+            {FFT_2K, PP1, 11'd1207}: return 1'b1;
+            {FFT_2K, PP1, 11'd1224}: return 1'b1;
+            {FFT_2K, PP1, 11'd1277}: return 1'b1;
+            {FFT_2K, PP1, 11'd1293}: return 1'b1;
+            {FFT_2K, PP1, 11'd1302}: return 1'b1;
+            {FFT_2K, PP1, 11'd1371}: return 1'b1;
+            {FFT_2K, PP1, 11'd1495}: return 1'b1;
+            {FFT_2K, PP1, 11'd1522}: return 1'b1;
+            {FFT_2K, PP1, 11'd1560}: return 1'b1;
+            {FFT_2K, PP2, 11'd91}:   return 1'b1;
+            {FFT_2K, PP2, 11'd116}:  return 1'b1;
+            {FFT_2K, PP2, 11'd120}:  return 1'b1;
+            {FFT_2K, PP2, 11'd126}:  return 1'b1;
+            {FFT_2K, PP2, 11'd312}:  return 1'b1;
+            {FFT_2K, PP2, 11'd318}:  return 1'b1;
+            {FFT_2K, PP2, 11'd361}:  return 1'b1;
+            {FFT_2K, PP2, 11'd390}:  return 1'b1;
+            {FFT_2K, PP2, 11'd426}:  return 1'b1;
+            {FFT_2K, PP2, 11'd430}:  return 1'b1;
+            {FFT_2K, PP2, 11'd468}:  return 1'b1;
+            {FFT_2K, PP2, 11'd474}:  return 1'b1;
+            {FFT_2K, PP2, 11'd518}:  return 1'b1;
+            {FFT_2K, PP2, 11'd528}:  return 1'b1;
+            {FFT_2K, PP2, 11'd558}:  return 1'b1;
+            {FFT_2K, PP2, 11'd576}:  return 1'b1;
+            {FFT_2K, PP2, 11'd601}:  return 1'b1;
+            {FFT_2K, PP2, 11'd646}:  return 1'b1;
+            {FFT_2K, PP2, 11'd708}:  return 1'b1;
+            {FFT_2K, PP2, 11'd726}:  return 1'b1;
+            {FFT_2K, PP2, 11'd744}:  return 1'b1;
+            {FFT_2K, PP2, 11'd776}:  return 1'b1;
+            {FFT_2K, PP2, 11'd814}:  return 1'b1;
+            {FFT_2K, PP2, 11'd834}:  return 1'b1;
+            {FFT_2K, PP2, 11'd871}:  return 1'b1;
+            {FFT_2K, PP2, 11'd898}:  return 1'b1;
+            {FFT_2K, PP2, 11'd966}:  return 1'b1;
+            {FFT_2K, PP2, 11'd985}:  return 1'b1;
+            {FFT_2K, PP2, 11'd1022}: return 1'b1;
+            {FFT_2K, PP2, 11'd1092}: return 1'b1;
+            {FFT_2K, PP2, 11'd1122}: return 1'b1;
+            {FFT_2K, PP2, 11'd1146}: return 1'b1;
+            {FFT_2K, PP2, 11'd1201}: return 1'b1;
+            {FFT_2K, PP2, 11'd1230}: return 1'b1;
+            {FFT_2K, PP2, 11'd1296}: return 1'b1;
+            {FFT_2K, PP2, 11'd1369}: return 1'b1;
+            {FFT_2K, PP2, 11'd1416}: return 1'b1;
+            {FFT_2K, PP2, 11'd1446}: return 1'b1;
+            {FFT_2K, PP2, 11'd1495}: return 1'b1;
+            {FFT_2K, PP2, 11'd1512}: return 1'b1;
+            {FFT_2K, PP2, 11'd1522}: return 1'b1;
+            {FFT_2K, PP2, 11'd1536}: return 1'b1;
+            {FFT_2K, PP3, 11'd4}:    return 1'b1;
+            {FFT_2K, PP3, 11'd36}:   return 1'b1;
+            {FFT_2K, PP3, 11'd116}:  return 1'b1;
+            {FFT_2K, PP3, 11'd126}:  return 1'b1;
+            {FFT_2K, PP3, 11'd132}:  return 1'b1;
+            {FFT_2K, PP3, 11'd136}:  return 1'b1;
+            {FFT_2K, PP3, 11'd186}:  return 1'b1;
+            {FFT_2K, PP3, 11'd240}:  return 1'b1;
+            {FFT_2K, PP3, 11'd258}:  return 1'b1;
+            {FFT_2K, PP3, 11'd278}:  return 1'b1;
+            {FFT_2K, PP3, 11'd318}:  return 1'b1;
+            {FFT_2K, PP3, 11'd342}:  return 1'b1;
+            {FFT_2K, PP3, 11'd354}:  return 1'b1;
+            {FFT_2K, PP3, 11'd396}:  return 1'b1;
+            {FFT_2K, PP3, 11'd425}:  return 1'b1;
+            {FFT_2K, PP3, 11'd426}:  return 1'b1;
+            {FFT_2K, PP3, 11'd430}:  return 1'b1;
+            {FFT_2K, PP3, 11'd438}:  return 1'b1;
+            {FFT_2K, PP3, 11'd518}:  return 1'b1;
+            {FFT_2K, PP3, 11'd582}:  return 1'b1;
+            {FFT_2K, PP3, 11'd601}:  return 1'b1;
+            {FFT_2K, PP3, 11'd624}:  return 1'b1;
+            {FFT_2K, PP3, 11'd629}:  return 1'b1;
+            {FFT_2K, PP3, 11'd646}:  return 1'b1;
+            {FFT_2K, PP3, 11'd756}:  return 1'b1;
+            {FFT_2K, PP3, 11'd768}:  return 1'b1;
+            {FFT_2K, PP3, 11'd776}:  return 1'b1;
+            {FFT_2K, PP3, 11'd814}:  return 1'b1;
+            {FFT_2K, PP3, 11'd816}:  return 1'b1;
+            {FFT_2K, PP3, 11'd919}:  return 1'b1;
+            {FFT_2K, PP3, 11'd1022}: return 1'b1;
+            {FFT_2K, PP3, 11'd1158}: return 1'b1;
+            {FFT_2K, PP3, 11'd1170}: return 1'b1;
+            {FFT_2K, PP3, 11'd1188}: return 1'b1;
+            {FFT_2K, PP3, 11'd1201}: return 1'b1;
+            {FFT_2K, PP3, 11'd1207}: return 1'b1;
+            {FFT_2K, PP3, 11'd1277}: return 1'b1;
+            {FFT_2K, PP3, 11'd1290}: return 1'b1;
+            {FFT_2K, PP3, 11'd1488}: return 1'b1;
+            {FFT_2K, PP3, 11'd1495}: return 1'b1;
+            {FFT_2K, PP3, 11'd1522}: return 1'b1;
+            {FFT_2K, PP3, 11'd1620}: return 1'b1;
+            {FFT_2K, PP4, 11'd36}:   return 1'b1;
+            {FFT_2K, PP4, 11'd91}:   return 1'b1;
+            {FFT_2K, PP4, 11'd96}:   return 1'b1;
+            {FFT_2K, PP4, 11'd108}:  return 1'b1;
+            {FFT_2K, PP4, 11'd116}:  return 1'b1;
+            {FFT_2K, PP4, 11'd132}:  return 1'b1;
+            {FFT_2K, PP4, 11'd144}:  return 1'b1;
+            {FFT_2K, PP4, 11'd264}:  return 1'b1;
+            {FFT_2K, PP4, 11'd288}:  return 1'b1;
+            {FFT_2K, PP4, 11'd324}:  return 1'b1;
+            {FFT_2K, PP4, 11'd361}:  return 1'b1;
+            {FFT_2K, PP4, 11'd430}:  return 1'b1;
+            {FFT_2K, PP4, 11'd518}:  return 1'b1;
+            {FFT_2K, PP4, 11'd552}:  return 1'b1;
+            {FFT_2K, PP4, 11'd564}:  return 1'b1;
+            {FFT_2K, PP4, 11'd601}:  return 1'b1;
+            {FFT_2K, PP4, 11'd629}:  return 1'b1;
+            {FFT_2K, PP4, 11'd636}:  return 1'b1;
+            {FFT_2K, PP4, 11'd646}:  return 1'b1;
+            {FFT_2K, PP4, 11'd648}:  return 1'b1;
+            {FFT_2K, PP4, 11'd768}:  return 1'b1;
+            {FFT_2K, PP4, 11'd776}:  return 1'b1;
+            {FFT_2K, PP4, 11'd780}:  return 1'b1;
+            {FFT_2K, PP4, 11'd792}:  return 1'b1;
+            {FFT_2K, PP4, 11'd814}:  return 1'b1;
+            {FFT_2K, PP4, 11'd828}:  return 1'b1;
+            {FFT_2K, PP4, 11'd871}:  return 1'b1;
+            {FFT_2K, PP4, 11'd898}:  return 1'b1;
+            {FFT_2K, PP4, 11'd948}:  return 1'b1;
+            {FFT_2K, PP4, 11'd985}:  return 1'b1;
+            {FFT_2K, PP4, 11'd1022}: return 1'b1;
+            {FFT_2K, PP4, 11'd1056}: return 1'b1;
+            {FFT_2K, PP4, 11'd1092}: return 1'b1;
+            {FFT_2K, PP4, 11'd1152}: return 1'b1;
+            {FFT_2K, PP4, 11'd1164}: return 1'b1;
+            {FFT_2K, PP4, 11'd1188}: return 1'b1;
+            {FFT_2K, PP4, 11'd1201}: return 1'b1;
+            {FFT_2K, PP4, 11'd1369}: return 1'b1;
+            {FFT_2K, PP4, 11'd1392}: return 1'b1;
+            {FFT_2K, PP4, 11'd1440}: return 1'b1;
+            {FFT_2K, PP4, 11'd1452}: return 1'b1;
+            {FFT_2K, PP4, 11'd1495}: return 1'b1;
+            {FFT_2K, PP4, 11'd1522}: return 1'b1;
+            {FFT_2K, PP5, 11'd4}:    return 1'b1;
+            {FFT_2K, PP5, 11'd12}:   return 1'b1;
+            {FFT_2K, PP5, 11'd24}:   return 1'b1;
+            {FFT_2K, PP5, 11'd36}:   return 1'b1;
+            {FFT_2K, PP5, 11'd48}:   return 1'b1;
+            {FFT_2K, PP5, 11'd72}:   return 1'b1;
+            {FFT_2K, PP5, 11'd108}:  return 1'b1;
+            {FFT_2K, PP5, 11'd116}:  return 1'b1;
+            {FFT_2K, PP5, 11'd120}:  return 1'b1;
+            {FFT_2K, PP5, 11'd136}:  return 1'b1;
+            {FFT_2K, PP5, 11'd168}:  return 1'b1;
+            {FFT_2K, PP5, 11'd204}:  return 1'b1;
+            {FFT_2K, PP5, 11'd228}:  return 1'b1;
+            {FFT_2K, PP5, 11'd278}:  return 1'b1;
+            {FFT_2K, PP5, 11'd396}:  return 1'b1;
+            {FFT_2K, PP5, 11'd430}:  return 1'b1;
+            {FFT_2K, PP5, 11'd518}:  return 1'b1;
+            {FFT_2K, PP5, 11'd576}:  return 1'b1;
+            {FFT_2K, PP5, 11'd601}:  return 1'b1;
+            {FFT_2K, PP5, 11'd646}:  return 1'b1;
+            {FFT_2K, PP5, 11'd776}:  return 1'b1;
+            {FFT_2K, PP5, 11'd804}:  return 1'b1;
+            {FFT_2K, PP5, 11'd814}:  return 1'b1;
+            {FFT_2K, PP5, 11'd816}:  return 1'b1;
+            {FFT_2K, PP5, 11'd852}:  return 1'b1;
+            {FFT_2K, PP5, 11'd876}:  return 1'b1;
+            {FFT_2K, PP5, 11'd898}:  return 1'b1;
+            {FFT_2K, PP5, 11'd919}:  return 1'b1;
+            {FFT_2K, PP5, 11'd972}:  return 1'b1;
+            {FFT_2K, PP5, 11'd984}:  return 1'b1;
+            {FFT_2K, PP5, 11'd1022}: return 1'b1;
+            {FFT_2K, PP5, 11'd1032}: return 1'b1;
+            {FFT_2K, PP5, 11'd1044}: return 1'b1;
+            {FFT_2K, PP5, 11'd1104}: return 1'b1;
+            {FFT_2K, PP5, 11'd1201}: return 1'b1;
+            {FFT_2K, PP5, 11'd1212}: return 1'b1;
+            {FFT_2K, PP5, 11'd1248}: return 1'b1;
+            {FFT_2K, PP5, 11'd1277}: return 1'b1;
+            {FFT_2K, PP5, 11'd1488}: return 1'b1;
+            {FFT_2K, PP5, 11'd1495}: return 1'b1;
+            {FFT_2K, PP5, 11'd1522}: return 1'b1;
+            {FFT_2K, PP5, 11'd1572}: return 1'b1;
+            {FFT_2K, PP7, 11'd4}:    return 1'b1;
+            {FFT_2K, PP7, 11'd91}:   return 1'b1;
+            {FFT_2K, PP7, 11'd116}:  return 1'b1;
+            {FFT_2K, PP7, 11'd120}:  return 1'b1;
+            {FFT_2K, PP7, 11'd196}:  return 1'b1;
+            {FFT_2K, PP7, 11'd216}:  return 1'b1;
+            {FFT_2K, PP7, 11'd240}:  return 1'b1;
+            {FFT_2K, PP7, 11'd264}:  return 1'b1;
+            {FFT_2K, PP7, 11'd312}:  return 1'b1;
+            {FFT_2K, PP7, 11'd360}:  return 1'b1;
+            {FFT_2K, PP7, 11'd391}:  return 1'b1;
+            {FFT_2K, PP7, 11'd430}:  return 1'b1;
+            {FFT_2K, PP7, 11'd454}:  return 1'b1;
+            {FFT_2K, PP7, 11'd456}:  return 1'b1;
+            {FFT_2K, PP7, 11'd480}:  return 1'b1;
+            {FFT_2K, PP7, 11'd485}:  return 1'b1;
+            {FFT_2K, PP7, 11'd518}:  return 1'b1;
+            {FFT_2K, PP7, 11'd528}:  return 1'b1;
+            {FFT_2K, PP7, 11'd562}:  return 1'b1;
+            {FFT_2K, PP7, 11'd601}:  return 1'b1;
+            {FFT_2K, PP7, 11'd624}:  return 1'b1;
+            {FFT_2K, PP7, 11'd646}:  return 1'b1;
+            {FFT_2K, PP7, 11'd648}:  return 1'b1;
+            {FFT_2K, PP7, 11'd672}:  return 1'b1;
+            {FFT_2K, PP7, 11'd696}:  return 1'b1;
+            {FFT_2K, PP7, 11'd720}:  return 1'b1;
+            {FFT_2K, PP7, 11'd768}:  return 1'b1;
+            {FFT_2K, PP7, 11'd776}:  return 1'b1;
+            {FFT_2K, PP7, 11'd814}:  return 1'b1;
+            {FFT_2K, PP7, 11'd871}:  return 1'b1;
+            {FFT_2K, PP7, 11'd917}:  return 1'b1;
+            {FFT_2K, PP7, 11'd985}:  return 1'b1;
+            {FFT_2K, PP7, 11'd1022}: return 1'b1;
+            {FFT_2K, PP7, 11'd1152}: return 1'b1;
+            {FFT_2K, PP7, 11'd1201}: return 1'b1;
+            {FFT_2K, PP7, 11'd1272}: return 1'b1;
+            {FFT_2K, PP7, 11'd1296}: return 1'b1;
+            {FFT_2K, PP7, 11'd1344}: return 1'b1;
+            {FFT_2K, PP7, 11'd1368}: return 1'b1;
+            {FFT_2K, PP7, 11'd1369}: return 1'b1;
+            {FFT_2K, PP7, 11'd1392}: return 1'b1;
+            {FFT_2K, PP7, 11'd1399}: return 1'b1;
+            {FFT_2K, PP7, 11'd1495}: return 1'b1;
+            {FFT_2K, PP7, 11'd1512}: return 1'b1;
+            {FFT_2K, PP7, 11'd1522}: return 1'b1;
+            default:                 return 1'b0;
         endcase
     endfunction
 
@@ -117,6 +500,7 @@ module che_pilot_seq (
     logic [2:0]  dx_mask;
     logic [3:0]  dy_mask;
     logic [4:0]  scatter_mask;
+    logic        extra_allowed;
     logic [12:0] p2_count;
     logic [12:0] data_end;
     logic [12:0] frame_last;
@@ -142,6 +526,9 @@ module che_pilot_seq (
     assign dy_mask      = pattern_row[8:5];
     assign scatter_mask = pattern_row[4:0];
 
+    // Frame-closing pilot at Kmax - 1
+    assign extra_allowed = fft_2k ? (pattern == PP7) : ((pattern == PP4) || (pattern == PP5));
+
     assign p2_count = fft_2k ? 13'd8 : 13'd16;
 
     // Frame lengths
@@ -158,10 +545,9 @@ module che_pilot_seq (
     logic        start;
     logic        finish;
     logic [12:0] l_index;
-    logic [8:0]  pn_state;
     logic        wrap;
     logic [12:0] l_step;
-    logic [8:0]  pn_step;
+    logic        step_pn;
     logic [3:0]  l_triple;
     logic        start_locked;
     logic        step_p2;
@@ -173,10 +559,11 @@ module che_pilot_seq (
     assign start  = car_valid & car_first;
     assign finish = car_valid & car_last;
 
-    // Next symbol index
+    // Next symbol index and its chip
+    // A wrap needs no lookup, because pn_0 is 0.
     assign wrap    = l_index >= frame_last;
     assign l_step  = wrap ? 13'd0 : l_index + 13'd1;
-    assign pn_step = wrap ? PN_SEED : {pn_state[7:0], pn_state[8] ^ pn_state[4]};
+    assign step_pn = ~wrap & ~l_index[12] & CHIPS_AFTER[~l_index[11:0]];
 
     // Kind of the next symbol
     assign start_locked = locked & ~restart;
@@ -197,6 +584,7 @@ module che_pilot_seq (
     logic       sym_data;
     logic       sym_acq;
     logic [4:0] sym_phase;
+    logic       sym_pn;
     logic       sym_open;
     logic       sym_aborted;
 
@@ -208,12 +596,14 @@ module che_pilot_seq (
             sym_data   <= 1'b0;
             sym_acq    <= 1'b0;
             sym_phase  <= '0;
+            sym_pn     <= 1'b0;
         end else if (start) begin
             sym_locked <= start_locked;
             sym_p2     <= start_locked & step_p2;
             sym_data   <= start_locked & step_data;
             sym_acq    <= start_locked & step_acq;
             sym_phase  <= step_phase;
+            sym_pn     <= step_pn;
         end
     end
 
@@ -244,6 +634,7 @@ module che_pilot_seq (
     logic        triple;
     logic        scattered;
     logic        closing_grid;
+    logic        closing_extra;
     logic        edge_pilot;
     logic        pattern_pilot;
     logic        framed;
@@ -254,7 +645,7 @@ module che_pilot_seq (
     assign carrier_p2     = start ? start_locked & step_p2 : sym_p2;
     assign carrier_data   = start ? start_locked & step_data : sym_data;
     assign carrier_acq    = start ? start_locked & step_acq : sym_acq;
-    assign carrier_pn     = start ? pn_step[8] : pn_state[8];
+    assign carrier_pn     = start ? step_pn : sym_pn;
     assign carrier_phase  = start ? step_phase : sym_phase;
 
     // Carrier sequence w_k
@@ -271,10 +662,11 @@ module che_pilot_seq (
     assign triple        = multiple_of_three(car_index);
     assign scattered     = triple & (((car_index[4:0] ^ carrier_phase) & scatter_mask) == 5'd0);
     assign closing_grid  = triple & ((car_index[2:0] & dx_mask) == 3'd0);
+    assign closing_extra = extra_allowed & (car_index == (fft_2k ? 11'd1703 : 11'd851));
     assign edge_pilot    = car_first | car_last;
-    assign pattern_pilot = (carrier_data ? scattered : closing_grid) | edge_pilot;
+    assign pattern_pilot = (carrier_data ? scattered : closing_grid | closing_extra) | edge_pilot;
     assign framed        = carrier_p2 ? triple : pattern_pilot;
-    assign pilot         = carrier_locked & (framed | (~carrier_p2 & continual_pilot(car_index)));
+    assign pilot         = carrier_locked & (framed | (carrier_data & continual_pilot(fft_2k, pattern, car_index)));
 
     // Carrier outputs
     always_ff @(posedge gclk or negedge rst_n) begin
@@ -301,19 +693,33 @@ module che_pilot_seq (
     // Grid test
     // ------------------------------------------------------------------------
     logic                grid_pilot;
+    logic                six_pilot;
     logic                branch1_due;
+    logic                branch1_late;
+    logic                branch1_issue;
+    logic                six0_due;
+    logic                six1_due;
+    logic                six1_issue;
+    logic                slot_issue;
     logic                last_due;
     logic                prev_w;
+    logic                six_w;
+    logic                six_flip;
     logic signed [9:0]   prev0_r;
     logic signed [9:0]   prev0_i;
     logic signed [9:0]   prev1_r;
     logic signed [9:0]   prev1_i;
+    logic signed [9:0]   six0_r;
+    logic signed [9:0]   six0_i;
+    logic signed [9:0]   six1_r;
+    logic signed [9:0]   six1_i;
     logic signed [9:0]   hold1_r;
     logic signed [9:0]   hold1_i;
     logic signed [9:0]   newer_r;
     logic signed [9:0]   newer_i;
     logic signed [9:0]   older_r;
     logic signed [9:0]   older_i;
+    logic                flip;
     logic signed [19:0]  product_rr;
     logic signed [19:0]  product_ii;
     logic signed [19:0]  product_ir;
@@ -327,6 +733,7 @@ module che_pilot_seq (
     logic                operand_valid;
     logic                operand_first;
     logic                operand_paired;
+    logic                operand_six;
     logic                operand_flip;
     logic                operand_final;
     logic signed [19:0]  held_rr;
@@ -338,6 +745,7 @@ module che_pilot_seq (
     logic                held_valid;
     logic                held_first;
     logic                held_paired;
+    logic                held_six;
     logic                held_flip;
     logic                held_final;
     logic signed [20:0]  pair_re;
@@ -349,27 +757,67 @@ module che_pilot_seq (
     logic                term_valid;
     logic                term_first;
     logic                term_paired;
+    logic                term_six;
     logic                term_flip;
     logic                term_final;
+    logic                negate;
     logic signed [30:0]  add_re;
     logic signed [30:0]  add_im;
+    logic signed [30:0]  base_re;
+    logic signed [30:0]  base_im;
+    logic signed [30:0]  total_re;
+    logic signed [30:0]  total_im;
     logic signed [30:0]  sum_re;
     logic signed [30:0]  sum_im;
+    logic signed [30:0]  six_re;
+    logic signed [30:0]  six_im;
     logic        [29:0]  sum_energy;
     logic                sums_final;
     logic        [31:0]  magnitude;
+    logic        [31:0]  six_magnitude;
     logic                grid;
 
-    // Multiplier operands
-    // Branch 0 is multiplied in the pilot's own cycle and branch 1, held for
-    // it, in the next; pilots come every six cycles.
-    assign grid_pilot = car_valid & triple;
-    assign newer_r    = branch1_due ? hold1_r : y0r;
-    assign newer_i    = branch1_due ? hold1_i : y0i;
-    assign older_r    = branch1_due ? prev1_r : prev0_r;
-    assign older_i    = branch1_due ? prev1_i : prev0_i;
+    // Multiplier slots
+    // A pilot takes the 3-apart slots of branch 0 and 1 in its own cycle and
+    // the next. One with a partner six carriers back takes four instead:
+    // 3-apart branch 0, 6-apart branch 0, 6-apart branch 1, 3-apart branch 1.
+    // The last pilot has none of the 6-apart slots, which would come after
+    // the verdict. A symbol start takes the multipliers from the late slots
+    // of a symbol that it cuts short.
+    // operand_paired still holds the flag of the pilot before, which had a
+    // partner 3 back exactly when this one has a partner 6 back.
+    assign grid_pilot    = car_valid & triple;
+    assign six_pilot     = ~start & ~car_last & operand_paired;
+    assign six1_issue    = six1_due & ~start;
+    assign branch1_issue = branch1_due | (branch1_late & ~start);
+    assign slot_issue    = grid_pilot | six0_due | six1_issue | branch1_issue;
 
-    // Products Y[3m-3] * conj(Y[3m]) and |Y[3m]|^2
+    // Multiplier operands
+    always_comb begin
+        if (grid_pilot) begin
+            older_r = prev0_r;
+            older_i = prev0_i;
+        end else if (six0_due) begin
+            older_r = six0_r;
+            older_i = six0_i;
+        end else if (six1_issue) begin
+            older_r = six1_r;
+            older_i = six1_i;
+        end else begin
+            older_r = prev1_r;
+            older_i = prev1_i;
+        end
+    end
+
+    assign newer_r = grid_pilot ? y0r : hold1_r;
+    assign newer_i = grid_pilot ? y0i : hold1_i;
+
+    // s3 in the 3-apart slots, s6 in the 6-apart ones
+    assign flip = grid_pilot              ? (prev_w ^ w_bit)
+                : (six0_due | six1_issue) ? six_flip
+                :                           (prev_w ^ six_w);
+
+    // Products Y[3m-3] * conj(Y[3m]) or Y[3m-6] * conj(Y[3m]), and |Y[3m]|^2
     assign product_rr = operand_older_r * operand_newer_r;
     assign product_ii = operand_older_i * operand_newer_i;
     assign product_ir = operand_older_i * operand_newer_r;
@@ -381,34 +829,50 @@ module che_pilot_seq (
     assign energy     = 20'(held_square_r + held_square_i);
 
     // Pilot samples
+    // six0 takes Y0[3m-3] from the operand register in the cycle after the
+    // pilot, as prev0 holds Y0[3m] by then. six1 takes Y1[3m-3] from prev1
+    // before the 3-apart slot of branch 1 moves Y1[3m] there.
     always_ff @(posedge gclk) begin
         if (grid_pilot) begin
-            prev0_r <= y0r;
-            prev0_i <= y0i;
-            hold1_r <= y1r;
-            hold1_i <= y1i;
-            prev_w  <= w_bit;
+            prev0_r  <= y0r;
+            prev0_i  <= y0i;
+            hold1_r  <= y1r;
+            hold1_i  <= y1i;
+            prev_w   <= w_bit;
+            six_w    <= prev_w;
+            six_flip <= six_w ^ w_bit;
         end
-        if (branch1_due) begin
+        if (branch1_due || six0_due) begin
+            six0_r <= operand_older_r;
+            six0_i <= operand_older_i;
+        end
+        if (branch1_due || six1_issue) begin
+            six1_r <= prev1_r;
+            six1_i <= prev1_i;
+        end
+        if (branch1_issue) begin
             prev1_r <= hold1_r;
             prev1_i <= hold1_i;
         end
     end
 
     // Operand stage
-    // The branch select, each multiply and the sums take a stage each,
+    // The slot select, each multiply and the sums take a stage each,
     // because the select fans out to every partial product.
     always_ff @(posedge gclk) begin
-        if (grid_pilot || branch1_due) begin
+        if (grid_pilot || six1_issue || branch1_issue) begin
             operand_newer_r <= newer_r;
             operand_newer_i <= newer_i;
+        end
+        if (slot_issue) begin
             operand_older_r <= older_r;
             operand_older_i <= older_i;
+            operand_six     <= six0_due | six1_issue;
+            operand_flip    <= flip;
         end
         if (grid_pilot) begin
             operand_first  <= start;
             operand_paired <= ~start;
-            operand_flip   <= prev_w ^ w_bit;
         end else begin
             operand_first  <= 1'b0;
         end
@@ -424,6 +888,7 @@ module che_pilot_seq (
             held_square_r <= square_r;
             held_square_i <= square_i;
             held_paired   <= operand_paired;
+            held_six      <= operand_six;
             held_flip     <= operand_flip;
         end
         held_first <= operand_valid & operand_first;
@@ -436,6 +901,7 @@ module che_pilot_seq (
             term_im     <= pair_im;
             term_energy <= energy;
             term_paired <= held_paired;
+            term_six    <= held_six;
             term_flip   <= held_flip;
         end
         term_first <= held_valid & held_first;
@@ -448,6 +914,9 @@ module che_pilot_seq (
     always_ff @(posedge gclk or negedge rst_n) begin
         if (!rst_n) begin
             branch1_due   <= 1'b0;
+            branch1_late  <= 1'b0;
+            six0_due      <= 1'b0;
+            six1_due      <= 1'b0;
             last_due      <= 1'b0;
             operand_valid <= 1'b0;
             operand_final <= 1'b0;
@@ -457,9 +926,12 @@ module che_pilot_seq (
             term_final    <= 1'b0;
             sums_final    <= 1'b0;
         end else begin
-            branch1_due   <= grid_pilot;
+            branch1_due   <= grid_pilot & ~six_pilot;
+            branch1_late  <= six1_issue;
+            six0_due      <= grid_pilot & six_pilot;
+            six1_due      <= six0_due;
             last_due      <= grid_pilot & car_last;
-            operand_valid <= grid_pilot | branch1_due;
+            operand_valid <= slot_issue;
             operand_final <= branch1_due & last_due & ~start;
             held_valid    <= operand_valid;
             held_final    <= operand_valid & operand_final & ~start;
@@ -469,25 +941,43 @@ module che_pilot_seq (
         end
     end
 
-    // Accumulation with s2 = (1 - 2*w[3m-3]) * (1 - 2*w[3m])
-    assign add_re = term_paired ? (term_flip ? -31'(term_re) : 31'(term_re)) : 31'sd0;
-    assign add_im = term_paired ? (term_flip ? -31'(term_im) : 31'(term_im)) : 31'sd0;
+    // Accumulation with s3 = (1 - 2*w[3m-3]) * (1 - 2*w[3m]) or
+    // s6 = (1 - 2*w[3m-6]) * (1 - 2*w[3m])
+    // A negative sign inverts the term and adds one as the carry in.
+    assign negate   = term_paired & term_flip;
+    assign add_re   = term_paired ? 31'(term_re) ^ {31{term_flip}} : 31'sd0;
+    assign add_im   = term_paired ? 31'(term_im) ^ {31{term_flip}} : 31'sd0;
+    assign base_re  = term_first ? 31'sd0 : (term_six ? six_re : sum_re);
+    assign base_im  = term_first ? 31'sd0 : (term_six ? six_im : sum_im);
+    assign total_re = base_re + add_re + 31'(negate);
+    assign total_im = base_im + add_im + 31'(negate);
 
     // Accumulators
+    // The two correlations share one adder. The first term of a symbol is
+    // unpaired and adds zero, so it clears both.
     always_ff @(posedge gclk) begin
-        if (term_valid) begin
-            sum_re     <= (term_first ? 31'sd0 : sum_re) + add_re;
-            sum_im     <= (term_first ? 31'sd0 : sum_im) + add_im;
+        if (term_valid && !term_six) begin
+            sum_re     <= total_re;
+            sum_im     <= total_im;
             sum_energy <= (term_first ? 30'd0 : sum_energy) + {10'd0, term_energy};
+        end
+        if (term_valid && (term_six || term_first)) begin
+            six_re <= total_re;
+            six_im <= total_im;
         end
     end
 
-    // Verdict 4 * (|Ar| + |Ai|) > B
-    assign magnitude = 32'(sum_re[29:0] ^ {30{sum_re[30]}})
-                     + 32'(sum_im[29:0] ^ {30{sum_im[30]}})
-                     + 32'(sum_re[30])
-                     + 32'(sum_im[30]);
-    assign grid      = {magnitude, 2'b00} > {4'd0, sum_energy};
+    // Verdict 4 * max(|Ar| + |Ai|, |Cr| + |Ci|) > B
+    assign magnitude     = 32'(sum_re[29:0] ^ {30{sum_re[30]}})
+                         + 32'(sum_im[29:0] ^ {30{sum_im[30]}})
+                         + 32'(sum_re[30])
+                         + 32'(sum_im[30]);
+    assign six_magnitude = 32'(six_re[29:0] ^ {30{six_re[30]}})
+                         + 32'(six_im[29:0] ^ {30{six_im[30]}})
+                         + 32'(six_re[30])
+                         + 32'(six_im[30]);
+    assign grid          = ({magnitude, 2'b00} > {4'd0, sum_energy})
+                         | ({six_magnitude, 2'b00} > {4'd0, sum_energy});
 
     // ------------------------------------------------------------------------
     // Search and lock
@@ -521,29 +1011,25 @@ module che_pilot_seq (
         end
     end
 
-    // Lock, symbol index and frame sequence
+    // Lock and symbol index
     always_ff @(posedge gclk or negedge rst_n) begin
         if (!rst_n) begin
             locked   <= 1'b0;
             acquired <= 1'b0;
             l_index  <= '0;
-            pn_state <= PN_SEED;
         end else if (restart || drop_now) begin
             locked   <= 1'b0;
             acquired <= 1'b0;
             l_index  <= '0;
-            pn_state <= PN_SEED;
         end else if (lock_now) begin
             locked   <= 1'b1;
             l_index  <= p2_count;
-            pn_state <= fft_2k ? PN_AT_8 : PN_AT_16;
         end else begin
             if (acquire_now) begin
                 acquired <= 1'b1;
             end
             if (start && start_locked) begin
                 l_index  <= l_step;
-                pn_state <= pn_step;
             end
         end
     end
