@@ -525,7 +525,11 @@ P2                                  sqrt(31)/5  143    115    25, 56, 115
 The stream carries no frame position, so the block finds it. Every
 complete symbol (one that ends at carrier ``Kmax`` without a stream error)
 is tested for the P2 pilot grid over both branches, by the correlations of
-pilots 3 and 6 carriers apart. With ``M = Kmax/3``::
+pilots 3 and 6 carriers apart. The samples of the carriers in the
+continual-pilot table of the configured FFT size and pattern (section 5.3)
+count as 0 in these sums. In a data symbol many continual pilots lie 3 or
+6 carriers from a scattered one, and their pairs would add a fixed share
+to ``A`` and ``C`` in every data symbol. With ``M = Kmax/3``::
 
     A = sum_b sum_{m=0}^{M-1} s3_m * Y_b[3m] * conj(Y_b[3m+3])
     C = sum_b sum_{m=0}^{M-3} s6_m * Y_b[3m] * conj(Y_b[3m+6])
@@ -560,14 +564,15 @@ P2, two paths, worst delays    ``4 * |A|`` or ``4 * |C|``      ``S/N0 > (M+1)/(M
 Three or more paths can cancel both correlations, for example three of
 equal power at 0, ``Tu/9`` and ``2Tu/9``, and the search does not serve
 such a channel. On a data symbol no two scattered pilots lie 3 or 6
-carriers apart, because ``Dx*Dy`` is 12 or more, so ``A`` and ``C`` are
-sums of about ``2M`` products of independent cells with zero mean. For
-cells of unit mean power over a flat channel of power gain ``S``, ``B`` is
-about ``2*(M+1)*S`` and ``|Ar| + |Ai|`` is at most ``sqrt(2)*|A|``, so a
-false grid needs ``|A|`` or ``|C|`` above ``(M+1)*S/(2*sqrt(2))``. That
-happens on a data symbol with a probability of about ``2*exp(-M/16)``,
-that is ``4e-8`` in 1K and ``8e-16`` in 2K, and noise makes it smaller. A
-frame-closing symbol whose pilots lie every 3 or 6 carriers (``Dx`` of 3
+carriers apart, because ``Dx*Dy`` is 12 or more, and the continual pilots
+are left out, so ``A`` and ``C`` are sums of about ``2M`` products of
+independent cells with zero mean, and ``4 * max(|Ar| + |Ai|, |Cr| + |Ci|)``
+is about a quarter of ``B``. Its tail depends on the channel. On the
+three-path channel of the model tests at 30 dB SNR (paths at 0.10, 0.125
+and 0.16 ``Tu`` with 0, -3 and -8 dB), 3 of 15,000 1K data symbols (3,000
+of each pattern) and none of 9,000 2K data symbols (1,500 of each pattern)
+showed a false grid, and each such symbol drops a held lock (section 5.6).
+A frame-closing symbol whose pilots lie every 3 or 6 carriers (``Dx`` of 3
 or 6) can show the grid.
 
 Searching, the block waits for a run of one or more grid symbols followed
