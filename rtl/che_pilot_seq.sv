@@ -693,6 +693,11 @@ module che_pilot_seq (
     // Grid test
     // ------------------------------------------------------------------------
     logic                grid_pilot;
+    logic                grid_blank;
+    logic signed [9:0]   grid_y0r;
+    logic signed [9:0]   grid_y0i;
+    logic signed [9:0]   grid_y1r;
+    logic signed [9:0]   grid_y1i;
     logic                six_pilot;
     logic                branch1_due;
     logic                branch1_late;
@@ -792,6 +797,15 @@ module che_pilot_seq (
     assign branch1_issue = branch1_due | (branch1_late & ~start);
     assign slot_issue    = grid_pilot | six0_due | six1_issue | branch1_issue;
 
+    // Continual pilots count as 0
+    // In data symbols they stand 3 or 6 carriers from scattered pilots, and
+    // their pairs would add the same share to the sums in every symbol.
+    assign grid_blank = continual_pilot(fft_2k, pattern, car_index);
+    assign grid_y0r   = grid_blank ? 10'sd0 : y0r;
+    assign grid_y0i   = grid_blank ? 10'sd0 : y0i;
+    assign grid_y1r   = grid_blank ? 10'sd0 : y1r;
+    assign grid_y1i   = grid_blank ? 10'sd0 : y1i;
+
     // Multiplier operands
     always_comb begin
         if (grid_pilot) begin
@@ -809,8 +823,8 @@ module che_pilot_seq (
         end
     end
 
-    assign newer_r = grid_pilot ? y0r : hold1_r;
-    assign newer_i = grid_pilot ? y0i : hold1_i;
+    assign newer_r = grid_pilot ? grid_y0r : hold1_r;
+    assign newer_i = grid_pilot ? grid_y0i : hold1_i;
 
     // s3 in the 3-apart slots, s6 in the 6-apart ones
     assign flip = grid_pilot              ? (prev_w ^ w_bit)
@@ -834,10 +848,10 @@ module che_pilot_seq (
     // before the 3-apart slot of branch 1 moves Y1[3m] there.
     always_ff @(posedge gclk) begin
         if (grid_pilot) begin
-            prev0_r  <= y0r;
-            prev0_i  <= y0i;
-            hold1_r  <= y1r;
-            hold1_i  <= y1i;
+            prev0_r  <= grid_y0r;
+            prev0_i  <= grid_y0i;
+            hold1_r  <= grid_y1r;
+            hold1_i  <= grid_y1i;
             prev_w   <= w_bit;
             six_w    <= prev_w;
             six_flip <= six_w ^ w_bit;
