@@ -336,22 +336,32 @@ def pilot_map(kind, l, fft_size, pattern):
     return table
 
 
-def grid_verdict(y0, y1, kmax):
-    """The P2 grid test over the pilots 3 and 6 carriers apart (section 5.5)."""
+def grid_sums(y0, y1, kmax, blank=()):
+    """A, C and B of the grid test, with the samples of the carriers in
+    blank counting as 0 (section 5.5)."""
     top = kmax // 3
     a, c, b = [0, 0], [0, 0], 0
     for y in (y0, y1):
+        y = [(0, 0) if k in blank else y[k] for k in range(0, kmax + 1, 3)]
         for m in range(top + 1):
-            yr, yi = y[3 * m]
+            yr, yi = y[m]
             b += yr * yr + yi * yi
             # A pairs pilots up to Kmax; C leaves out the pair that ends at Kmax
             for step, last, total in ((1, top - 1, a), (2, top - 3, c)):
                 if m > last:
                     continue
-                nr, ni = y[3 * (m + step)]
+                nr, ni = y[m + step]
                 sign = (1 - 2 * W_SEQUENCE[3 * m]) * (1 - 2 * W_SEQUENCE[3 * (m + step)])
                 total[0] += sign * (yr * nr + yi * ni)
                 total[1] += sign * (yi * nr - yr * ni)
+    return a, c, b
+
+
+def grid_verdict(y0, y1, fft_size, pattern):
+    """The P2 grid test of the configured size and pattern, whose continual
+    pilots count as 0 (section 5.5)."""
+    blank = frozenset(CONTINUAL[fft_size, pattern])
+    a, c, b = grid_sums(y0, y1, KMAX[fft_size], blank)
     return 4 * max(abs(a[0]) + abs(a[1]), abs(c[0]) + abs(c[1])) > b
 
 
@@ -729,7 +739,6 @@ class CheModel:
         if symbol is None:
             return []
         config = symbol.config
-        kmax = KMAX[config.fft_size]
         if cut is not None:
             if symbol.mode != "track":
                 return []
@@ -739,7 +748,7 @@ class CheModel:
         if symbol.mode in ("acquire", "track"):
             cells = self.process(symbol, len(symbol.y0), write=True)
         if symbol.complete:
-            verdict = grid_verdict(symbol.y0, symbol.y1, kmax)
+            verdict = grid_verdict(symbol.y0, symbol.y1, config.fft_size, config.pilot_pattern)
             self.due = DueVerdict(symbol, verdict, self.cycle)
         else:
             self.judge(symbol, None)

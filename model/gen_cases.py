@@ -1247,7 +1247,7 @@ RUNS = {
     "grid_test": run_grid_test,
     "long_echo": run_long_echo,
     "echo_tu6": run_echo_tu6,
-    "pilot_map_1k": lambda: run_pilot_map("pilot_map_1k", 0, 153),
+    "pilot_map_1k": lambda: run_pilot_map("pilot_map_1k", 0, 1),
     "pilot_map_2k": lambda: run_pilot_map("pilot_map_2k", 1, 152),
     "frame_sequence": run_frame_sequence,
 }

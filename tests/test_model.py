@@ -290,7 +290,7 @@ def test_lock_with_closing_symbol_enabled_in_data():
     lock_at = None
     for _ in range(2 * fmt.frame_length):
         symbol = stream.next_symbol()
-        verdict = grid_verdict(symbol.y0, symbol.y1, KMAX[0])
+        verdict = grid_verdict(symbol.y0, symbol.y1, 0, 0)
         assert verdict == (symbol.kind != "data"), f"grid test wrong at l {symbol.l}"
         was_locked = model.locked
         feed(model, symbol)
@@ -349,7 +349,7 @@ def p2_symbols(fft_size, delays, powers_db, seed):
 def test_grid_of_two_paths(fft_size, delay, down_db):
     for seed in range(3):
         for symbol in p2_symbols(fft_size, (0.0, delay), (0.0, -down_db), seed):
-            assert grid_verdict(symbol.y0, symbol.y1, KMAX[fft_size]), \
+            assert grid_verdict(symbol.y0, symbol.y1, fft_size, 0), \
                 f"no grid at l {symbol.l}, seed {seed}"
 
 
@@ -358,7 +358,7 @@ def test_three_equal_paths_defeat_the_search():
     for fft_size in (0, 1):
         for seed in range(3):
             for symbol in p2_symbols(fft_size, (0.0, 1 / 9, 2 / 9), (0.0, 0.0, 0.0), seed):
-                assert not grid_verdict(symbol.y0, symbol.y1, KMAX[fft_size]), \
+                assert not grid_verdict(symbol.y0, symbol.y1, fft_size, 0), \
                     f"grid at l {symbol.l}, seed {seed}"
 
 
