@@ -23,6 +23,7 @@ File                       Content
 ``model/che_model.py``     Reference model, standard library only
 ``model/channel.py``       Frames, channel, noise and quantization
 ``model/gen_cases.py``     Writes and checks the vectors of every run
+``model/grid_rates.py``    Margins of the grid test, run outside CI
 ``tests/cases/<run>/``     ``stim.txt`` and ``cells.txt`` of one run
 ``tb/che_tb.sv``           Self-checking top-level bench ``che_tb``
 ``tests/test_model.py``    Model quality and vector checks
@@ -247,6 +248,12 @@ pilots are not those of specification section 5 and which fails every
 cell of them, with the error limit raised so that each run goes to its
 end, under a load average of about 4.
 
+Built as ``make bench-taps`` builds it, on copies of the RTL of commit
+df09b6a at 2 and 3 taps and with vectors written for those taps, the
+bench passes all sixteen runs at both, with a latency of 17 and 19
+cycles and 2.000 cycles per pair in ``workload``. On the same commit at
+one tap every run passes with the cells and cycles of the table above.
+
 The errors after acquisition cut data symbols. Each cut falls just after
 a pilot, so every cell before it has both neighbours (specification
 section 4.5).
@@ -399,8 +406,8 @@ the capture reads the bit as it was and the next capture reads it set.
 ``echo_tu6`` sends each branch through two paths of amplitude 0.5 (64
 sample LSB) at delay 0 and a sixth of the useful symbol time, 171 samples
 in 1K and 341 in 2K, with random phases. Its P2 symbols then give
-``4 * (|Ar| + |Ai|)`` of at most 0.012 ``B`` and ``4 * (|Cr| + |Ci|)`` of at
-least 3.98 ``B`` (specification section 5.5), so only ``C`` finds the
+``4 * (|Ar| + |Ai|)`` of at most 0.011 ``B`` and ``4 * (|Cr| + |Ci|)`` of at
+least 3.72 ``B`` (specification section 5.5), so only ``C`` finds the
 frame. The generator stops with an error unless, at each FFT size, the
 block locks at the first data symbol of the first frame, acquires at the
 first P2 symbol of the second, sends a cell for every non-pilot carrier of
@@ -414,6 +421,13 @@ of specification section 5.3, as ``DATA_CELLS`` in ``model/gen_cases.py``
 types them, and every P2 symbol 568 in 1K and 1,136 in 2K. A pilot in
 another place changes the number of cells of its symbol, and the bench
 then finds a cell that it does not expect or misses one.
+
+One data symbol of PP2 in ``pilot_map_1k`` shows the grid only with its
+continual pilots in the sums (specification section 5.5). A build whose
+pilot sequencer keeps them, that of commit f833b3c, loses the lock there
+and fails the run at ring read 5 after burst 46, whose status shows
+``lock_lost``. No verdict of any other run changes with the continual
+pilots kept.
 
 ``frame_sequence`` tracks a frame of 2,717 symbols, longer than the 2,624
 chips of the frame sequence (specification section 5.2). From ``l = 32``
@@ -541,12 +555,54 @@ and the pilots -34.7 dB at both. The band-edge tests take the 14
 interpolated carriers of the first and of the last window, which use the
 shifted weight sets, and keep about 19 dB of margin at both sizes.
 
-In the grid tests two equal paths Tu/6 apart leave ``4 * (|Ar| + |Ai|)``
-at about 0.01 ``B`` and ``4 * (|Cr| + |Ci|)`` at about 4 ``B``
+The grid tests run with PP1, whose continual pilots count as 0 in the
+sums. Two equal paths Tu/6 apart then leave ``4 * (|Ar| + |Ai|)`` at
+0.02 ``B`` or less and ``4 * (|Cr| + |Ci|)`` at 3.72 to 3.84 ``B``
 (specification section 5.5). At 0.16, 0.18 and 19/128 Tu and with 0.9 dB
-between the paths A alone stays below ``B``, at 0.26, 0.54, 0.79 and 0.42
+between the paths A alone stays below ``B``, at 0.25, 0.52, 0.75 and 0.40
 ``B`` in 1K, and C gives the grid. Three equal paths leave both at
-0.04 ``B`` or less.
+0.07 ``B`` or less.
+
+``model/grid_rates.py`` measures the false-grid rate of the model's grid
+verdict on data symbols and the smallest grid ratio
+``4 * max(|Ar| + |Ai|, |Cr| + |Ci|) / B`` on P2 symbols (specification
+section 5.5). It uses the three-path channel of the model tests (paths at
+0.10, 0.125 and 0.16 Tu with 0, -3 and -8 dB, a Doppler shift of 0.01 of
+the carrier spacing, 30 dB SNR) with QPSK data cells, in frames of 100 data
+symbols without a closing symbol, from a fixed seed for each size and
+pattern. It counts 3,000 data symbols of each allowed pattern in 1K and
+1,500 in 2K. Besides the rule it counts the same test with the continual
+pilots kept in the sums and the test on A alone,
+``4 * (|Ar| + |Ai|) > B``, with the continual pilots left out and kept.
+The script takes about three minutes with ``--jobs 2`` and runs outside
+CI. The following table gives its output.
+
+=========  =======  ========  ===========================================  =================
+FFT size   Pattern  Data      False grids: rule, continual pilots kept,    Smallest P2
+                    symbols   A alone, A alone with continual pilots kept  ratio: rule, kept
+=========  =======  ========  ===========================================  =================
+1K         PP1      3,000     2, 3, 2, 1                                   4.668, 4.952
+1K         PP2      3,000     1, 3, 1, 0                                   4.658, 5.049
+1K         PP3      3,000     0, 1, 0, 0                                   4.890, 5.298
+1K         PP4      3,000     0, 0, 0, 0                                   4.623, 4.928
+1K         PP5      3,000     0, 0, 0, 0                                   4.757, 5.048
+1K         all      15,000    3, 7, 3, 1                                   4.623, 4.928
+2K         PP1      1,500     0, 0, 0, 0                                   4.825, 5.057
+2K         PP2      1,500     0, 0, 0, 0                                   4.981, 5.244
+2K         PP3      1,500     0, 0, 0, 0                                   4.965, 5.215
+2K         PP4      1,500     0, 0, 0, 0                                   4.968, 5.230
+2K         PP5      1,500     0, 0, 0, 0                                   4.737, 5.003
+2K         PP7      1,500     0, 0, 0, 0                                   5.045, 5.278
+2K         all      9,000     0, 0, 0, 0                                   4.737, 5.003
+=========  =======  ========  ===========================================  =================
+
+Every P2 symbol of the script is a grid symbol under each rule, 2,400 in
+1K and 720 in 2K. In every row the smallest ratio of A alone equals that
+of the rule, so A gives the larger sum in the weakest P2 symbol of each
+row. A carrier left
+out takes two products from each of A and C but one square from B, so
+the rule lowers the smallest ratio on P2 symbols by 5 to 8%. The counts
+of false grids are small, and they give only the order of the rate.
 
 6 Not covered
 =============
@@ -570,8 +626,6 @@ The following are not exercised by the bench or the model tests.
 * The pair of pilots 6 carriers apart that ends at ``Kmax``, which ``C``
   leaves out (specification section 5.5). No symbol of any run changes its
   verdict when the pair is taken in.
-* The cases of commits 8a25564 and 5922ca2 at 2 and 3 taps, since ``make
-  bench-taps`` was not run on them.
 * Complete symbols followed after 5 to 39 idle cycles in the bench. ``lost_starts``
   runs gaps of 0 to 4 cycles, around the edge of specification section
   6.2, and only the model test sweeps 0 to 39.
