@@ -626,6 +626,12 @@ The following are not exercised by the bench or the model tests.
 * The pair of pilots 6 carriers apart that ends at ``Kmax``, which ``C``
   leaves out (specification section 5.5). No symbol of any run changes its
   verdict when the pair is taken in.
+* The continual pilots left out of the grid sums in any size and pattern
+  but 1K PP2 (specification section 5.5). Only the one data symbol of
+  ``pilot_map_1k`` changes its verdict with the rule, so a sequencer that
+  leaves out wrong carriers elsewhere passes every run. The RTL takes
+  these carriers from the same table as the pilot map, which the
+  ``pilot_map`` runs check in every allowed size and pattern.
 * Complete symbols followed after 5 to 39 idle cycles in the bench. ``lost_starts``
   runs gaps of 0 to 4 cycles, around the edge of specification section
   6.2, and only the model test sweeps 0 to 39.
