@@ -90,7 +90,7 @@ The cases of the second reading are listed in the following table.
      - Acquisition has no rule for the two thirds of carriers that are not P2 pilots. With a path delayed by a quarter of the useful symbol time, holding or linear interpolation is 90 degrees wrong.
      - high
      - A four-tap complex interpolator centred on a delay of one eighth of the useful symbol time, replaced by the eight-pilot interpolator of section 4
-     - Model tests of the acquisition error under a long echo (-34.1 dB in 1K, -34.0 dB in 2K, against -20 dB) and bench run ``long_echo``
+     - Model tests of the acquisition error under a long echo (-34.1 dB in 1K, -34.2 dB in 2K, against -20 dB) and bench run ``long_echo``
    * - S3
      - A data carrier that slips by 90 degrees in a fade never recovers, because a turned estimate times a turned decision gives no error.
      - medium

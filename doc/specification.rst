@@ -551,7 +551,9 @@ path of unit power, and so at least half of it for ``p0 + p1 = 1``. The
 worst case is two equal paths ``Tu/9`` or ``2Tu/9`` apart. The following
 margins follow, with ``S`` the mean power of a P2 pilot after the channel
 and ``N0`` the noise power of a sample. They take ``|Ar| + |Ai|`` at its
-lower bound ``|A|``.
+lower bound ``|A|``. Leaving out the continual pilots lowers each ratio by 5%
+to 8%, and the smallest ratio on the P2 symbols of the model tests'
+three-path channel was 4.62 in 1K and 4.74 in 2K (``model/grid_rates.py``).
 
 =============================  ==============================  ====================================
 Symbol and channel             Margin without noise            Grid kept while
@@ -571,7 +573,8 @@ is about a quarter of ``B``. Its tail depends on the channel. On the
 three-path channel of the model tests at 30 dB SNR (paths at 0.10, 0.125
 and 0.16 ``Tu`` with 0, -3 and -8 dB), 3 of 15,000 1K data symbols (3,000
 of each pattern) and none of 9,000 2K data symbols (1,500 of each pattern)
-showed a false grid, and each such symbol drops a held lock (section 5.6).
+showed a false grid (``model/grid_rates.py``), and each such symbol drops a
+held lock (section 5.6).
 A frame-closing symbol whose pilots lie every 3 or 6 carriers (``Dx`` of 3
 or 6) can show the grid.
 
@@ -1213,7 +1216,7 @@ boundaries, while the noise stays at its level. A decision counts as wrong
 when the final decision of a sent cell differs from the transmitted
 level. With ``T = 8``, at most 5% of the decisions in the six data
 symbols after the fade may be wrong, where the base design must show more
-than half wrong for the case to test anything. The model test gives 0.017
+than half wrong for the case to test anything. The model test gives 0.015
 for ``che-eco`` and 0.913 for ``che``.
 
 In 16-QAM and 64-QAM a faded cell falls near an inner point, so fewer
