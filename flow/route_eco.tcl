@@ -113,9 +113,21 @@ for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
 # Limits behind the antenna repair
 # ----------------------------------------------------------------------------
 # Antenna repeaters sit on long nets, and the wire in front of one can come
-# out slower than the limit, so the limits are repaired once more.
+# out slower than the limit, so the routed design is judged once more and
+# repaired in rounds, up to three, until an extraction shows no miss. A
+# round that the extraction does not call for is not run: on a congested
+# die its incremental global route can rip up thousands of nets.
+proc routed_clean {} {
+  return [expr {[worst_slack -max] >= 0 && [worst_slack -min] >= 0
+                && [sta::max_slew_violation_count] == 0
+                && [sta::max_capacitance_violation_count] == 0}]
+}
+
 extract_routed
-repair_routed
+for {set round 1} {$round <= 3 && ![routed_clean]} {incr round} {
+  repair_routed
+  extract_routed
+  utl::info FLW 989 "routed repair round $round: setup [format %.3f [worst_slack -max]], hold [format %.3f [worst_slack -min]]"
+}
 check_antennas
 global_connect
-extract_routed
