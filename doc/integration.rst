@@ -253,13 +253,12 @@ section 13). The threshold runs through the existing ring, configurations
 and capture register, so the revision has no new port or crossing.
 
 A revision is chosen by taking all of its views together, from
-``build/handoff/che``, ``build/handoff/che-eco`` or
-``build/handoff/che-eco-metal``. All three fit the same slot and pin plan,
-so the chip floorplan does not change between them, but the GDS,
+``build/handoff/che`` or ``build/handoff/che-eco``. Both fit the same slot
+and pin plan, so the chip floorplan does not change between them, but the GDS,
 netlists, SPEF and timing models of one revision must not be mixed with
 those of another.
 
-The base carries 1,337 spare cells in 89 islands, 9,643 um2 in all, each
+The base carries 1,323 spare cells in 87 islands, 9,570 um2 in all, each
 island tied low through its own ``conb_1`` (specification, section 15).
 The following table gives where they stand. Their flip-flops are on no
 scan chain and no clock tree.
@@ -273,27 +272,18 @@ patch       5        four in a block 100 to 165 um north of the decided
                      cells of the canceller, one at the write line
 driver      18       beside every base driver of the erasure patch,
                      shared within 25 um
-repeater    14       every 120 um along the patch's runs from the
+repeater    12       every 120 um along the patch's runs from the
                      threshold bits to the decided cells and on to the
                      write line
 flop        6        beside registers of six leaves of the decision
                      path's gated clock, three flip-flops each
 ==========  =======  ==================================================
 
-A change made before the base's masks are cut takes ``che-eco``, which
-adds cells. A change made after it takes the metal-only revision
-``che-eco-metal``, which uses the spares and adds, moves, removes and
-resizes no cell. Sign-off's frozen check of that revision compares it with
-the routed base and finds the cells, their places, the fill cells, the
-pins, their order, the outline and the clock tree unchanged, the clock
-tree except for the spare flip-flops that join its leaves, and met5
-unchanged. The revision changes met1 to met4 with their vias and the
-mcon cuts. The check counts each new mcon cut as a change of li1, while
-the drawn li1 is the base's (``make eco-metal-layers``, and row
-``che-eco-metal:frozen:layer/li1`` of ``signoff/pending``). That
-revision has not closed (row ``che-eco-metal``), so only ``che`` and
-``che-eco`` are delivered for tape-out, and its views are for
-planning.
+Both revisions are made before the base's masks are cut. The spares
+serve a later change in the metal layers alone. The metal-only revision
+``che-eco-metal`` ran on the base of commit d40e49d and has not closed
+there (its slack and slew), and it is not built on the present base, so
+it has no views.
 
 10 Fill and density
 ===================

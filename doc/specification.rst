@@ -1260,7 +1260,7 @@ Patch          5        the erasure patch's types, mostly in size 2, with       
                         24 buffers and three diodes (62)                          decided cells, and one beside the write line
 Driver         18       ``buf_2``, ``buf_4``, ``inv_2`` (3)                       beside each base driver of the patch, shared
                                                                                   by drivers within 25 um
-Repeater       14       ``buf_2``, two ``buf_4``, ``inv_2``, ``inv_4``,           every 120 um along the threshold run and the
+Repeater       12       ``buf_2``, two ``buf_4``, ``inv_2``, ``inv_4``,           every 120 um along the threshold run and the
                         ``diode_2`` (6)                                           run from the decided cells to the write line
 Flop           6        three flops, ``buf_2``, ``diode_2`` (5)                   beside a register of the four leaves of the
                                                                                   decision path's gated clock nearest the
@@ -1289,13 +1289,15 @@ mean, and islands there pushed those cells out of reach of their timing.
 The block holds mostly size 2, as the trial sized the patch, and 96
 buffers, against the 42 that the trial placed beside the decided cells,
 because the spares stand farther from the patch's places than new cells
-would. The base carries 1,337 spares in 89 islands, 9,643 um2.
+would. The base carries 1,323 spares in 87 islands, 9,570 um2.
 
 15.2 Revision che-eco-metal
 ---------------------------
 
 ``che-eco-metal`` makes the change of section 14 in the metal layers
-alone. Its RTL and testbench are those of ``che-eco``. The revision's patch
+alone. It is not built on the present base: its scripts and configuration
+ran on the base of commit d40e49d and stay in the repository outside the
+build. Its RTL and testbench are those of ``che-eco``. The revision's patch
 is written as a module of cell functions and mapped by synthesis onto the
 spare types. Each patch cell first takes the nearest free spare of its
 function and wanted size to the place that ``che-eco``'s placement gives
