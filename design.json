@@ -55,20 +55,16 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload +verilator+quiet",
-      "+test=patterns_low +verilator+quiet",
-      "+test=patterns_high +verilator+quiet",
-      "+test=core_reset +verilator+quiet",
-      "+test=ring_reset +verilator+quiet",
+      "+test=patterns +verilator+quiet",
+      "+test=resets +verilator+quiet",
       "+test=lock +verilator+quiet",
       "+test=size_change +verilator+quiet",
       "+test=config_update +verilator+quiet",
       "+test=stream_errors +verilator+quiet",
-      "+test=lost_starts +verilator+quiet",
       "+test=grid_test +verilator+quiet",
       "+test=long_echo +verilator+quiet",
       "+test=echo_tu6 +verilator+quiet",
-      "+test=pilot_map_1k +verilator+quiet",
-      "+test=pilot_map_2k +verilator+quiet",
+      "+test=pilot_map +verilator+quiet",
       "+test=frame_sequence +verilator+quiet"
     ]
   },

@@ -89,14 +89,14 @@
  
 @@ -321,7 +388,7 @@
  class Run:
-     def __init__(self, name, fmt, seed, settings=CHANNEL):
+     def __init__(self, name, fmt=None, seed=None, settings=CHANNEL):
          self.name = name
 -        self.model = CheModel(TAPS)
 +        self.model = CheModel(TAPS, erasure=True)
-         self.stream = Stream(fmt, settings, seed)
+         self.stream = None if fmt is None else Stream(fmt, settings, seed)
          self.stim = []
          self.cells = []
-@@ -569,6 +636,40 @@
+@@ -582,6 +649,40 @@
      run.capture()
      run.until(fmt.p2_count + 2)
      run.capture()
@@ -137,7 +137,7 @@
      return run
  
  
-@@ -635,6 +736,32 @@
+@@ -648,6 +749,32 @@
      run.ring("Z 85 30", 16)
      run.model.receive(sixth.word())
      disabled_then_relock()
@@ -170,7 +170,7 @@
      return run
  
  
-@@ -683,11 +810,131 @@
+@@ -700,11 +827,131 @@
      run.capture()
      for fmt in (first, second, third):
          start_at_last_p2(run, fmt, config_for(fmt))
@@ -302,7 +302,7 @@
  def run_config_update():
      fmt = FrameFormat(fft_size=0, pilot_pattern=3, l_data=2, closing=1, constellation=QPSK)
      base = config_for(fmt)
-@@ -880,9 +1127,43 @@
+@@ -897,9 +1144,43 @@
      cut_p2_symbols(run, fmt, [(2, 100, "valid_low_after_branch0"), (4, 427, None),
                                (7, 30, None), (9, 20, None), (11, 845, None),
                                (13, 850, "short"), (15, 600, "skip")])
@@ -343,10 +343,10 @@
 +    run.send(symbol=following)
 +
 +
- def run_lost_starts():
+ def lost_starts_part(run):
      fmt = FrameFormat(fft_size=0, pilot_pattern=3, l_data=4, closing=0, constellation=QAM16)
-     run = Run("lost_starts", fmt, seed=101, settings=FLAT)
-@@ -1230,9 +1511,49 @@
+     run.begin(fmt, seed=101, settings=FLAT)
+@@ -1257,9 +1538,49 @@
          send_read(run, samples, first, OtherWord, range(pairs),
                    f"symbol {second.l} starts {2 * pairs + idle} cycles after symbol {first.l}")
      run.capture()
@@ -395,4 +395,4 @@
 +
  RUNS = {
      "workload": run_workload,
-     "patterns_low": run_patterns_low,
+     "patterns": run_patterns,

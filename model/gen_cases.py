@@ -319,10 +319,10 @@ def read_cells(model, bursts, variant, carriers):
 # ---------------------------------------------------------------------------
 
 class Run:
-    def __init__(self, name, fmt, seed, settings=CHANNEL):
+    def __init__(self, name, fmt=None, seed=None, settings=CHANNEL):
         self.name = name
         self.model = CheModel(TAPS)
-        self.stream = Stream(fmt, settings, seed)
+        self.stream = None if fmt is None else Stream(fmt, settings, seed)
         self.stim = []
         self.cells = []
         self.bursts = 0
@@ -331,6 +331,17 @@ class Run:
         self.clk_cycles = 0
         self.ring_cycles = 0
         self.sent = []
+
+    def begin(self, fmt, seed, settings=CHANNEL):
+        """Starts a part of the run on a stream of its own. A part after the
+        first begins with a core reset and then a ring reset, which leave the
+        block as at the start of a run."""
+        if self.stim:
+            self.ring("R 8", 0)
+            self.clk_cycles += 10
+            self.model.core_reset()
+            self.ring("Q 2", 5)
+        self.stream = Stream(fmt, settings, seed)
 
     # stream
 
@@ -470,9 +481,9 @@ def run_workload():
     return run
 
 
-def run_patterns(name, seed, settings):
-    fmt0 = FrameFormat(*settings[0][:5])
-    run = Run(name, fmt0, seed)
+def patterns_part(run, seed, settings):
+    """Each pattern in turn, enabled at its last P2 symbol."""
+    run.begin(FrameFormat(*settings[0][:5]), seed)
     run.capture()
     for pattern, fft_size, l_data, closing, constellation, l1 in settings:
         fmt = FrameFormat(fft_size, pattern, l_data, closing, constellation, l1)
@@ -482,17 +493,19 @@ def run_patterns(name, seed, settings):
     return run
 
 
-def run_patterns_low():
-    return run_patterns("patterns_low", 21, [
+def run_patterns():
+    run = Run("patterns")
+
+    # PP1 to PP4, L1 cells in BPSK
+    patterns_part(run, 21, [
         (0, 0, 2, 0, QPSK, BPSK),
         (1, 0, 2, 1, QAM16, BPSK),
         (2, 0, 2, 0, QAM64, BPSK),
         (3, 0, 2, 1, QPSK, BPSK),
     ])
 
-
-def run_patterns_high():
-    run = run_patterns("patterns_high", 31, [
+    # PP5 to PP8, L1 cells in another modulation
+    patterns_part(run, 31, [
         (4, 0, 2, 0, QAM16, QAM64),
         (5, 0, 2, 1, QAM64, QAM16),
         (6, 0, 2, 0, QPSK, QAM64),
@@ -519,10 +532,10 @@ def run_patterns_high():
     return run
 
 
-def run_core_reset():
+def core_reset_part(run):
     fmt = FrameFormat(fft_size=0, pilot_pattern=1, l_data=2, closing=1, constellation=QAM16)
     config = config_for(fmt, reserved=0x9)
-    run = Run("core_reset", fmt, seed=41)
+    run.begin(fmt, seed=41)
     run.capture()
     start_at_last_p2(run, fmt, config)
     run.symbols(15)
@@ -572,10 +585,10 @@ def run_core_reset():
     return run
 
 
-def run_ring_reset():
+def ring_reset_part(run):
     fmt = FrameFormat(fft_size=0, pilot_pattern=2, l_data=2, closing=0, constellation=QAM64)
     config = config_for(fmt, reserved=0x3)
-    run = Run("ring_reset", fmt, seed=51)
+    run.begin(fmt, seed=51)
     run.capture()
     start_at_last_p2(run, fmt, config)
     run.symbols(15)
@@ -636,6 +649,10 @@ def run_ring_reset():
     run.model.receive(sixth.word())
     disabled_then_relock()
     return run
+
+
+def run_resets():
+    return ring_reset_part(core_reset_part(Run("resets")))
 
 
 def run_lock():
@@ -812,10 +829,10 @@ def send_read(run, samples, symbol, variant, carriers, case):
     run.send(samples=samples, symbol=symbol)
 
 
-def run_stream_errors():
+def stream_errors_part(run):
     fmt = FrameFormat(fft_size=0, pilot_pattern=0, l_data=2, closing=1, constellation=QPSK)
     config = config_for(fmt)
-    run = Run("stream_errors", fmt, seed=91)
+    run.begin(fmt, seed=91)
     run.capture()
     n_p2 = fmt.p2_count
 
@@ -883,9 +900,9 @@ def run_stream_errors():
     return run
 
 
-def run_lost_starts():
+def lost_starts_part(run):
     fmt = FrameFormat(fft_size=0, pilot_pattern=3, l_data=4, closing=0, constellation=QAM16)
-    run = Run("lost_starts", fmt, seed=101, settings=FLAT)
+    run.begin(fmt, seed=101, settings=FLAT)
     run.capture()
     n_p2 = fmt.p2_count
 
@@ -975,6 +992,10 @@ def run_lost_starts():
     run.symbols(2)
     run.capture()
     return run
+
+
+def run_stream_errors():
+    return lost_starts_part(stream_errors_part(Run("stream_errors")))
 
 
 def run_grid_test():
@@ -1076,12 +1097,13 @@ def run_echo_tu6():
     return run
 
 
-def run_pilot_map(name, fft_size, seed):
+def pilot_map_part(run, fft_size, seed):
     """Every allowed pattern of one FFT size over a frame after acquisition,
     with every data symbol phase and the frame-closing symbol."""
     constellations = (QPSK, QAM16, QAM64)
     patterns = sorted(pattern for size, pattern in DATA_CELLS if size == fft_size)
-    run = Run(name, FrameFormat(fft_size=fft_size, pilot_pattern=patterns[0]), seed)
+    size = ("1K", "2K")[fft_size]
+    run.stream = Stream(FrameFormat(fft_size=fft_size, pilot_pattern=patterns[0]), CHANNEL, seed)
     run.capture()
     for number, pattern in enumerate(patterns):
         fmt = FrameFormat(fft_size=fft_size, pilot_pattern=pattern, l_data=4, closing=1,
@@ -1093,12 +1115,17 @@ def run_pilot_map(name, fft_size, seed):
             symbol = run.send()
             counts.setdefault(symbol.kind, set()).add(len(run.sent))
         if counts != {"p2": {fmt.kmax - fmt.kmax // 3}, "data": {c_data}, "closing": {n_fc}}:
-            raise ValueError(f"{name}: pattern {pattern} gives {counts} cells, not "
-                             f"{c_data} and {n_fc}")
-        print(f"{name}: PP{pattern + 1}, every data symbol {c_data} cells, frame-closing "
-              f"symbol {n_fc}")
+            raise ValueError(f"{run.name}: {size} pattern {pattern} gives {counts} cells, "
+                             f"not {c_data} and {n_fc}")
+        print(f"{run.name}: {size} PP{pattern + 1}, every data symbol {c_data} cells, "
+              f"frame-closing symbol {n_fc}")
         run.capture()
     return run
+
+
+def run_pilot_map():
+    # 1K, then 2K after a size change like that of size_change
+    return pilot_map_part(pilot_map_part(Run("pilot_map"), 0, 1), 1, 152)
 
 
 def cut_chain(symbols, first):
@@ -1235,20 +1262,16 @@ def run_long_echo():
 
 RUNS = {
     "workload": run_workload,
-    "patterns_low": run_patterns_low,
-    "patterns_high": run_patterns_high,
-    "core_reset": run_core_reset,
-    "ring_reset": run_ring_reset,
+    "patterns": run_patterns,
+    "resets": run_resets,
     "lock": run_lock,
     "size_change": run_size_change,
     "config_update": run_config_update,
     "stream_errors": run_stream_errors,
-    "lost_starts": run_lost_starts,
     "grid_test": run_grid_test,
     "long_echo": run_long_echo,
     "echo_tu6": run_echo_tu6,
-    "pilot_map_1k": lambda: run_pilot_map("pilot_map_1k", 0, 1),
-    "pilot_map_2k": lambda: run_pilot_map("pilot_map_2k", 1, 152),
+    "pilot_map": run_pilot_map,
     "frame_sequence": run_frame_sequence,
 }
 

@@ -628,8 +628,8 @@ def flip_bit(path, line_number, bit):
 
 
 def test_vector_check_rejects_a_flipped_bit(tmp_path):
-    directory = tmp_path / "ring_reset"
-    fresh = gen_cases.RUNS["ring_reset"]().texts()
+    directory = tmp_path / "resets"
+    fresh = gen_cases.RUNS["resets"]().texts()
     for name, text in fresh.items():
         directory.mkdir(exist_ok=True)
         (directory / name).write_text(text)
