@@ -142,33 +142,41 @@ and the bench then reports which outcome it saw.
 
 All runs use 1K mode with short frames where the case allows, and the
 bursts are separated by 64 idle cycles, longer than the 56-cycle rule of
-specification section 6.5. The closer bursts of ``lost_starts``,
-``config_update``, ``stream_errors`` and ``long_echo``, the 40 idle cycles
-of ``echo_tu6`` and the symbols that the next symbol start cuts in
-``frame_sequence`` and the ``pilot_map`` runs are the exception.
+specification section 6.5. The closer bursts of ``config_update``,
+``stream_errors`` and ``long_echo``, the 40 idle cycles of ``echo_tu6``
+and the symbols that the next symbol start cuts in ``frame_sequence`` and
+``pilot_map`` are the exception.
 Where a run restarts the search it may jump the stream to the last P2
 symbols of a frame, which the searching block cannot tell from a complete
-stream. Lengths are the simulated ``clk`` cycles and the processor time of
-a full run.
+stream.
+
+``patterns``, ``resets`` and ``stream_errors`` each hold two parts with
+streams of their own. The second part begins with a core reset of 8
+``clk`` cycles, then a ring reset of 2 ring cycles, and a ring read of the
+reset values. ``pilot_map`` changes from 1K to 2K on a stream of its own
+without a reset, as ``size_change`` changes size.
+
+The following table lists the runs. Lengths are the simulated ``clk``
+cycles and the processor time of a full run.
 
 ================  ============================================================  ========  ========  ========  =======
 Run               Covers                                                        Bursts    Cells     Cycles    Time
 ================  ============================================================  ========  ========  ========  =======
-workload          2K, PP7, 64-QAM, three frames sustained, reset values,        36        30,208    127,043   1.3 s
+workload          2K, PP7, 64-QAM, three frames sustained, reset values,        36        30,208    127,043   1.0 s
                   lock and acquisition status, throughput figure
-patterns_low      PP1 to PP4, QPSK, 16-QAM and 64-QAM, closing symbol with      88        41,838    160,295   1.6 s
-                  PP2 and PP4, restart on each pattern change
-patterns_high     PP5 to PP8, P2 symbols whose L1 cells are 64-QAM, 16-QAM      125       64,535    225,997   2.4 s
-                  and QPSK under another data constellation (case d), a
+patterns          PP1 to PP4, QPSK, 16-QAM and 64-QAM, closing symbol with      213       106,373   386,234   4.3 s
+                  PP2 and PP4, restart on each pattern change. Then PP5 to
+                  PP8, P2 symbols whose L1 cells are 64-QAM, 16-QAM and
+                  QPSK under another data constellation (case d), a
                   clipped data symbol, a last P2 symbol with full-scale
                   turning pilots, data pilots whose gradient lies just
                   below the clamp
-core_reset        Core reset in mid-burst with the handshake idle, with an      50        18,932    93,034    0.9 s
+resets            Core reset in mid-burst with the handshake idle, with an      91        34,728    171,592   1.7 s
                   update and a capture pending (case b), and after an update
                   was acknowledged, symbol start in the first cycle after
-                  release, update just after release, relock
-ring_reset        Ring reset in mid-burst with reload from its first cycle,     41        15,796    78,613    0.7 s
-                  ring reset 15 ns (case c) and 70 ns after an update, ring
+                  release, update just after release, relock. Then ring
+                  reset in mid-burst with reload from its first cycle, ring
+                  reset 15 ns (case c) and 70 ns after an update, ring
                   reset after the ring side saw an update's acknowledge with
                   the next update in the first ring cycle after release,
                   relock, and the same with ``scan_mode`` high and a 30 ns
@@ -177,32 +185,32 @@ lock              Enable during the data symbols with PP1 and a closing         
                   symbol (case a), missing P2 symbol, drop, sticky
                   ``lock_lost`` read and cleared, relock
 size_change       1K to 2K and back to 1K with search and acquisition restart   57        31,828    126,513   1.3 s
-config_update     Update received in mid-burst, two updates before a symbol     61        26,928    112,655   1.2 s
+config_update     Update received in mid-burst, two updates before a symbol     61        26,928    112,655   1.1 s
                   start, update during a running handshake, update and
                   capture in one cycle, disable and enable again, an
                   update waiting through starts 42 and 55 cycles after the
                   last pair and applied at 56
-stream_errors     Every error of specification section 6.1 while searching,     144       40,366    258,870   2.4 s
+stream_errors     Every error of specification section 6.1 while searching,     247       63,934    445,230   3.6 s
                   an error in the last P2 symbol, errors after acquisition
                   with the rest of the symbol dropped, sticky
                   ``stream_error`` read and cleared, two acquisition
                   symbols cut, 1K P2 symbols cut after acquisition by
-                  errors and by correct starts
-lost_starts       Short-delay channel, so the grid sum A is nearly real; a      103       23,568    186,415   1.8 s
-                  start whose branch 1 sample is wrong ending a grid run;
-                  after acquisition a start right after a branch 0 sample
-                  and a start with a wrong branch 1 sample, ``l`` slipping
-                  by two until the next P2 symbol drops the lock;
-                  ``stream_error`` set in the cycle of a capture's load.
-                  Close bursts: the last data symbol followed at once by a
-                  P2 symbol, the last P2 symbol followed after 0, 3 and 4
-                  idle cycles while searching, a dropped start after 2 and
-                  3, an acquisition symbol followed after 1
+                  errors and by correct starts. Then a short-delay channel,
+                  so the grid sum A is nearly real: a start whose branch 1
+                  sample is wrong ending a grid run; after acquisition a
+                  start right after a branch 0 sample and a start with a
+                  wrong branch 1 sample, ``l`` slipping by two until the
+                  next P2 symbol drops the lock; ``stream_error`` set in
+                  the cycle of a capture's load. Close bursts: the last
+                  data symbol followed at once by a P2 symbol, the last P2
+                  symbol followed after 0, 3 and 4 idle cycles while
+                  searching, a dropped start after 2 and 3, an acquisition
+                  symbol followed after 1
 grid_test         Grid test on made-up pilot-only symbols: the grid sum A on    11        1,136     21,036    0.2 s
                   branch 0 alone with branch 1 as strong without it, whose C
                   cancels that of branch 0, and a symbol with carrier 0
                   alone after a strong last pilot, each deciding the lock
-long_echo         2K, PP1, QPSK, two equal paths at 0 and a quarter of the      78        64,144    276,661   2.9 s
+long_echo         2K, PP1, QPSK, two equal paths at 0 and a quarter of the      78        64,144    276,661   2.1 s
                   useful symbol time: lock, acquisition, and the P2 symbols
                   of that frame and the next. Then 2K with a closing symbol
                   on the three-path channel: P2 symbols cut after
@@ -218,15 +226,15 @@ echo_tu6          1K with PP4, then 2K with PP7, QPSK, one data symbol a        
                   frame: three frames from the first P2 symbol, lock at the
                   first data symbol, acquisition at the next ``l = 0``, a cell
                   for every non-pilot carrier after it
-pilot_map_1k      PP1 to PP5 in 1K with four data symbols and a closing         115       61,956    207,349   1.7 s
+pilot_map         PP1 to PP5 in 1K with four data symbols and a closing         205       156,520   524,430   3.8 s
                   symbol, QPSK, 16-QAM and 64-QAM in turn: for each pattern
                   lock, the symbols up to acquisition cut after eight pairs,
                   and a frame after acquisition with the continual pilots of
                   its size and pattern, every phase of ``l mod Dy`` and the
-                  frame-closing pilots, ``Kmax - 1`` with PP4 and PP5
-pilot_map_2k      The same in 2K with PP1 to PP5 and PP7, the frame-closing     90        94,564    317,155   2.5 s
+                  frame-closing pilots, ``Kmax - 1`` with PP4 and PP5. Then
+                  the same in 2K with PP1 to PP5 and PP7, the frame-closing
                   pilot at ``Kmax - 1`` with PP7
-frame_sequence    1K, PP1, 64-QAM, one still path without noise, a frame of     45        98,968    288,136   2.5 s
+frame_sequence    1K, PP1, 64-QAM, one still path without noise, a frame of     45        98,968    288,136   3.3 s
                   2,700 data symbols and a closing symbol: lock, the symbols
                   up to acquisition cut after eight pairs, a frame after
                   acquisition whose P2 symbols and first 16 data symbols are
@@ -236,23 +244,17 @@ frame_sequence    1K, PP1, 64-QAM, one still path without noise, a frame of     
                   frame sequence and 93 symbols beyond it
 ================  ============================================================  ========  ========  ========  =======
 
-The sixteen runs are started with ``+test=<run> +verilator+quiet``
-followed by the clock period. The cycles are those of each run's bench
-summary, which follow from the stimulus alone, and the cells those that
-the generator writes. The times of the first twelve are the user and
-system time of each run of sign-off run ``bench-2``'s own build on commit
-5922ca2, started by hand one after another on a shared machine under a
-load average of about 25, 17.9 s for all twelve. Those of the last four
-are the least of three runs on a build of the RTL of commit 41f2121, whose
-pilots are not those of specification section 5 and which fails every
-cell of them, with the error limit raised so that each run goes to its
-end, under a load average of about 4.
+The runs are started with ``+test=<run> +verilator+quiet`` followed by
+the clock period. The cycles are those of each run's bench summary, which
+follow from the stimulus alone, and the cells those that the generator
+writes. The times are the user and system time of each run on commit
+76dc430, built at one tap as ``make bench-taps`` builds it and started by
+hand one after another under a load average of about 6, 25.0 s for all
+twelve.
 
-Built as ``make bench-taps`` builds it, on copies of the RTL of commit
-df09b6a at 2 and 3 taps and with vectors written for those taps, the
-bench passes all sixteen runs at both, with a latency of 17 and 19
-cycles and 2.000 cycles per pair in ``workload``. On the same commit at
-one tap every run passes with the cells and cycles of the table above.
+Built the same way on copies of the RTL at 2 and 3 taps, with vectors
+written for those taps, the bench passes all twelve runs at both, with a
+latency of 17 and 19 cycles and 2.000 cycles per pair in ``workload``.
 
 The errors after acquisition cut data symbols. Each cut falls just after
 a pilot, so every cell before it has both neighbours (specification
@@ -359,22 +361,22 @@ and counts a stopped run as caught. On commit 8a25564 ``stream_errors``
 took about 5.6 s on the check's own build without a mutant and 9.8 to
 10.3 s with one switched on, and six control verdicts of run
 ``mutants-1`` were such stops, so its 2K cases were moved to
-``long_echo``. The following table gives the processor time of the two
-runs concerned and of the longest other run, each started by hand.
+``long_echo``. The following table gives the processor time of the four
+longest runs on the build of section 3. None was timed on the mutant
+check's own build.
 
-===============  =================  =================  ==================
-Run              bench-1, 09620b1   bench-2, 5922ca2   mutants-2 build,
-                                                       no mutant
-===============  =================  =================  ==================
-stream_errors    4.7 s              2.4 s              3.2 s
-long_echo        0.9 s              2.9 s              3.4 s
-patterns_high    2.4 s              2.4 s              2.7 s
-===============  =================  =================  ==================
+===============  ===============
+Run              Processor time
+===============  ===============
+patterns         4.3 s
+pilot_map        3.8 s
+stream_errors    3.6 s
+frame_sequence   3.3 s
+===============  ===============
 
-A second pass on the build of ``bench-2`` gave up to 0.6 s less per run.
 Run ``mutants-2`` stopped no run, and every mutant that it counts as
 caught fails a run with a miss. The mutants that ``mutants-1`` stopped
-in ``stream_errors`` now fail ``lost_starts`` (the operand stage left out
+in ``stream_errors`` now fail its second part (the operand stage left out
 of ``verdict_pending``, and the pending term of the stream error check
 stuck at 0) or ``grid_test`` (``grid_pilot`` stuck at 0 and at 1), or are
 the known survivor ``active_cycles`` without reset, or were proved
@@ -383,7 +385,7 @@ equivalent (the bypass word loaded in every cycle). The two survivors of
 ``active_cycles`` without reset (mutants 95 and 99 of its draw), and two
 more control mutants were proved equivalent and replaced.
 
-The last frames of ``patterns_high`` drive the update into its clamps. A
+The last frames of ``patterns`` drive the update into its clamps. A
 data symbol with every sample clipped on both axes, as by an impulse,
 gives gradients beyond the 16 bits of specification section 4.7 in both
 branches. The last P2 symbol of the next frame has its pilots at full
@@ -413,8 +415,8 @@ block locks at the first data symbol of the first frame, acquires at the
 first P2 symbol of the second, sends a cell for every non-pilot carrier of
 every later symbol and decides every cell of the data symbols right.
 
-The ``pilot_map`` runs take every pattern that the standard allows with
-their FFT size. For each pattern the generator counts the cells of every
+``pilot_map`` takes every pattern that the standard allows in 1K and then
+every one in 2K. For each pattern the generator counts the cells of every
 symbol of the frame after acquisition, and stops with an error unless
 every data symbol gives ``C_DATA`` and the frame-closing symbol ``N_FC``
 of specification section 5.3, as ``DATA_CELLS`` in ``model/gen_cases.py``
@@ -422,7 +424,7 @@ types them, and every P2 symbol 568 in 1K and 1,136 in 2K. A pilot in
 another place changes the number of cells of its symbol, and the bench
 then finds a cell that it does not expect or misses one.
 
-One data symbol of PP2 in ``pilot_map_1k`` shows the grid only with its
+One data symbol of 1K PP2 in ``pilot_map`` shows the grid only with its
 continual pilots in the sums (specification section 5.5). A build whose
 pilot sequencer keeps them, that of commit f833b3c, loses the lock there
 and fails the run at ring read 5 after burst 46, whose status shows
@@ -441,7 +443,7 @@ cells. On copies of the model one chip inverted at ``l`` = 0, 1, 17, 20,
 changes 568 to 94,811 cells, that of the frame-closing symbol through
 the P2 symbol after it. The generator stops with an error unless every
 decision of the data and frame-closing symbols is right. In this run and
-in the ``pilot_map`` runs the symbols between the lock and the
+in ``pilot_map`` the symbols between the lock and the
 acquisition symbol carry nothing, since nothing is written or sent before
 acquisition, and are cut after eight pairs.
 
@@ -545,7 +547,7 @@ Erasure distance of che-eco            rounding, and threshold 2 at 23 and 24   
 Deep fade, che against che-eco         0.913 and 0.015 wrong after the fade,    pass
                                        bounds above 0.5 and below 0.05
 Vector check on a flipped bit          rejected                                 pass
-Stored vectors against the model       identical for all sixteen runs           pass
+Stored vectors against the model       identical for all twelve runs            pass
 =====================================  =======================================  ===========
 
 The long-echo figures are the error of the channel stored by the
@@ -613,7 +615,7 @@ The following are not exercised by the bench or the model tests.
   parameters. ``make bench-taps`` runs the same bench on copies of the RTL
   at 2 and 3 taps.
 * Operation with ``scan_mode`` high other than the update after a ring
-  reset in ``ring_reset``, and so a capture on the first ring edge after
+  reset in ``resets``, and so a capture on the first ring edge after
   a scan-mode ring reset. Scan shift is simulated on the placed netlist
   only (section 8).
 * A cut data symbol whose last received carrier is a data carrier, whose
@@ -628,17 +630,17 @@ The following are not exercised by the bench or the model tests.
   verdict when the pair is taken in.
 * The continual pilots left out of the grid sums in any size and pattern
   but 1K PP2 (specification section 5.5). Only the one data symbol of
-  ``pilot_map_1k`` changes its verdict with the rule, so a sequencer that
-  leaves out wrong carriers elsewhere passes every run. The RTL takes
+  1K PP2 in ``pilot_map`` changes its verdict with the rule, so a
+  sequencer that leaves out wrong carriers elsewhere passes every run. The RTL takes
   these carriers from the same table as the pilot map, which the
-  ``pilot_map`` runs check in every allowed size and pattern.
-* Complete symbols followed after 5 to 39 idle cycles in the bench. ``lost_starts``
-  runs gaps of 0 to 4 cycles, around the edge of specification section
-  6.2, and only the model test sweeps 0 to 39.
+  ``pilot_map`` checks in every allowed size and pattern.
+* Complete symbols followed after 5 to 39 idle cycles in the bench.
+  ``stream_errors`` runs gaps of 0 to 4 cycles, around the edge of
+  specification section 6.2, and only the model test sweeps 0 to 39.
 * A scan-mode ring reset that falls late in a ring cycle, so that the
   first ring edge after release still samples the acknowledge of the cut
   handshake, which then ends the next request one ring cycle early. An
-  update still loads, as a run of ``ring_reset`` with ``Z 94 25`` in place
+  update still loads, as a run of ``resets`` with ``Z 94 25`` in place
   of ``Z 85 30`` showed. A capture in that position loads the chain about
   3.5 ns after the core loads the capture register at the rated clocks, a
   margin that no timing check covers.
@@ -652,7 +654,7 @@ The following are not exercised by the bench or the model tests.
   long.
 * Corners other than the functional model of the SRAM and the clock gate.
 * Gradients just below the clamp in parts other than the imaginary part of
-  branch 0. The pilots of ``patterns_high`` that reach it are chosen on the
+  branch 0. The pilots of ``patterns`` that reach it are chosen on the
   model's stored words, so a change of the model or of the channel before
   them can move them out of that range, and only the mutant check would
   show it.
@@ -673,15 +675,15 @@ under the new cases, and ``function2`` catches each of them.
 ========  ==================================================  ==================
 Mutant    Change                                              Caught in
 ========  ==================================================  ==================
-0         upper clamp of the interpolated ``Hi`` (imaginary   ``patterns_high``
+0         upper clamp of the interpolated ``Hi`` (imaginary   ``patterns``
           part, branch 1) at 383 instead of 511
 16        mark of the newest pilot history entry written to   ``stream_errors``
           entry 1 (branch 0)
 22        P2 write enable without the window check (branch    ``stream_errors``
           0)
-24        lower clamp of the P2 slope update (imaginary,      ``patterns_high``
+24        lower clamp of the P2 slope update (imaginary,      ``patterns``
           branch 0) removed
-25        upper clamp of the decision-directed gradient       ``patterns_high``
+25        upper clamp of the decision-directed gradient       ``patterns``
           (imaginary, branch 0) at 32639 instead of 32767
 ========  ==================================================  ==================
 
@@ -709,10 +711,10 @@ output under any input or only in cases that the interface leaves open:
   through the reset is never read.
 
 The same check catches the acknowledge synchronizer's second stage
-without reset (mutant 13) in ``ring_reset``, whose scan-mode ring reset leaves the
+without reset (mutant 13) in ``resets``, whose scan-mode ring reset leaves the
 stale acknowledge standing on the first ring edge after release, so the
 mutant ignores the update there. It catches the operand stage left out of
-``verdict_pending`` (mutant 23) in ``lost_starts``, where the mutant keeps the search
+``verdict_pending`` (mutant 23) in ``stream_errors``, where the mutant keeps the search
 run through the last P2 symbol's lost verdict and locks a frame early.
 
 The last survivor is equivalent to the design:
@@ -915,9 +917,9 @@ Distance equal to the threshold        ``size_change``, 16-QAM: threshold 2, car
                                        at 23 cell units is written
 One step above the threshold           ``size_change``: carrier 19 at 24 cell units is
                                        skipped
-Pilots and P2 carriers above it        ``core_reset`` (16-QAM, threshold 9) and
-                                       ``ring_reset`` (64-QAM, threshold 3) over whole
-                                       frames
+Pilots and P2 carriers above it        ``resets``, core reset part (16-QAM,
+                                       threshold 9) and ring reset part (64-QAM,
+                                       threshold 3), over whole frames
 Field change in mid-burst              ``size_change``: threshold lowered to 1 at
                                        carrier 100, carrier 851 still written
 Cell beyond the outermost level        ``size_change``, 64-QAM: carrier 13 scaled to
@@ -928,11 +930,11 @@ Skipped write met by a read            ``long_echo``, 2K QPSK, threshold 8: data
                                        quarter and skipped; symbol 9 starts 50 cycles
                                        after symbol 8 and reads carrier 1 in cycle 51
                                        of that carrier, the cycle of the skipped write
-Core reset alone                       ``core_reset``, 16-QAM, threshold 2: reset at
+Core reset alone                       ``resets``, 16-QAM, threshold 2: reset at
                                        carrier 400 of data symbol 17, the capture after
                                        it reads 0; enabled again at 0, carrier 29 at
                                        3/8 of a grid unit is written
-Ring reset alone                       ``ring_reset``, 64-QAM, threshold 3: reset at
+Ring reset alone                       ``resets``, 64-QAM, threshold 3: reset at
                                        carrier 300 of data symbol 16, carrier 321 at
                                        5/8 still skipped
 Skipped carrier at the end of a burst  ``stream_errors``, 1K QPSK, threshold 8: data
@@ -969,16 +971,14 @@ made at least one run fail.
 ===========================================  ===========================================
 Edit of ``che_erasure`` or ``che``           Runs that fail
 ===========================================  ===========================================
-Skip at a distance equal to the threshold    ``ring_reset``, ``size_change``
-Pilots not excluded                          ``core_reset``, ``ring_reset``,
-                                             ``size_change``
-P2 carriers not excluded                     ``core_reset``, ``ring_reset``,
-                                             ``config_update``
+Skip at a distance equal to the threshold    ``resets``, ``size_change``
+Pilots not excluded                          ``resets``, ``size_change``
+P2 carriers not excluded                     ``resets``, ``config_update``
 Threshold 0 not excluded                     nine runs
-Flag line one stage short, or one long       ``core_reset``, ``ring_reset``,
-                                             ``size_change``, ``config_update``
+Flag line one stage short, or one long       ``resets``, ``size_change``,
+                                             ``config_update``
 Threshold from the received configuration    ``size_change``
-Lowest bit of the in-cell distance dropped   ``ring_reset``, ``size_change``
+Lowest bit of the in-cell distance dropped   ``resets``, ``size_change``
 Real part above the top level not clamped    ``size_change``
 Imaginary part above the top level not       ``size_change``
 clamped
@@ -1003,20 +1003,20 @@ that fails.
 Edit of the patched RTL                      Runs that fail
 ===========================================  ===========================================
 Bypass taking the word of a skipped write    ``long_echo``
-Flag line on a clock gated by ``fft_valid``  ``core_reset``, ``ring_reset``,
-                                             ``size_change``, ``stream_errors``
-Threshold kept through a core reset          ``core_reset``
-Threshold cleared by a ring reset            ``ring_reset``
+Flag line on a clock gated by ``fft_valid``  ``resets``, ``size_change``,
+                                             ``stream_errors``
+Threshold kept through a core reset          ``resets``
+Threshold cleared by a ring reset            ``resets``
 ===========================================  ===========================================
 
 The bypass edit fails only the burst of the cut symbol in ``long_echo``
 and the burst after it. The flag edit fails the bursts at threshold 2
-before the new reset of ``core_reset`` and the symbol after the cut of
-``stream_errors``, and also bursts of ``ring_reset`` and ``size_change``
-from before the new cases, since whole bursts end on data carriers next
-to pilot ``Kmax``. The two threshold edits fail the new cases and also earlier captures of
-``core_reset`` at threshold 9 and earlier bursts of ``ring_reset`` at
-threshold 3.
+before the new core reset of ``resets`` and the symbol after the cut of
+``stream_errors``, and also bursts of the ring reset part of ``resets``
+and of ``size_change`` from before the new cases, since whole bursts end
+on data carriers next to pilot ``Kmax``. The two threshold edits fail the
+new cases and also earlier captures of ``resets`` at threshold 9 and
+earlier bursts at threshold 3.
 
 The following table gives sign-off's function checks on the revision at
 one tap, run ``eco-function``, beside the base's bench in run
