@@ -50,7 +50,7 @@ The faults of the first review are listed in the following table.
      - A toggle request reloads the configuration after a lone core reset when an odd number of updates has been made.
      - high
      - Four-phase handshake acting only on a rising request seen after the request was low, each side's reset idling its own half
-     - Bench runs ``core_reset`` and ``ring_reset``
+     - Bench run ``resets``
    * - R5
      - The tentative decision of ``k+N`` is first usable in the loop's own cycle, and a pilot neighbour is not a QAM multiple.
      - medium
@@ -100,17 +100,17 @@ The cases of the second reading are listed in the following table.
      - A core reset while an update's request is high loads the configuration when the reset ends.
      - high
      - After core reset the core acknowledges a request found high without loading, and loads only after seeing the request low
-     - Bench run ``core_reset``
+     - Bench run ``resets``
    * - S5
      - A ring reset just after ``ring_update`` clears the chain while the core copies it.
      - high
      - The core copies from a ring-side holding register without reset, loaded by ``ring_update``
-     - Bench run ``ring_reset``
+     - Bench run ``resets``
    * - S6
      - L1 cells of P2 symbols are sliced with the data constellation and corrupt the channel.
      - medium
      - In P2 symbols every carrier is updated from the P2 pilots only, and non-pilot neighbours give no ICI term
-     - Bench run ``patterns_high`` (L1 cells in another modulation); model test
+     - Bench run ``patterns`` (L1 cells in another modulation); model test
 
 4 Review of the P2 interpolator
 ===============================
@@ -238,7 +238,7 @@ in the following table.
      - A symbol 53 idle cycles after the last pair makes its read request in cycle 56, when the gate enable drops, and the specification did not say which side of the gates the read request is on.
      - medium
      - Section 10 states that the port registers, the memories with their read address and forwarding, and the gate enables run on the free clock
-     - Bench runs ``config_update`` and ``lost_starts`` (symbol starts after gaps around 56 cycles)
+     - Bench runs ``config_update`` and ``stream_errors`` (symbol starts after gaps around 56 cycles)
    * - U4
      - The first schedule table of section 7.1 ended the update in cycle 50 for both branches, while branch 1's last stage is in cycle 51.
      - low
@@ -287,7 +287,7 @@ the faults of all readings.
      - A core reset alone after ``T`` of 8 was applied, then a carrier with ``d`` of 72: section 14 did not say whether ``T`` is 0 or 8 after the reset, nor what a ring reset alone does to it.
      - medium
      - Section 14.1 states that ``T`` is the active copy of the field, which a core reset alone returns to 0 until the next ``ring_update`` and a ring reset alone leaves as it is
-     - Revision's bench runs ``core_reset`` and ``ring_reset``. In ``core_reset`` a core reset alone at carrier 400 of data symbol 17 at ``T`` of 2 is followed by a capture that reads 0. In ``ring_reset`` a ring reset alone at carrier 300 of data symbol 16 at ``T`` of 3 leaves carrier 320 skipped. The core reset leaves the block disabled, and the update that enables it again writes ``T`` itself, so the return to 0 is seen only by the capture and never in a written carrier. The ring reset comes with a reload of the same word, which applies at the next symbol start, so only the carriers from 316 to the end of that symbol show that ``T`` was kept.
+     - Revision's bench run ``resets``. In its core-reset part a core reset alone at carrier 400 of data symbol 17 at ``T`` of 2 is followed by a capture that reads 0. In its ring-reset part a ring reset alone at carrier 300 of data symbol 16 at ``T`` of 3 leaves carrier 320 skipped. The core reset leaves the block disabled, and the update that enables it again writes ``T`` itself, so the return to 0 is seen only by the capture and never in a written carrier. The ring reset comes with a reload of the same word, which applies at the next symbol start, so only the carriers from 316 to the end of that symbol show that ``T`` was kept.
    * - V2
      - A ring update of ``T`` two or three core cycles before a symbol start: the symbol's threshold and a capture during the change were not defined.
      - medium
@@ -342,4 +342,4 @@ the faults of all readings.
      - A core reset alone with ``T`` of 8, then an update with ``T`` of 8 that the core loads, then a capture before the next symbol start. The capture reads ``T`` as 0 from the active copy, while section 14.1 said that ``T`` stays 0 only until the next ``ring_update``. An update whose request is high when the core leaves reset is discarded, and ``T`` stays 0 after it as well.
      - low
      - Section 14.1 states that ``T`` stays 0 until a later update is applied at a symbol start (section 6.5)
-     - Revision's bench run ``core_reset``, whose capture after the update that follows the last release, taken before a symbol start applies it, reads ``T`` as 0
+     - Revision's bench run ``resets``, whose capture after the update that follows the last release, taken before a symbol start applies it, reads ``T`` as 0

@@ -45,7 +45,11 @@ RTL of release 1.4 (commit 41f2121) on the new vectors: every one of the
 ``echo_tu6`` never locked and sent no cell. The others failed first on the
 frame sequence, whose chip 0 the old register gave as 1. Run B2 is the
 same bench on the RTL of commit df09b6a: all 16 runs pass, at 1, 2 and 3
-ICI taps.
+ICI taps. The sign-off command allows twelve runs at most, and its first
+run of this release (R26) failed ``design`` on sixteen, so the bench was
+then merged into twelve runs with every case kept: ``pilot_map`` holds
+both sizes, ``patterns`` both pattern sets, ``resets`` the core and ring
+resets, and ``stream_errors`` the lost starts.
 
 2 False grids and the continual pilots
 ======================================
