@@ -118,3 +118,40 @@ gave +0.561 ns setup and +0.102 ns hold, with no pin over a limit.
 ``che-eco`` on the layout of run L4, with the same ECO scripts as release
 1.4, added 157 cells, moved none, resized one and needed no antenna diode,
 at +0.105 ns of setup in its own extraction.
+
+5 Clean build (run R26)
+=======================
+
+``make signoff`` ran on a fresh clone of commit 6724102 from 08:42 to
+11:20, with 12 jobs for each sign-off run and 8 threads for each layout.
+
+==================  =======  ===============================================
+Step                Time s   Outcome
+==================  =======  ===============================================
+base-layout         265      36,778 cells, 1,323 spares in 87 islands
+base-signoff        1722     FAIL on ``design`` (16 bench runs, at most 12)
+                             and ``record``; 28 checks passed, +0.561 ns
+                             setup, +0.102 ns hold, 147.2 mW
+base-figures        18       utilization 51.93%, spares apart (9,570 um2)
+base-scan, reset    9        8 of 8 chains, 5 of 5 checks
+base-density        88       fails on the spine and SRAM windows (open rows)
+base-fill-check     79       no marker
+base-fill-timing    369      +0.243 ns setup, +0.110 ns hold
+eco-layout          245      157 cells added, none moved, one resized
+eco-signoff         2169     FAIL on ``design``, ``record`` and ``equiv``
+                             (69 registers undecided); +0.499 ns setup
+eco-equivalence     1870     the routed revision against its RTL undecided
+                             at the 1,800 s budget
+eco-density         102      fails as the base's does
+eco-fill            476      +0.247 ns setup with the fill extracted
+eco-cells           21       157 of at most 200
+eco-scan, reset     90       8 of 8 chains, 5 of 5 checks
+==================  =======  ===============================================
+
+The undecided registers are ``update.partial_re`` and
+``update.partial_im``. The revision's synthesis followed the base in 147 of
+154 operators, and the two it rebuilt (lines 28 and 29 of the base's
+choice file) feed those registers, as in release 1.1 (runs E14 and E15,
+``runs/eco_operators.rst``). The bench was merged into twelve runs after
+this run. No sign-off run was made on the merged bench, and none with
+``--record`` or ``--release``.

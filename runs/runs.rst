@@ -159,6 +159,17 @@ R25    che-eco 0614bb4  sign-off       +0.296  0.00    +0.094   \-        0     
 H9     all, 0614bb4     hand-off       -0.010  \-      +0.085   \-        \-     368,431   ``release.rst``
 F-M2   che, 0614bb4     DRC            \-      \-      \-       \-        0      368,431   ``release.rst``
 X12    metal, 0614bb4   slack, drv     -0.009  -0.01   +0.085   \-        \-     366,388   ``release.rst``
+X13    che, d40e49d     slack          -9.371  \-      +0.094   \-        \-     368,431   ``scan_enable_timing.rst``
+X20    che, d40e49d     timing checks  +0.298  0.00    +0.094   \-        \-     368,431   ``scan_enable_timing.rst``
+B1     RTL 41f2121      bench          \-      \-      \-       \-        \-     \-        ``pilot_standard.rst``
+B2     RTL df09b6a      bench          \-      \-      \-       \-        \-     \-        ``pilot_standard.rst``
+L1     che, f9932aa     route          -0.736  -7.90   \-       \-        0      377,004   ``pilot_standard.rst``
+L2     che, df09b6a     route          \-      \-      \-       \-        74     376,883   ``pilot_standard.rst``
+L3     che, df09b6a     route          -11.45  \-      \-       \-        \-     376,883   ``pilot_standard.rst``
+L4     che, df09b6a     route          +0.23   0.00    \-       \-        0      376,883   ``pilot_standard.rst``
+L4s    che, df09b6a     slack, drv     +0.561  0.00    +0.102   \-        \-     376,883   ``pilot_standard.rst``
+E33    che-eco on L4    ECO, routed    +0.105  \-      +0.484   \-        \-     380,016   ``pilot_standard.rst``
+R26    all, 6724102     sign-off       +0.499  0.00    +0.102   \-        0      376,883   ``pilot_standard.rst``
 =====  ===============  =============  ======  ======  =======  ========  =====  ========  ===========================
 
 Overflow at global route counts the gcell edges that run into the 20%
@@ -288,3 +299,10 @@ hold of the hand-off view check on the base alone, built before the routed
 repair stopped moving cells among the decaps, whose route stage ended at
 -2.883 ns. Run M11 rebuilt both revisions after the merge, to the byte of
 the DEFs of runs R8 and E23.
+Runs X13 to X20 are sign-off's timing checks alone on the layout of
+commit d40e49d while ``scan_en`` was timed in mode ``shift``. Runs B1 and
+B2 are the bench on the RTL before and after release 1.5's pilot changes.
+Runs L1 to L4 are trial layouts of release 1.5, and run L4s gives
+sign-off's ``slack``, ``electrical`` and ``clocks`` checks alone on L4.
+Run R26 is ``make signoff`` from a clean clone of commit 6724102; its row
+gives the worst setup and hold of both configurations (``che`` +0.561 ns).
