@@ -667,16 +667,16 @@ whose pair is dropped is lost with the rest of its symbol, so ``l`` slips
 by one and the lock check finds the slip at the next P2 symbol. A symbol
 start cuts short a symbol still open, which then has no verdict. A burst
 that follows the previous one after fewer than 40 idle cycles is not
-flagged. The symbol before it keeps its verdict when 4 or more cycles with
-``fft_valid`` low separate its last sample from the next symbol start, and
-has no verdict after 0 to 3 such cycles. A symbol start whose pair is
+flagged. The symbol before it keeps its verdict when 4 or more cycles,
+whatever they carry, separate its last sample from the next symbol start,
+and has no verdict after 0 to 3 cycles. A symbol start whose pair is
 dropped takes the verdict away after 0 to 2 idle cycles only, and clears
 the search run like a symbol without a verdict. A sample with
 ``fft_sym_start`` high and branch 1 or another index is no symbol start,
 and like any other error it clears the run only where it cuts an open
 symbol. A sample other than a symbol start within the 4 cycles after a
 complete symbol's last sample is a stream error and leaves that symbol's
-verdict as it is. A symbol without a verdict clears the search run and is
+verdict to the symbol-start rule above. A symbol without a verdict clears the search run and is
 not checked for the lock.
 The symbol's kind (P2, data
 or frame-closing) follows from ``l`` when locked. While searching, nothing
