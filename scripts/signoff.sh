@@ -37,11 +37,14 @@ judge() {
 # Twelve jobs take a whole run from about 35 minutes to 15
 jobs=12
 
+# release bars and recorded figures, for example SIGNOFF_FLAGS="--release --record"
+read -r -a flags <<< "${SIGNOFF_FLAGS:-}"
+
 rm -rf build/che build/che-eco build/signoff/che build/signoff/che-eco
 
 # base
 step base-layout      make synth layout-final layout-picture
-step base-signoff     signoff run signoff/che.toml -j "$jobs" --out build/signoff/che
+step base-signoff     signoff run signoff/che.toml -j "$jobs" "${flags[@]}" --out build/signoff/che
 judge base-signoff
 step base-figures     make -f flow/flow.mk final-utilization final-clocks
 step base-scan        make scan-sim SCAN_NETLIST=build/che/final/che.v
@@ -52,7 +55,7 @@ step base-fill-timing make -f flow/flow.mk final-fill-timing
 
 # revision
 step eco-layout       make eco-rtl eco-vectors eco-synth eco-patch eco-layout
-step eco-signoff      signoff run signoff/che_eco.toml -j "$jobs" --out build/signoff/che-eco
+step eco-signoff      signoff run signoff/che_eco.toml -j "$jobs" "${flags[@]}" --out build/signoff/che-eco
 judge eco-signoff
 step eco-equivalence  make eco-equivalence
 step eco-figures      make eco-figures
