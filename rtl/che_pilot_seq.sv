@@ -780,6 +780,7 @@ module che_pilot_seq (
     logic                sums_final;
     logic        [31:0]  magnitude;
     logic        [31:0]  six_magnitude;
+    logic                grid_pairs;
     logic                grid;
 
     // Multiplier slots
@@ -990,8 +991,263 @@ module che_pilot_seq (
                          + 32'(six_im[29:0] ^ {30{six_im[30]}})
                          + 32'(six_re[30])
                          + 32'(six_im[30]);
-    assign grid          = ({magnitude, 2'b00} > {4'd0, sum_energy})
+    assign grid_pairs    = ({magnitude, 2'b00} > {4'd0, sum_energy})
                          | ({six_magnitude, 2'b00} > {4'd0, sum_energy});
+
+    // ------------------------------------------------------------------------
+    // Gap test
+    // ------------------------------------------------------------------------
+    logic        [2:0]        gap_phase;
+    logic        [3:0]        gap_count;
+    logic        [2:0]        pilot_phase;
+    logic        [3:0]        pilot_count;
+    logic        [29:0]       turn0;
+    logic        [29:0]       turn1;
+    logic signed [10:0]       z0_r;
+    logic signed [10:0]       z0_i;
+    logic signed [10:0]       z1_r;
+    logic signed [10:0]       z1_i;
+    logic        [14:0][10:0] line0_r;
+    logic        [14:0][10:0] line0_i;
+    logic        [15:0][10:0] line1_r;
+    logic        [15:0][10:0] line1_i;
+    logic                     eight_valid;
+    logic                     sixteen_valid;
+    logic signed [10:0]       eight_r;
+    logic signed [10:0]       eight_i;
+    logic signed [10:0]       sixteen_r;
+    logic signed [10:0]       sixteen_i;
+    logic signed [13:0]       term0_r;
+    logic signed [13:0]       term0_i;
+    logic signed [13:0]       term1_r;
+    logic signed [13:0]       term1_i;
+    logic                     pilot_negate_r;
+    logic                     pilot_negate_i;
+    logic        [2:0]        ahead_phase;
+    logic                     ahead_eight;
+    logic                     ahead_sixteen;
+    logic                     gap_first;
+    logic                     gap_counted;
+    logic                     gap_energy_first;
+    logic signed [11:0]       comb_r;
+    logic signed [11:0]       comb_i;
+    logic        [29:0]       turn_comb;
+    logic signed [14:0]       step_r;
+    logic signed [14:0]       step_i;
+    logic                     step_negate_r;
+    logic                     step_negate_i;
+    logic signed [13:0]       term_r;
+    logic signed [13:0]       term_i;
+    logic signed [19:0]       ahead0_r;
+    logic signed [19:0]       ahead0_i;
+    logic signed [17:0]       slope0_r;
+    logic signed [17:0]       slope0_i;
+    logic signed [19:0]       ahead1_r;
+    logic signed [19:0]       ahead1_i;
+    logic signed [17:0]       slope1_r;
+    logic signed [17:0]       slope1_i;
+    logic signed [19:0]       base_r;
+    logic signed [19:0]       base_i;
+    logic signed [17:0]       slope_base_r;
+    logic signed [17:0]       slope_base_i;
+    logic signed [19:0]       added_r;
+    logic signed [19:0]       added_i;
+    logic signed [19:0]       filtered_r;
+    logic signed [19:0]       filtered_i;
+    logic signed [17:0]       slope_r;
+    logic signed [17:0]       slope_i;
+    logic signed [19:0]       step_added_r;
+    logic signed [19:0]       step_added_i;
+    logic signed [19:0]       next_ahead_r;
+    logic signed [19:0]       next_ahead_i;
+    logic signed [17:0]       next_slope_r;
+    logic signed [17:0]       next_slope_i;
+    logic signed [12:0]       rounded_r;
+    logic signed [12:0]       rounded_i;
+    logic signed [25:0]       squared_r;
+    logic signed [25:0]       squared_i;
+    logic        [22:0]       square_gap_r;
+    logic        [22:0]       square_gap_i;
+    logic        [33:0]       gap_energy;
+    logic                     gap_issue0;
+    logic                     gap_issue1;
+    logic                     gap_issue2;
+    logic                     gap_issue3;
+    logic                     grid_gap;
+
+    // Pilot turn
+    // Returns {re, im} of 7 * x or 5 * (1 - j) * x for an even or odd
+    // phase[0], swapped when phase[1] is set. The caller negates the real
+    // part for phase[2] and the imaginary part for phase[2] ^ phase[1], which
+    // completes the turn by (-j)**(phase/2).
+    function automatic logic [29:0] turn(input logic signed [11:0] re,
+                                         input logic signed [11:0] im,
+                                         input logic [1:0]         phase);
+        logic signed [14:0] sum;
+        logic signed [14:0] difference;
+        logic signed [14:0] scaled_re;
+        logic signed [14:0] scaled_im;
+        sum        = 15'(re) + 15'(im);
+        difference = 15'(im) - 15'(re);
+        scaled_re  = phase[0] ? (sum <<< 2) + sum : (15'(re) <<< 3) - 15'(re);
+        scaled_im  = phase[0] ? (difference <<< 2) + difference : (15'(im) <<< 3) - 15'(im);
+        return phase[1] ? {scaled_im, scaled_re} : {scaled_re, scaled_im};
+    endfunction
+
+    // Pilot index m, modulo 8 and saturating at 15
+    assign pilot_phase = start ? 3'd0 : gap_phase;
+    assign pilot_count = start ? 4'd0 : gap_count;
+
+    always_ff @(posedge gclk) begin
+        if (grid_pilot) begin
+            gap_phase <= pilot_phase + 3'd1;
+            gap_count <= pilot_count + {3'd0, pilot_count != 4'd15};
+        end
+    end
+
+    // Raw pilots with the sign of w_k, continual pilots included
+    assign z0_r = w_bit ? -11'(y0r) : 11'(y0r);
+    assign z0_i = w_bit ? -11'(y0i) : 11'(y0i);
+    assign z1_r = w_bit ? -11'(y1r) : 11'(y1r);
+    assign z1_i = w_bit ? -11'(y1i) : 11'(y1i);
+
+    assign turn0 = turn(12'(y0r), 12'(y0i), pilot_phase[1:0]);
+    assign turn1 = turn(12'(y1r), 12'(y1i), pilot_phase[1:0]);
+
+    // Comb taps for the next pilot
+    // Branch 0 reads its line before the pilot shifts in, branch 1 one cycle
+    // later, so both take z[m-7] and z[m-15] and line 0 is one entry shorter.
+    // Taps before carrier 0 count as 0, which keeps the last symbol out of
+    // the filter.
+    assign eight_valid   = grid_pilot ? pilot_count >= 4'd7 : ahead_eight;
+    assign sixteen_valid = grid_pilot ? pilot_count == 4'd15 : ahead_sixteen;
+    assign eight_r       = !eight_valid ? 11'sd0 : grid_pilot ? line0_r[6] : line1_r[7];
+    assign eight_i       = !eight_valid ? 11'sd0 : grid_pilot ? line0_i[6] : line1_i[7];
+    assign sixteen_r     = !sixteen_valid ? 11'sd0 : grid_pilot ? line0_r[14] : line1_r[15];
+    assign sixteen_i     = !sixteen_valid ? 11'sd0 : grid_pilot ? line0_i[14] : line1_i[15];
+
+    // Pilot stage
+    // The turned samples leave at most 5 * 1024 per part, so 14 bits hold them.
+    always_ff @(posedge gclk) begin
+        if (grid_pilot) begin
+            line0_r          <= {line0_r[13:0], z0_r};
+            line0_i          <= {line0_i[13:0], z0_i};
+            line1_r          <= {line1_r[14:0], z1_r};
+            line1_i          <= {line1_i[14:0], z1_i};
+            term0_r          <= 14'(turn0[29:15]);
+            term0_i          <= 14'(turn0[14:0]);
+            term1_r          <= 14'(turn1[29:15]);
+            term1_i          <= 14'(turn1[14:0]);
+            pilot_negate_r   <= pilot_phase[2] ^ w_bit;
+            pilot_negate_i   <= pilot_phase[2] ^ pilot_phase[1] ^ w_bit;
+            ahead_phase      <= pilot_phase + 3'd1;
+            ahead_eight      <= pilot_count >= 4'd7;
+            ahead_sixteen    <= pilot_count == 4'd15;
+            gap_first        <= start;
+            gap_counted      <= pilot_count >= 4'd14;
+            gap_energy_first <= pilot_count == 4'd14;
+        end
+        if (grid_pilot || gap_issue0) begin
+            comb_r <= 12'(sixteen_r) - (12'(eight_r) <<< 1);
+            comb_i <= 12'(sixteen_i) - (12'(eight_i) <<< 1);
+        end
+    end
+
+    // Filter stage
+    // With ahead = u[m-1] + G[m-1] - 2*v[m-8] + v[m-16] + 64 and
+    // slope = G[m-1] - 2*v[m-8] + v[m-16] ready before the pilot comes, the
+    // pilot's own term is one add away from u[m] + 64 and G[m]. The bias of
+    // 64 rounds u[m] by truncation.
+    assign term_r        = gap_issue1 ? term1_r : term0_r;
+    assign term_i        = gap_issue1 ? term1_i : term0_i;
+    assign base_r        = gap_first ? 20'sd64 : (gap_issue1 ? ahead1_r : ahead0_r);
+    assign base_i        = gap_first ? 20'sd64 : (gap_issue1 ? ahead1_i : ahead0_i);
+    assign slope_base_r  = gap_first ? 18'sd0 : (gap_issue1 ? slope1_r : slope0_r);
+    assign slope_base_i  = gap_first ? 18'sd0 : (gap_issue1 ? slope1_i : slope0_i);
+    assign added_r       = 20'(term_r) ^ {20{pilot_negate_r}};
+    assign added_i       = 20'(term_i) ^ {20{pilot_negate_i}};
+    assign turn_comb     = turn(comb_r, comb_i, ahead_phase[1:0]);
+
+    always_ff @(posedge gclk) begin
+        if (gap_issue0 || gap_issue1) begin
+            filtered_r    <= base_r + added_r + 20'(pilot_negate_r);
+            filtered_i    <= base_i + added_i + 20'(pilot_negate_i);
+            slope_r       <= slope_base_r + 18'(added_r) + 18'(pilot_negate_r);
+            slope_i       <= slope_base_i + 18'(added_i) + 18'(pilot_negate_i);
+            step_r        <= signed'(turn_comb[29:15]);
+            step_i        <= signed'(turn_comb[14:0]);
+            step_negate_r <= ahead_phase[2];
+            step_negate_i <= ahead_phase[2] ^ ahead_phase[1];
+        end
+    end
+
+    // Look-ahead stage
+    assign step_added_r = 20'(step_r) ^ {20{step_negate_r}};
+    assign step_added_i = 20'(step_i) ^ {20{step_negate_i}};
+    assign next_ahead_r = filtered_r + 20'(slope_r) + step_added_r + 20'(step_negate_r);
+    assign next_ahead_i = filtered_i + 20'(slope_i) + step_added_i + 20'(step_negate_i);
+    assign next_slope_r = slope_r + 18'(step_added_r) + 18'(step_negate_r);
+    assign next_slope_i = slope_i + 18'(step_added_i) + 18'(step_negate_i);
+
+    always_ff @(posedge gclk) begin
+        if (gap_issue1) begin
+            ahead0_r <= next_ahead_r;
+            ahead0_i <= next_ahead_i;
+            slope0_r <= next_slope_r;
+            slope0_i <= next_slope_i;
+        end
+        if (gap_issue2) begin
+            ahead1_r <= next_ahead_r;
+            ahead1_i <= next_ahead_i;
+            slope1_r <= next_slope_r;
+            slope1_i <= next_slope_i;
+        end
+    end
+
+    // Square stage
+    // |rnd(u)| stays below 2560, so each square fits 23 bits.
+    assign rounded_r = filtered_r[19:7];
+    assign rounded_i = filtered_i[19:7];
+    assign squared_r = rounded_r * rounded_r;
+    assign squared_i = rounded_i * rounded_i;
+
+    always_ff @(posedge gclk) begin
+        if (gap_issue1 || gap_issue2) begin
+            square_gap_r <= squared_r[22:0];
+            square_gap_i <= squared_i[22:0];
+        end
+    end
+
+    // Energy stage
+    always_ff @(posedge gclk) begin
+        if ((gap_issue2 || gap_issue3) && gap_counted) begin
+            gap_energy <= ((gap_issue2 && gap_energy_first) ? 34'd0 : gap_energy)
+                        + 34'(square_gap_r)
+                        + 34'(square_gap_i);
+        end
+    end
+
+    // Gap pipeline flags
+    // Branch 1 runs one cycle behind branch 0, so the last energy term lands
+    // with the last term of B and the verdict keeps its cycle. A symbol start
+    // cancels the gap terms in flight as it does the sums.
+    always_ff @(posedge gclk or negedge rst_n) begin
+        if (!rst_n) begin
+            gap_issue0 <= 1'b0;
+            gap_issue1 <= 1'b0;
+            gap_issue2 <= 1'b0;
+            gap_issue3 <= 1'b0;
+        end else begin
+            gap_issue0 <= grid_pilot;
+            gap_issue1 <= gap_issue0 & ~start;
+            gap_issue2 <= gap_issue1 & ~start;
+            gap_issue3 <= gap_issue2 & ~start;
+        end
+    end
+
+    // Verdict, the pair test or 4 * E < B
+    assign grid_gap = (gap_energy[33:28] == 6'd0) & ({gap_energy[27:0], 2'b00} < sum_energy);
+    assign grid     = grid_pairs | grid_gap;
 
     // ------------------------------------------------------------------------
     // Search and lock
