@@ -1064,8 +1064,6 @@ module che_pilot_seq (
     logic signed [17:0]       next_slope_i;
     logic signed [12:0]       rounded_r;
     logic signed [12:0]       rounded_i;
-    logic signed [25:0]       squared_r;
-    logic signed [25:0]       squared_i;
     logic        [22:0]       square_gap_r;
     logic        [22:0]       square_gap_i;
     logic        [33:0]       gap_energy;
@@ -1092,6 +1090,21 @@ module che_pilot_seq (
         scaled_re  = phase[0] ? (sum <<< 2) + sum : (15'(re) <<< 3) - 15'(re);
         scaled_im  = phase[0] ? (difference <<< 2) + difference : (15'(im) <<< 3) - 15'(im);
         return phase[1] ? {scaled_im, scaled_re} : {scaled_re, scaled_im};
+    endfunction
+
+    // Squarer
+    // Rows a[i] * (2**(2i) + 2**(2i+1) * a[11:i+1]) hold half the partial
+    // products of a full multiplier. |rnd(u)| stays below 2560, so 12 bits
+    // of absolute value and 23 of square are enough.
+    function automatic logic [22:0] square(input logic signed [12:0] value);
+        logic [11:0] absolute;
+        logic [22:0] total;
+        absolute = 12'(value[12] ? -value : value);
+        total     = 23'd0;
+        for (int i = 0; i < 12; i++) begin
+            total = total + ({23{absolute[i]}} & ((23'(absolute >> (i + 1)) << (2 * i + 2)) | (23'd1 << (2 * i))));
+        end
+        return total;
     endfunction
 
     // Pilot index m, modulo 8 and saturating at 15
@@ -1205,16 +1218,13 @@ module che_pilot_seq (
     end
 
     // Square stage
-    // |rnd(u)| stays below 2560, so each square fits 23 bits.
     assign rounded_r = filtered_r[19:7];
     assign rounded_i = filtered_i[19:7];
-    assign squared_r = rounded_r * rounded_r;
-    assign squared_i = rounded_i * rounded_i;
 
     always_ff @(posedge gclk) begin
         if (gap_issue1 || gap_issue2) begin
-            square_gap_r <= squared_r[22:0];
-            square_gap_i <= squared_i[22:0];
+            square_gap_r <= square(rounded_r);
+            square_gap_i <= square(rounded_i);
         end
     end
 
