@@ -63,7 +63,7 @@
       "+test=stream_errors +verilator+quiet",
       "+test=grid_test +verilator+quiet",
       "+test=long_echo +verilator+quiet",
-      "+test=echo_tu6 +verilator+quiet",
+      "+test=echo_paths +verilator+quiet",
       "+test=pilot_map +verilator+quiet",
       "+test=frame_sequence +verilator+quiet"
     ]

@@ -357,12 +357,47 @@ def grid_sums(y0, y1, kmax, blank=()):
     return a, c, b
 
 
+GAP_TAPS = (1, 2, 3, 4, 5, 6, 7, 8, 7, 6, 5, 4, 3, 2, 1)
+
+
+def gap_turn(z, m):
+    """z scaled by 7, or by 5*(1 - j) for odd m, and turned by -pi*m/4."""
+    if m % 2:
+        r, i = 5 * (z[0] + z[1]), 5 * (z[1] - z[0])
+    else:
+        r, i = 7 * z[0], 7 * z[1]
+    for _ in range(m // 2 % 4):
+        r, i = i, -r
+    return r, i
+
+
+def gap_energy(y0, y1, kmax):
+    """E of the grid test, the power between Tu/4 and Tu/3 of the P2 pilots'
+    impulse response, with every pilot counting (section 5.5)."""
+    top = kmax // 3
+    first = len(GAP_TAPS) - 1
+    energy = 0
+    for y in (y0, y1):
+        v = []
+        for m in range(top + 1):
+            sign = 1 - 2 * W_SEQUENCE[3 * m]
+            yr, yi = y[3 * m]
+            v.append(gap_turn((sign * yr, sign * yi), m))
+        for m in range(first, top + 1):
+            ur = sum(t * v[m - i][0] for i, t in enumerate(GAP_TAPS))
+            ui = sum(t * v[m - i][1] for i, t in enumerate(GAP_TAPS))
+            energy += rnd(ur, 7) ** 2 + rnd(ui, 7) ** 2
+    return energy
+
+
 def grid_verdict(y0, y1, fft_size, pattern):
     """The P2 grid test of the configured size and pattern, whose continual
-    pilots count as 0 (section 5.5)."""
+    pilots count as 0 in A, C and B (section 5.5)."""
     blank = frozenset(CONTINUAL[fft_size, pattern])
     a, c, b = grid_sums(y0, y1, KMAX[fft_size], blank)
-    return 4 * max(abs(a[0]) + abs(a[1]), abs(c[0]) + abs(c[1])) > b
+    if 4 * max(abs(a[0]) + abs(a[1]), abs(c[0]) + abs(c[1])) > b:
+        return True
+    return 4 * gap_energy(y0, y1, KMAX[fft_size]) < b
 
 
 # ---------------------------------------------------------------------------

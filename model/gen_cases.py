@@ -9,9 +9,10 @@ import os
 import random
 import sys
 
-from che_model import (LARGEST_LEVEL, PILOT_VALUES, STATUS_MASK, W_SEQUENCE, CheModel, Config,
-                       Sample, constellation_of, decide, idle_cycles, p2_interpolate, p2_window,
-                       pair_cycles, pilot_map, predict, rnd, symbol_kind, update_data)
+from che_model import (CONTINUAL, LARGEST_LEVEL, PILOT_VALUES, STATUS_MASK, W_SEQUENCE, CheModel,
+                       Config, Sample, constellation_of, decide, gap_energy, grid_sums,
+                       idle_cycles, p2_interpolate, p2_window, pair_cycles, pilot_map, predict,
+                       rnd, symbol_kind, update_data)
 from channel import BPSK, ChannelSettings, FrameFormat, Stream
 
 TAPS = 1
@@ -46,6 +47,11 @@ LONG_ECHO = ChannelSettings(delays=(0.0, 0.25), powers_db=(0.0, 0.0), doppler=0.
 # random phases: the grid sum A of section 5.5 vanishes and C is whole
 ECHO_TU6 = ChannelSettings(delays=(0.0, 1 / 6), powers_db=(0.0, 0.0), doppler=0.0,
                            snr_db=200.0, gain=0.5 ** 0.5, fading=False)
+
+# Three paths of amplitude 0.4 at 0, Tu/9 and 2Tu/9 with random phases,
+# which cancel both grid sums A and C of section 5.5
+THREE_PATHS = ChannelSettings(delays=(0.0, 1 / 9, 2 / 9), powers_db=(0.0, 0.0, 0.0),
+                              doppler=0.0, snr_db=200.0, gain=0.4 * 3 ** 0.5, fading=False)
 
 # One still path without noise
 STILL = ChannelSettings(delays=(0.0,), powers_db=(0.0,), doppler=0.0, snr_db=200.0)
@@ -139,6 +145,17 @@ def pilot_grid(kmax, amplitude, signs=lambda m: 1):
     y = [(0, 0)] * (kmax + 1)
     for m in range(kmax // 3 + 1):
         y[3 * m] = ((1 - 2 * W_SEQUENCE[3 * m]) * signs(m) * amplitude, 0)
+    return y
+
+
+def spread_pilots(y, amplitude, seed):
+    """y with each P2 pilot moved by amplitude on both axes, in random
+    directions, which spreads power over the whole impulse response."""
+    draw = random.Random(seed)
+    y = list(y)
+    for k in range(0, len(y), 3):
+        y[k] = (y[k][0] + draw.choice((-amplitude, amplitude)),
+                y[k][1] + draw.choice((-amplitude, amplitude)))
     return y
 
 
@@ -1005,14 +1022,19 @@ def run_grid_test():
     run.capture()
     kmax, n_p2 = fmt.kmax, fmt.p2_count
 
-    def crafted(y0, y1):
+    # Symbols that check A and C must fail the gap test, which would
+    # otherwise decide their verdict.
+    def crafted(y0, y1, gap_test=False):
+        _, _, b = grid_sums(y0, y1, kmax, frozenset(CONTINUAL[0, fmt.pilot_pattern]))
+        if not gap_test and 4 * gap_energy(y0, y1, kmax) < b:
+            raise ValueError("grid_test: the gap test finds the grid in a crafted symbol")
         run.send(symbol=dataclasses.replace(run.stream.next_symbol(), y0=y0, y1=y1))
 
     # both branches weigh alike: the grid on branch 0 alone
     run.skip_to(n_p2 - 2)
     run.update(config)
-    alone = pilot_grid(kmax, 200)
-    crossed = pilot_grid(kmax, 200, lambda m: 1 if m % 4 < 2 else -1)
+    alone = spread_pilots(pilot_grid(kmax, 200), 90, 1)
+    crossed = spread_pilots(pilot_grid(kmax, 200, lambda m: 1 if m % 4 < 2 else -1), 90, 2)
     crafted(alone, crossed)
     crafted(alone, crossed)
     run.send()
@@ -1027,8 +1049,10 @@ def run_grid_test():
     run.skip_to(n_p2 - 2)
     run.send()
     strong = pilot_grid(kmax, 400)
-    crafted(strong, strong)
+    crafted(strong, strong, gap_test=True)
+    # a lone pilot mid-band fills the impulse response evenly
     quiet = [(100, 0)] + [(0, 0)] * kmax
+    quiet[300] = (100, 0)
     crafted(quiet, quiet)
     run.capture()
     run.until(1)
@@ -1059,41 +1083,66 @@ def wrong_decisions(cells, symbols):
     return wrong
 
 
-def run_echo_tu6():
-    formats = [FrameFormat(fft_size=0, pilot_pattern=3, l_data=1, closing=0, constellation=QPSK),
-               FrameFormat(fft_size=1, pilot_pattern=6, l_data=1, closing=0, constellation=QPSK)]
-    run = Run("echo_tu6", formats[0], seed=131, settings=ECHO_TU6)
+def echo_part(run, fmt, paths):
+    """Three frames from the first P2 symbol of a frame, with the shortest
+    gaps. The update applies at the first start, at least 64 cycles after any
+    burst."""
+    run.switch(fmt, 0)
+    run.update(config_for(fmt, alpha=4, beta=1))
+    n_p2 = fmt.p2_count
+    blank = frozenset(CONTINUAL[fmt.fft_size, fmt.pilot_pattern])
+    events = []
+    ratios = []
+    for frame in range(3):
+        for l in range(fmt.frame_length):
+            symbol = run.stream.next_symbol()
+            last = frame == 2 and l == fmt.frame_length - 1
+            run.send(symbol=symbol, gap=GAP if last else 40)
+            events.append((frame, l, run.model.locked, run.model.acquired))
+            if symbol.kind == "p2":
+                a, c, b = grid_sums(symbol.y0, symbol.y1, fmt.kmax, blank)
+                ratios.append((4 * max(abs(a[0]) + abs(a[1]), abs(c[0]) + abs(c[1])) / b,
+                               4 * gap_energy(symbol.y0, symbol.y1, fmt.kmax) / b))
+
+            # sent from the symbol after the acquisition symbol of frame 1
+            if frame == 2 or (frame == 1 and l > 0):
+                if [cell.index for cell in run.sent] != non_pilots(symbol):
+                    raise ValueError(f"{run.name}: symbol {l} of frame {frame} sends "
+                                     f"{len(run.sent)} cells")
+                if symbol.kind == "data" and wrong_decisions(run.sent, {l: symbol}):
+                    raise ValueError(f"{run.name}: wrong decisions in data symbol {l}")
+            elif run.sent:
+                raise ValueError(f"{run.name}: cells before acquisition")
+
+    locked = next(event for event in events if event[2])
+    acquired = next(event for event in events if event[3])
+    if locked[:2] != (0, n_p2) or acquired[:2] != (1, 0) or not all(
+            event[2] and event[3] for event in events[events.index(acquired):]):
+        raise ValueError(f"{run.name}: locked at {locked[:2]}, acquired at {acquired[:2]}")
+    # without noise or Doppler every P2 symbol gives the same sums
+    correlation = max(ratio for ratio, _ in ratios)
+    gap = max(ratio for _, ratio in ratios)
+    if paths == 3 and correlation > 1:
+        raise ValueError(f"{run.name}: A or C finds the grid, at {correlation:.3f} B")
+    print(f"{run.name}: {paths} paths, {fmt.kmax + 1} carriers, PP{fmt.pilot_pattern + 1}, "
+          f"locked at l = {n_p2}, acquired at the next l = 0, every cell after it sent and "
+          f"every data decision right. P2 symbols: 4 * max(|Ar| + |Ai|, |Cr| + |Ci|) = "
+          f"{correlation:.3f} B, 4E = {gap:.3f} B")
     run.capture()
-    for fmt in formats:
-        # from the first P2 symbol of a frame, with the shortest gaps; the
-        # update applies at the first start, at least 64 cycles after any burst
-        run.switch(fmt, 0)
-        run.update(config_for(fmt, alpha=4, beta=1))
-        n_p2 = fmt.p2_count
-        events = []
-        for frame in range(3):
-            for l in range(fmt.frame_length):
-                symbol = run.stream.next_symbol()
-                last = frame == 2 and l == fmt.frame_length - 1
-                run.send(symbol=symbol, gap=GAP if last else 40)
-                events.append((frame, l, run.model.locked, run.model.acquired))
-                # sent from the symbol after the acquisition symbol of frame 1
-                if frame == 2 or (frame == 1 and l > 0):
-                    if [cell.index for cell in run.sent] != non_pilots(symbol):
-                        raise ValueError(f"echo_tu6: symbol {l} of frame {frame} sends "
-                                         f"{len(run.sent)} cells")
-                    if symbol.kind == "data" and wrong_decisions(run.sent, {l: symbol}):
-                        raise ValueError(f"echo_tu6: wrong decisions in data symbol {l}")
-                elif run.sent:
-                    raise ValueError("echo_tu6: cells before acquisition")
-        locked = next(event for event in events if event[2])
-        acquired = next(event for event in events if event[3])
-        if locked[:2] != (0, n_p2) or acquired[:2] != (1, 0) or not all(
-                event[2] and event[3] for event in events[events.index(acquired):]):
-            raise ValueError(f"echo_tu6: locked at {locked[:2]}, acquired at {acquired[:2]}")
-        print(f"echo_tu6: {fmt.kmax + 1} carriers, locked at l = {n_p2}, acquired at the next "
-              f"l = 0, every cell after it sent and every data decision right")
-        run.capture()
+
+
+def run_echo_paths():
+    two = [FrameFormat(fft_size=0, pilot_pattern=3, l_data=1, closing=0, constellation=QPSK),
+           FrameFormat(fft_size=1, pilot_pattern=6, l_data=1, closing=0, constellation=QPSK)]
+    three = [FrameFormat(fft_size=0, pilot_pattern=1, l_data=1, closing=0, constellation=QPSK),
+             FrameFormat(fft_size=1, pilot_pattern=4, l_data=1, closing=0, constellation=QPSK)]
+    run = Run("echo_paths", two[0], seed=131, settings=ECHO_TU6)
+    run.capture()
+    for fmt in two:
+        echo_part(run, fmt, 2)
+    run.stream = Stream(three[0], THREE_PATHS, seed=132)
+    for fmt in three:
+        echo_part(run, fmt, 3)
     return run
 
 
@@ -1270,7 +1319,7 @@ RUNS = {
     "stream_errors": run_stream_errors,
     "grid_test": run_grid_test,
     "long_echo": run_long_echo,
-    "echo_tu6": run_echo_tu6,
+    "echo_paths": run_echo_paths,
     "pilot_map": run_pilot_map,
     "frame_sequence": run_frame_sequence,
 }

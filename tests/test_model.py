@@ -19,7 +19,8 @@ from channel import BPSK, ChannelSettings, FrameFormat, Stream  # noqa: E402
 from che_model import (CONTINUAL, KMAX, LARGEST_LEVEL, LEVEL_VALUE, P2_COUNT,  # noqa: E402
                        PATTERNS, PILOT_VALUES, PN_SEQUENCE, READ_CYCLE, RECIPROCAL_TABLE,
                        SCALE_CONSTANT, WRITE_CYCLE, CheModel, Config, ModelAmbiguity, Symbol,
-                       W_SEQUENCE, erasure_distance, frame_chip, grid_verdict, idle_cycles,
+                       W_SEQUENCE, erasure_distance, frame_chip, gap_energy, grid_sums,
+                       grid_verdict, idle_cycles,
                        level_value, p2_pilot_estimate, p2_weights as weight_set, pair_cycles,
                        pilot_map, predict, p2_window, run_events, slice_level, update_data,
                        write_skipped)
@@ -353,13 +354,37 @@ def test_grid_of_two_paths(fft_size, delay, down_db):
                 f"no grid at l {symbol.l}, seed {seed}"
 
 
-def test_three_equal_paths_defeat_the_search():
-    # a channel that the search does not serve (specification section 5.5)
+def test_grid_of_three_equal_paths():
+    # A and C cancel, and the gap test alone finds the grid
     for fft_size in (0, 1):
         for seed in range(3):
             for symbol in p2_symbols(fft_size, (0.0, 1 / 9, 2 / 9), (0.0, 0.0, 0.0), seed):
-                assert not grid_verdict(symbol.y0, symbol.y1, fft_size, 0), \
-                    f"grid at l {symbol.l}, seed {seed}"
+                a, c, b = grid_sums(symbol.y0, symbol.y1, KMAX[fft_size],
+                                    frozenset(CONTINUAL[fft_size, 0]))
+                assert 4 * max(abs(a[0]) + abs(a[1]), abs(c[0]) + abs(c[1])) < b
+                assert grid_verdict(symbol.y0, symbol.y1, fft_size, 0), \
+                    f"no grid at l {symbol.l}, seed {seed}"
+
+
+@pytest.mark.parametrize("fft_size", [0, 1])
+def test_gap_energy_against_a_convolution(fft_size):
+    draw = np.random.default_rng(7 + fft_size)
+    kmax = KMAX[fft_size]
+    count = kmax // 3 + 1
+    m = np.arange(count)
+    turn = np.where(m % 2, 5 * (1 - 1j), 7) * np.array([1, -1j, -1, 1j])[m // 2 % 4]
+    taps = np.minimum(np.arange(15) + 1, 15 - np.arange(15))
+    signs = 1 - 2 * np.asarray(W_SEQUENCE[:kmax + 1:3])
+    for _ in range(4):
+        y = draw.integers(-512, 512, size=(2, kmax + 1, 2))
+        expected = 0
+        for branch in y:
+            z = signs * (branch[::3, 0] + 1j * branch[::3, 1])
+            u = np.convolve(z * turn, taps)[14:count]
+            expected += int((np.floor((u.real + 64) / 128) ** 2).sum()
+                            + (np.floor((u.imag + 64) / 128) ** 2).sum())
+        samples = [[tuple(int(v) for v in pair) for pair in branch] for branch in y]
+        assert gap_energy(samples[0], samples[1], kmax) == expected
 
 
 # ---------------------------------------------------------------------------
