@@ -3,94 +3,279 @@
 # ============================================================================
 
 import argparse
+import math
 import multiprocessing
 import sys
 
-from che_model import CONTINUAL, KMAX, QPSK, grid_sums, grid_verdict
-from channel import ChannelSettings, FrameFormat, Stream
+import numpy as np
+
+from che_model import (CONTINUAL, GAP_TAPS, KMAX, QPSK, W_SEQUENCE, gap_energy, grid_sums,
+                       grid_verdict)
+from channel import AMPLITUDE, FFT_POINTS, ChannelSettings, FrameFormat, Stream
 
 CHANNEL = ChannelSettings(delays=(0.10, 0.125, 0.16), powers_db=(0.0, -3.0, -8.0),
                           doppler=0.01, snr_db=30.0)
 DATA_SYMBOLS = {0: 3000, 1: 1500}
 L_DATA = 100
 SIZE_NAMES = {0: "1K", 1: "2K"}
-RULES = ("rule", "CP kept", "A only", "A, CP kept")
+RULES = ("rule", "A or C", "gap", "CP kept", "A only", "A, CP kept")
+CHECKED = 50
+PARTS = ("rates", "margins", "noise")
+
+
+# ---------------------------------------------------------------------------
+# Grid figures of one symbol
+# ---------------------------------------------------------------------------
+
+def correlation_ratio(sums, alone=False):
+    a, c, b = sums
+    top = abs(a[0]) + abs(a[1]) if alone else max(abs(a[0]) + abs(a[1]), abs(c[0]) + abs(c[1]))
+    return 4 * top / b
 
 
 def ratios(symbol, fft_size, pattern):
-    """4*max(|Ar| + |Ai|, |Cr| + |Ci|)/B and 4*(|Ar| + |Ai|)/B, each with the
-    continual pilots left out and kept."""
+    """Figures above 1 for a grid: the verdict's, A or C, the gap test
+    B/(4E), A or C with the continual pilots kept, and A alone left out and
+    kept. Also E/B."""
     kmax = KMAX[fft_size]
     blanked = grid_sums(symbol.y0, symbol.y1, kmax, frozenset(CONTINUAL[fft_size, pattern]))
     kept = grid_sums(symbol.y0, symbol.y1, kmax)
-    both = [4 * max(abs(a[0]) + abs(a[1]), abs(c[0]) + abs(c[1])) / b
-            for a, c, b in (blanked, kept)]
-    alone = [4 * (abs(a[0]) + abs(a[1])) / b for a, _, b in (blanked, kept)]
-    return both + alone
+    energy = gap_energy(symbol.y0, symbol.y1, kmax)
+    b = blanked[2]
+    gap = b / (4 * energy) if energy else math.inf
+    correlation = correlation_ratio(blanked)
+    figures = [max(correlation, gap), correlation, gap, correlation_ratio(kept),
+               correlation_ratio(blanked, True), correlation_ratio(kept, True)]
+    return figures, energy / b
 
+
+# ---------------------------------------------------------------------------
+# False grids on data symbols
+# ---------------------------------------------------------------------------
 
 def measure(fft_size, pattern, count):
     fmt = FrameFormat(fft_size=fft_size, pilot_pattern=pattern, l_data=L_DATA, closing=0,
                       constellation=QPSK)
     stream = Stream(fmt, CHANNEL, seed=1000 + 10 * fft_size + pattern)
     false_grids = [0] * len(RULES)
-    smallest_p2 = [float("inf")] * len(RULES)
+    smallest_p2 = [math.inf] * len(RULES)
+    smallest_gap = math.inf
     data = p2 = 0
     while data < count:
         symbol = stream.next_symbol()
-        figures = ratios(symbol, fft_size, pattern)
+        figures, gap = ratios(symbol, fft_size, pattern)
         verdict = grid_verdict(symbol.y0, symbol.y1, fft_size, pattern)
 
-        # the model's verdict and the ratio of the rule must agree
+        # the model's verdict and the figure of the rule must agree
         if verdict != (figures[0] > 1):
             raise ValueError(f"verdict and ratio differ at l {symbol.l}")
 
         if symbol.kind == "data":
             data += 1
+            smallest_gap = min(smallest_gap, gap)
             for rule, figure in enumerate(figures):
                 false_grids[rule] += figure > 1
         elif symbol.kind == "p2":
             p2 += 1
             for rule, figure in enumerate(figures):
                 smallest_p2[rule] = min(smallest_p2[rule], figure)
-    return data, false_grids, p2, smallest_p2
+    return data, false_grids, smallest_gap, p2, smallest_p2
 
 
-def main(argv=None):
-    parser = argparse.ArgumentParser(
-        description="Counts false grids on data symbols and the smallest grid ratio on P2 "
-                    "symbols of the three-path channel of the model tests. It takes some "
-                    "minutes and runs outside CI.")
-    parser.add_argument("--sizes", type=int, nargs="*", default=[0, 1], choices=(0, 1))
-    parser.add_argument("--jobs", type=int, default=1, choices=(1, 2, 3, 4))
-    args = parser.parse_args(argv)
-
-    print(f"{'':22s}{'false grids on data symbols':50s}smallest grid ratio on P2 symbols")
-    print(f"{'size':6s}{'pattern':9s}{'data':>5s}  " + "".join(f"{r:>11s}" for r in RULES)
-          + f"  {'P2':>4s}" + "".join(f"{r:>11s}" for r in RULES))
-    cases = [(fft_size, pattern, DATA_SYMBOLS[fft_size]) for fft_size in args.sizes
+def print_rates(sizes, jobs):
+    print("False grids on data symbols of the model tests' channel, and the smallest figure "
+          "on P2 symbols (a grid above 1)")
+    print(f"{'size':6s}{'pattern':9s}{'data':>6s}" + "".join(f"{r:>11s}" for r in RULES)
+          + f"{'E/B':>8s}{'P2':>6s}" + "".join(f"{r:>11s}" for r in RULES))
+    cases = [(fft_size, pattern, DATA_SYMBOLS[fft_size]) for fft_size in sizes
              for pattern in sorted(p for size, p in CONTINUAL if size == fft_size
                                    and CONTINUAL[size, p])]
-    with multiprocessing.Pool(args.jobs) as pool:
+    with multiprocessing.Pool(jobs) as pool:
         results = dict(zip(cases, pool.starmap(measure, cases)))
 
-    for fft_size in args.sizes:
+    for fft_size in sizes:
         total_data = total_p2 = 0
         total_false = [0] * len(RULES)
-        total_smallest = [float("inf")] * len(RULES)
-        for case, (data, false_grids, p2, smallest_p2) in results.items():
-            if case[0] != fft_size:
-                continue
-            print(f"{SIZE_NAMES[fft_size]:6s}{'PP' + str(case[1] + 1):9s}{data:5d}  "
-                  + "".join(f"{n:11d}" for n in false_grids) + f"  {p2:4d}"
+        total_smallest = [math.inf] * len(RULES)
+        total_gap = math.inf
+        rows = [(case, result) for case, result in results.items() if case[0] == fft_size]
+        for case, (data, false_grids, gap, p2, smallest_p2) in rows:
+            print(f"{SIZE_NAMES[fft_size]:6s}{'PP' + str(case[1] + 1):9s}{data:6d}"
+                  + "".join(f"{n:11d}" for n in false_grids) + f"{gap:8.3f}{p2:6d}"
                   + "".join(f"{r:11.3f}" for r in smallest_p2))
             total_data += data
             total_p2 += p2
             total_false = [t + n for t, n in zip(total_false, false_grids)]
             total_smallest = [min(t, r) for t, r in zip(total_smallest, smallest_p2)]
-        print(f"{SIZE_NAMES[fft_size]:6s}{'total':9s}{total_data:5d}  "
-              + "".join(f"{n:11d}" for n in total_false) + f"  {total_p2:4d}"
+            total_gap = min(total_gap, gap)
+        print(f"{SIZE_NAMES[fft_size]:6s}{'total':9s}{total_data:6d}"
+              + "".join(f"{n:11d}" for n in total_false) + f"{total_gap:8.3f}{total_p2:6d}"
               + "".join(f"{r:11.3f}" for r in total_smallest))
+
+
+# ---------------------------------------------------------------------------
+# P2 symbols of many channels at once
+# ---------------------------------------------------------------------------
+
+def p2_pilots(fft_size, delays, powers, rng, gain=0.5, snr_db=None):
+    """Quantized samples z_m = (1 - 2*w_3m) * Y[3m] of both branches of
+    one P2 symbol per channel, as (channels, 2, M + 1) complex integers.
+
+    delays and powers hold one row per channel in fractions of Tu and linear
+    power, a path of power 0 being absent. Each branch takes its own random
+    phases. snr_db is per data cell, as in the channel of the model tests."""
+    kmax = KMAX[fft_size]
+    points = FFT_POINTS[fft_size]
+    bins = (np.arange(0, kmax + 1, 3) - kmax // 2) % points
+    samples = np.round(np.asarray(delays) * points)
+    powers = np.asarray(powers) / np.asarray(powers).sum(axis=1, keepdims=True) * gain ** 2
+    phases = np.exp(2j * np.pi * rng.uniform(0, 1, (len(powers), 2, powers.shape[1])))
+    gains = np.sqrt(powers)[:, None, :] * phases
+    turns = np.exp(-2j * np.pi * bins[:, None] * samples[:, None, :] / points)
+    response = np.einsum("cbp,cmp->cbm", gains, turns)
+    y = AMPLITUDE["p2"] * response
+    if snr_db is not None:
+        noise = gain ** 2 * 10 ** (-snr_db / 10)
+        y = y + np.sqrt(noise / 2) * (rng.standard_normal(y.shape)
+                                      + 1j * rng.standard_normal(y.shape))
+    re = np.clip(np.rint(128 * y.real), -512, 511).astype(np.int64)
+    im = np.clip(np.rint(128 * y.imag), -512, 511).astype(np.int64)
+    return re, im
+
+
+def vector_sums(re, im, fft_size, pattern):
+    """A, C, B and E of section 5.5 for every channel, in integers."""
+    kmax = KMAX[fft_size]
+    blank = np.array([3 * m in CONTINUAL[fft_size, pattern] for m in range(kmax // 3 + 1)])
+    br, bi = np.where(blank, 0, re), np.where(blank, 0, im)
+    a_r = (br[..., :-1] * br[..., 1:] + bi[..., :-1] * bi[..., 1:]).sum(axis=(1, 2))
+    a_i = (bi[..., :-1] * br[..., 1:] - br[..., :-1] * bi[..., 1:]).sum(axis=(1, 2))
+    # C leaves out the pair that ends at Kmax
+    c_r = (br[..., :-3] * br[..., 2:-1] + bi[..., :-3] * bi[..., 2:-1]).sum(axis=(1, 2))
+    c_i = (bi[..., :-3] * br[..., 2:-1] - br[..., :-3] * bi[..., 2:-1]).sum(axis=(1, 2))
+    b = (br ** 2 + bi ** 2).sum(axis=(1, 2))
+    top = np.maximum(np.abs(a_r) + np.abs(a_i), np.abs(c_r) + np.abs(c_i))
+
+    # turn by -pi*m/4, scaled by 7 or 5*(1 - j)
+    m = np.arange(re.shape[-1])
+    odd = m % 2 == 1
+    vr = np.where(odd, 5 * (re + im), 7 * re)
+    vi = np.where(odd, 5 * (im - re), 7 * im)
+    quarter = m // 2 % 4
+    vr, vi = (np.select([quarter == 0, quarter == 1, quarter == 2], [vr, vi, -vr], -vi),
+              np.select([quarter == 0, quarter == 1, quarter == 2], [vi, -vr, -vi], vr))
+    first = len(GAP_TAPS) - 1
+    count = re.shape[-1] - first
+    ur = sum(t * vr[..., first - i:first - i + count] for i, t in enumerate(GAP_TAPS))
+    ui = sum(t * vi[..., first - i:first - i + count] for i, t in enumerate(GAP_TAPS))
+    energy = (((ur + 64) >> 7) ** 2 + ((ui + 64) >> 7) ** 2).sum(axis=(1, 2))
+    return top, b, energy
+
+
+def model_check(re, im, fft_size, pattern, top, b, energy):
+    """Compares the first channels with the model's own sums."""
+    kmax = KMAX[fft_size]
+    signs = [1 - 2 * W_SEQUENCE[k] for k in range(0, kmax + 1, 3)]
+    for c in range(min(CHECKED, len(b))):
+        y = [[(0, 0)] * (kmax + 1) for _ in range(2)]
+        for branch in range(2):
+            for m, sign in enumerate(signs):
+                y[branch][3 * m] = (sign * int(re[c, branch, m]), sign * int(im[c, branch, m]))
+        a, cc, bb = grid_sums(y[0], y[1], kmax, frozenset(CONTINUAL[fft_size, pattern]))
+        expected = (max(abs(a[0]) + abs(a[1]), abs(cc[0]) + abs(cc[1])), bb,
+                    gap_energy(y[0], y[1], kmax))
+        if expected != (top[c], b[c], energy[c]):
+            raise ValueError(f"vector sums differ from the model at channel {c}")
+
+
+def channel_sets(fft_size, rng, count):
+    """Channels with every path between 0 and Tu/4, as (name, delays, powers)."""
+    points = FFT_POINTS[fft_size]
+    single = np.arange(points // 4 + 1)[:, None] / points
+    sets = [("one path, 0 to Tu/4", single, np.ones_like(single))]
+
+    moved = np.array([0.0, 1 / 9, 2 / 9]) + rng.uniform(-0.005, 0.005, (count, 3))
+    down = np.concatenate((np.zeros((count, 1)), rng.uniform(-0.5, 0.0, (count, 2))), axis=1)
+    sets.append(("three equal, moved", np.clip(moved, 0.0, 0.25), 10 ** (down / 10)))
+
+    paths = rng.integers(2, 7, count)
+    delays = rng.uniform(0.0, 0.25, (count, 6))
+    powers = 10 ** (rng.uniform(-15.0, 0.0, (count, 6)) / 10)
+    powers[np.arange(6)[None, :] >= paths[:, None]] = 0.0
+    sets.append(("2 to 6 random paths", delays, powers))
+    return sets
+
+
+def print_margins(sizes, count):
+    print("P2 symbols without noise, every path between 0 and Tu/4")
+    print(f"{'size':6s}{'channels':22s}{'count':>7s}{'pattern':>9s}{'4E/B':>8s}"
+          f"{'B/(4E)':>10s}{'A or C':>9s}{'rule':>9s}  worst delays (Tu)")
+    for fft_size in sizes:
+        rng = np.random.default_rng(2000 + fft_size)
+        for name, delays, powers in channel_sets(fft_size, rng, count):
+            re, im = p2_pilots(fft_size, delays, powers, rng)
+            worst = None
+            for pattern in sorted(p for size, p in CONTINUAL if size == fft_size
+                                  and CONTINUAL[size, p]):
+                top, b, energy = vector_sums(re, im, fft_size, pattern)
+                model_check(re, im, fft_size, pattern, top, b, energy)
+                gap = 4 * energy / b
+                rule = np.maximum(4 * top / b, 1 / np.maximum(gap, 1e-12))
+                row = (gap.max(), pattern, (4 * top / b).min(), rule.min(),
+                       delays[np.argmax(gap)][powers[np.argmax(gap)] > 0])
+                if worst is None or row[0] > worst[0]:
+                    worst = row
+            gap, pattern, correlation, rule, at = worst
+            print(f"{SIZE_NAMES[fft_size]:6s}{name:22s}{len(delays):7d}"
+                  f"{'PP' + str(pattern + 1):>9s}{gap:8.4f}{-10 * math.log10(gap):8.1f}dB"
+                  f"{correlation:9.3f}{rule:9.2f}  " + " ".join(f"{d:.3f}" for d in sorted(at)))
+
+
+# ---------------------------------------------------------------------------
+# Gap test under noise
+# ---------------------------------------------------------------------------
+
+def print_noise(sizes, count):
+    """S/N0 at which the gap test alone keeps the grid of three equal paths
+    at 0, Tu/9 and 2Tu/9 of amplitude 0.4 each."""
+    # S is the P2 pilot power after the channel, N0 the noise of a sample
+    pilot_db = 10 * math.log10(AMPLITUDE["p2"] ** 2)
+    steps = np.arange(2.0, 10.01, 0.5)
+    print("P2 symbols of three equal paths at 0, Tu/9 and 2Tu/9 with noise: share with "
+          "the grid by the gap test alone")
+    print(f"{'size':6s}{'PP':>4s}{'count':>7s}" + "".join(f"{s:7.1f}" for s in steps))
+    for fft_size in sizes:
+        rng = np.random.default_rng(3000 + fft_size)
+        delays = np.tile([0.0, 1 / 9, 2 / 9], (count, 1))
+        shares = []
+        for ratio_db in steps:
+            re, im = p2_pilots(fft_size, delays, np.ones_like(delays), rng,
+                               gain=0.4 * math.sqrt(3), snr_db=ratio_db - pilot_db)
+            top, b, energy = vector_sums(re, im, fft_size, 0)
+            model_check(re, im, fft_size, 0, top, b, energy)
+            shares.append(np.mean(4 * energy < b))
+        print(f"{SIZE_NAMES[fft_size]:6s}{'PP1':>4s}{count:7d}"
+              + "".join(f"{s:7.3f}" for s in shares))
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(
+        description="Counts false grids on data symbols of the three-path channel of the "
+                    "model tests, the grid margins on P2 symbols of channels within Tu/4, "
+                    "and the gap test under noise. It takes some minutes and runs outside CI.")
+    parser.add_argument("--sizes", type=int, nargs="*", default=[0, 1], choices=(0, 1))
+    parser.add_argument("--jobs", type=int, default=1, choices=range(1, 7))
+    parser.add_argument("--parts", nargs="*", default=list(PARTS), choices=PARTS)
+    parser.add_argument("--channels", type=int, default=3000,
+                        help="channels of each random set and symbols of each noise step")
+    args = parser.parse_args(argv)
+
+    if "rates" in args.parts:
+        print_rates(args.sizes, args.jobs)
+    if "margins" in args.parts:
+        print_margins(args.sizes, args.channels)
+    if "noise" in args.parts:
+        print_noise(args.sizes, args.channels // 3)
     return 0
 
 
