@@ -143,7 +143,7 @@ and the bench then reports which outcome it saw.
 All runs use 1K mode with short frames where the case allows, and the
 bursts are separated by 64 idle cycles, longer than the 56-cycle rule of
 specification section 6.5. The closer bursts of ``config_update``,
-``stream_errors`` and ``long_echo``, the 40 idle cycles of ``echo_tu6``
+``stream_errors`` and ``long_echo``, the 40 idle cycles of ``echo_paths``
 and the symbols that the next symbol start cuts in ``frame_sequence`` and
 ``pilot_map`` are the exception.
 Where a run restarts the search it may jump the stream to the last P2
@@ -208,8 +208,9 @@ stream_errors     Every error of specification section 6.1 while searching,     
                   symbol followed after 1
 grid_test         Grid test on made-up pilot-only symbols: the grid sum A on    11        1,136     21,036    0.2 s
                   branch 0 alone with branch 1 as strong without it, whose C
-                  cancels that of branch 0, and a symbol with carrier 0
-                  alone after a strong last pilot, each deciding the lock
+                  cancels that of branch 0, and a symbol with carriers 0
+                  and 300 alone after a strong last pilot, each deciding
+                  the lock while the gap test misses it
 long_echo         2K, PP1, QPSK, two equal paths at 0 and a quarter of the      78        64,144    276,661   2.1 s
                   useful symbol time: lock, acquisition, and the P2 symbols
                   of that frame and the next. Then 2K with a closing symbol
@@ -218,14 +219,17 @@ long_echo         2K, PP1, QPSK, two equal paths at 0 and a quarter of the      
                   acquisition symbol cut, the last P2 symbol cut after 100
                   pairs, data symbols starting 49, 50 and 51 cycles after
                   a cut one
-echo_tu6          1K with PP4, then 2K with PP7, QPSK, one data symbol a        78        39,548    183,386   1.4 s
-                  frame, ``alpha`` 4 and ``beta`` 1, 40 idle cycles between
-                  bursts. Two paths of amplitude 0.5 at 0 and a sixth of the
-                  useful symbol time with random phases, without noise or
-                  Doppler, where the grid sum A vanishes and C finds the
-                  frame: three frames from the first P2 symbol, lock at the
-                  first data symbol, acquisition at the next ``l = 0``, a cell
-                  for every non-pilot carrier after it
+echo_paths        QPSK, one data symbol a frame, ``alpha`` 4 and ``beta`` 1,    156       78,996    366,484   4.2 s
+                  40 idle cycles between bursts, paths of random phase
+                  without noise or Doppler. Two paths of amplitude 0.5 at 0
+                  and a sixth of the useful symbol time in 1K with PP4 and
+                  2K with PP7, where the grid sum A vanishes and C finds the
+                  frame. Then three paths of amplitude 0.4 at 0, ``Tu/9``
+                  and ``2Tu/9`` in 1K with PP2 and 2K with PP5, where A and
+                  C vanish and the gap test finds the frame. Each: three
+                  frames from the first P2 symbol, lock at the first data
+                  symbol, acquisition at the next ``l = 0``, a cell for
+                  every non-pilot carrier after it
 pilot_map         PP1 to PP5 in 1K with four data symbols and a closing         205       156,520   524,430   3.8 s
                   symbol, QPSK, 16-QAM and 64-QAM in turn: for each pattern
                   lock, the symbols up to acquisition cut after eight pairs,
@@ -250,11 +254,15 @@ follow from the stimulus alone, and the cells those that the generator
 writes. The times are the user and system time of each run on commit
 76dc430, built at one tap as ``make bench-taps`` builds it and started by
 hand one after another under a load average of about 6, 25.0 s for all
-twelve.
+twelve. ``echo_paths`` was timed on the RTL of commit 5d11352, whose
+verdict has no gap test and so misses its three-path part, with the
+simulator's error limit raised so that the whole stimulus played.
 
 Built the same way on copies of the RTL at 2 and 3 taps, with vectors
-written for those taps, the bench passes all twelve runs at both, with a
-latency of 17 and 19 cycles and 2.000 cycles per pair in ``workload``.
+written for those taps, the bench passed all twelve runs at both on commit
+76dc430, with a latency of 17 and 19 cycles and 2.000 cycles per pair in
+``workload``. The three-path part of ``echo_paths`` has not been run at 2
+or 3 taps.
 
 The errors after acquisition cut data symbols. Each cut falls just after
 a pilot, so every cell before it has both neighbours (specification
@@ -405,15 +413,37 @@ The timed capture waits for a ring edge at least 1 ns clear of the next
 error then sets the sticky bit in the cycle in which the capture loads, so
 the capture reads the bit as it was and the next capture reads it set.
 
-``echo_tu6`` sends each branch through two paths of amplitude 0.5 (64
-sample LSB) at delay 0 and a sixth of the useful symbol time, 171 samples
-in 1K and 341 in 2K, with random phases. Its P2 symbols then give
+``echo_paths`` first sends each branch through two paths of amplitude
+0.5 (64 sample LSB) at delay 0 and a sixth of the useful symbol time, 171
+samples in 1K and 341 in 2K, with random phases. Its P2 symbols then give
 ``4 * (|Ar| + |Ai|)`` of at most 0.011 ``B`` and ``4 * (|Cr| + |Ci|)`` of at
 least 3.72 ``B`` (specification section 5.5), so only ``C`` finds the
-frame. The generator stops with an error unless, at each FFT size, the
-block locks at the first data symbol of the first frame, acquires at the
-first P2 symbol of the second, sends a cell for every non-pilot carrier of
-every later symbol and decides every cell of the data symbols right.
+frame among the correlations. The second part takes a stream of its own
+through three paths of amplitude 0.4 (51 sample LSB) at 0, ``Tu/9`` and
+``2Tu/9``, 0, 114 and 228 samples in 1K and 0, 228 and 455 in 2K. Its P2
+symbols give ``4 * max(|Ar| + |Ai|, |Cr| + |Ci|)`` of 0.085 ``B`` in 1K and
+0.039 ``B`` in 2K, and ``4*E`` of 0.021 and 0.019 ``B``, so only the gap
+test finds the frame. The size change between the parts restarts the
+search. The generator stops with an error unless A and C alone miss the
+grid in every P2 symbol of the second part, and unless, in every part,
+the block locks at the first data symbol of the first frame, acquires at
+the first P2 symbol of the second, sends a cell for every non-pilot
+carrier of every later symbol and decides every cell of the data symbols
+right. On the RTL of commit 5d11352, whose verdict has no gap test, the
+run fails at its fourth ring read, after burst 129, which reads the block
+unlocked (``0000061400025`` against ``010c061400025``). With the
+simulator's error limit raised it also fails the fifth ring read, after
+burst 156, and misses the first cell expected, that of carrier 1 in burst
+97. The other eleven runs pass on that RTL with the vectors of that
+commit.
+
+The crafted symbols of ``grid_test`` test ``A``, ``C`` and ``B``, so the
+generator stops with an error unless the gap test misses each of them but
+the strong one. The pilots of the two symbols that carry the grid on
+branch 0 alone are moved by 90 on both axes in random directions, which
+gives ``4*E`` of 1.07 ``B`` while ``4 * (|Ar| + |Ai|)`` stays at 1.44 ``B``.
+The quiet symbol holds a second lone pilot at carrier 300, which gives
+``4*E`` of 2.05 ``B``.
 
 ``pilot_map`` takes every pattern that the standard allows in 1K and then
 every one in 2K. For each pattern the generator counts the cells of every
@@ -512,9 +542,12 @@ Grid of two paths, 1K and 2K           a grid in every P2 symbol with equal     
                                        paths Tu/6, 0.16 Tu, 0.18 Tu and 19/128
                                        Tu apart, and Tu/6 apart with 0.9 dB
                                        between them
-Three equal paths                      no grid in any P2 symbol with paths at   pass
-                                       0, Tu/9 and 2Tu/9, which the search
-                                       does not serve
+Grid of three equal paths, 1K and 2K   a grid in every P2 symbol with paths at  pass
+                                       0, Tu/9 and 2Tu/9, where A and C miss
+                                       it
+Gap energy against a convolution       ``E`` of random samples equal to a       pass
+                                       numpy convolution of its definition, 1K
+                                       and 2K
 Symbol error rate, QPSK at 12 dB       0.0015 over 6,144 cells, bound 0.01      pass
 Symbol error rate, 16-QAM at 20 dB     0.0042 over 6,144 cells, bound 0.02      pass
 Symbol error rate, 64-QAM at 26 dB     0.0137 over 6,144 cells, bound 0.04      pass
@@ -563,48 +596,99 @@ sums. Two equal paths Tu/6 apart then leave ``4 * (|Ar| + |Ai|)`` at
 (specification section 5.5). At 0.16, 0.18 and 19/128 Tu and with 0.9 dB
 between the paths A alone stays below ``B``, at 0.25, 0.52, 0.75 and 0.40
 ``B`` in 1K, and C gives the grid. Three equal paths leave both at
-0.07 ``B`` or less.
+0.07 ``B`` or less, and the gap test gives the grid. The convolution test
+builds ``E`` with numpy from the definition of specification section 5.5,
+and it fails with ``E`` rounded up at the half, with the quarter
+turns of ``-pi*m/4`` counted modulo 2, with ``5 * (1 + j)`` for
+``5 * (1 - j)``, or with the last pilot left out of the sum.
 
-``model/grid_rates.py`` measures the false-grid rate of the model's grid
-verdict on data symbols and the smallest grid ratio
-``4 * max(|Ar| + |Ai|, |Cr| + |Ci|) / B`` on P2 symbols (specification
-section 5.5). It uses the three-path channel of the model tests (paths at
-0.10, 0.125 and 0.16 Tu with 0, -3 and -8 dB, a Doppler shift of 0.01 of
-the carrier spacing, 30 dB SNR) with QPSK data cells, in frames of 100 data
-symbols without a closing symbol, from a fixed seed for each size and
-pattern. It counts 3,000 data symbols of each allowed pattern in 1K and
-1,500 in 2K. Besides the rule it counts the same test with the continual
-pilots kept in the sums and the test on A alone,
-``4 * (|Ar| + |Ai|) > B``, with the continual pilots left out and kept.
-The script takes about three minutes with ``--jobs 2`` and runs outside
-CI. The following table gives its output.
+``model/grid_rates.py`` has three parts. The first measures the
+false-grid rate of the model's grid verdict on data symbols and the
+smallest grid figure on P2 symbols (specification section 5.5). It uses
+the three-path channel of the model tests (paths at 0.10, 0.125 and 0.16
+Tu with 0, -3 and -8 dB, a Doppler shift of 0.01 of the carrier spacing,
+30 dB SNR) with QPSK data cells, in frames of 100 data symbols without a
+closing symbol, from a fixed seed for each size and pattern. It counts
+3,000 data symbols of each allowed pattern in 1K and 1,500 in 2K. A figure
+above 1 is a grid. That of the verdict is the larger of
+``4 * max(|Ar| + |Ai|, |Cr| + |Ci|) / B`` and ``B / (4*E)``. Besides the
+verdict it counts each of its two tests alone, the correlation test with
+the continual pilots kept in the sums, and the test on A alone,
+``4 * (|Ar| + |Ai|) > B``, with the continual pilots left out and kept. It
+also gives the smallest ``E/B`` of the data symbols. The following table
+gives its output.
 
-=========  =======  ========  ===========================================  =================
-FFT size   Pattern  Data      False grids: rule, continual pilots kept,    Smallest P2
-                    symbols   A alone, A alone with continual pilots kept  ratio: rule, kept
-=========  =======  ========  ===========================================  =================
-1K         PP1      3,000     2, 3, 2, 1                                   4.668, 4.952
-1K         PP2      3,000     1, 3, 1, 0                                   4.658, 5.049
-1K         PP3      3,000     0, 1, 0, 0                                   4.890, 5.298
-1K         PP4      3,000     0, 0, 0, 0                                   4.623, 4.928
-1K         PP5      3,000     0, 0, 0, 0                                   4.757, 5.048
-1K         all      15,000    3, 7, 3, 1                                   4.623, 4.928
-2K         PP1      1,500     0, 0, 0, 0                                   4.825, 5.057
-2K         PP2      1,500     0, 0, 0, 0                                   4.981, 5.244
-2K         PP3      1,500     0, 0, 0, 0                                   4.965, 5.215
-2K         PP4      1,500     0, 0, 0, 0                                   4.968, 5.230
-2K         PP5      1,500     0, 0, 0, 0                                   4.737, 5.003
-2K         PP7      1,500     0, 0, 0, 0                                   5.045, 5.278
-2K         all      9,000     0, 0, 0, 0                                   4.737, 5.003
-=========  =======  ========  ===========================================  =================
+=========  =======  ========  ==================================  =======  ====================
+FFT size   Pattern  Data      False grids: verdict, A or C, gap,  Least    Smallest P2 figure:
+                    symbols   CP kept, A alone, A alone CP kept   ``E/B``  verdict, A or C, gap
+=========  =======  ========  ==================================  =======  ====================
+1K         PP1      3,000     2, 2, 0, 3, 2, 1                    0.477    76.9, 4.668, 76.9
+1K         PP2      3,000     1, 1, 0, 3, 1, 0                    0.574    69.3, 4.658, 69.3
+1K         PP3      3,000     0, 0, 0, 1, 0, 0                    0.682    92.2, 4.890, 92.2
+1K         PP4      3,000     0, 0, 0, 0, 0, 0                    0.572    60.2, 4.623, 60.2
+1K         PP5      3,000     0, 0, 0, 0, 0, 0                    0.607    46.3, 4.757, 46.3
+1K         all      15,000    3, 3, 0, 7, 3, 1                    0.477    46.3, 4.623, 46.3
+2K         PP1      1,500     0, 0, 0, 0, 0, 0                    0.675    72.5, 4.825, 72.5
+2K         PP2      1,500     0, 0, 0, 0, 0, 0                    1.070    126.6, 4.981, 126.6
+2K         PP3      1,500     0, 0, 0, 0, 0, 0                    0.711    106.0, 4.965, 106.0
+2K         PP4      1,500     0, 0, 0, 0, 0, 0                    0.695    83.5, 4.968, 83.5
+2K         PP5      1,500     0, 0, 0, 0, 0, 0                    0.734    60.4, 4.737, 60.4
+2K         PP7      1,500     0, 0, 0, 0, 0, 0                    0.734    82.6, 5.045, 82.6
+2K         all      9,000     0, 0, 0, 0, 0, 0                    0.675    60.4, 4.737, 60.4
+=========  =======  ========  ==================================  =======  ====================
 
-Every P2 symbol of the script is a grid symbol under each rule, 2,400 in
-1K and 720 in 2K. In every row the smallest ratio of A alone equals that
-of the rule, so A gives the larger sum in the weakest P2 symbol of each
-row. A carrier left
-out takes two products from each of A and C but one square from B, so
-the rule lowers the smallest ratio on P2 symbols by 5 to 8%. The counts
-of false grids are small, and they give only the order of the rate.
+Every P2 symbol of this part is a grid symbol under each test, 2,400 in
+1K and 720 in 2K. The gap test adds no false grid, and every false grid of
+the verdict is one of ``A`` or ``C``. With the continual pilots kept the
+correlation test gives 7 false grids in 1K. A carrier left out takes two
+products from each of A and C but one square from B, so leaving them out
+lowers the smallest correlation figure on P2 symbols by 5 to 8%. The
+counts of false grids are small, and they give only the order of the
+rate.
+
+The second part takes P2 symbols without noise, of amplitude 0.5 (64
+sample LSB) over channels whose paths all lie between 0 and ``Tu/4``,
+each branch with its own random phases and the delays rounded to whole
+samples as ``model/channel.py`` does. It builds the pilot samples of many
+channels at once and computes ``A``, ``C``, ``B`` and ``E`` with numpy, and
+it stops with an error unless these equal the model's own sums for the
+first 50 channels of every set and pattern. The following table gives the
+largest ``4*E/B`` over every allowed pattern of the size, the pattern and
+the delays where it falls, and the smallest figures of the correlation
+test and of the verdict.
+
+=========  ==============================  ========  =======  ========  ========  =======  ===================
+FFT size   Channels                        Number    Pattern  ``4E/B``  ``B/4E``  A or C   Verdict, worst
+                                                                                           delays (Tu)
+=========  ==============================  ========  =======  ========  ========  =======  ===================
+1K         one path, every sample from 0   257       PP3      0.1383    8.6 dB    3.731    7.23, 0.231
+           to ``Tu/4``
+1K         three equal at 0, Tu/9, 2Tu/9   3,000     PP3      0.0442    13.5 dB   0.050    22.6, 0.004 0.107
+           moved by up to 0.005 Tu, two                                                    0.227
+           up to 0.5 dB down
+1K         2 to 6 paths, delays uniform    3,000     PP3      0.1322    8.8 dB    0.218    7.56, 0.016 0.230
+           in 0 to Tu/4, 0 to -15 dB
+2K         one path                        513       PP2      0.1398    8.5 dB    3.816    7.15, 0.019
+2K         three equal, moved              3,000     PP2      0.0422    13.7 dB   0.018    23.7, 0.004 0.107
+                                                                                           0.227
+2K         2 to 6 paths                    3,000     PP2      0.1383    8.6 dB    1.048    7.23, 0.017 0.017
+=========  ==============================  ========  =======  ========  ========  =======  ===================
+
+The third part takes the three equal paths of ``echo_paths`` (amplitude
+0.4 at 0, ``Tu/9`` and ``2Tu/9``, random phases) with white noise, 1,000
+P2 symbols at each ``S/N0`` from 2 to 10 dB in steps of 0.5 dB, and
+counts the symbols in which the gap test alone shows the grid. The
+following table gives the share at some of the steps.
+
+=========  ======  ======  ======  ======  ======  ======  ======  ======
+FFT size   4.0 dB  4.5 dB  5.0 dB  5.5 dB  6.0 dB  6.5 dB  7.0 dB  10 dB
+=========  ======  ======  ======  ======  ======  ======  ======  ======
+1K         0.065   0.194   0.457   0.709   0.912   0.984   1.000   1.000
+2K         0.016   0.091   0.380   0.726   0.963   0.999   1.000   1.000
+=========  ======  ======  ======  ======  ======  ======  ======  ======
+
+These tables are the output of the script on commit d467280, which took
+211 s with ``--jobs 6``. It runs outside CI.
 
 6 Not covered
 =============
@@ -634,6 +718,16 @@ The following are not exercised by the bench or the model tests.
   sequencer that leaves out wrong carriers elsewhere passes every run. The RTL takes
   these carriers from the same table as the pilot map, which the
   ``pilot_map`` checks in every allowed size and pattern.
+* The details of ``E`` (specification section 5.5). On copies of the
+  model no verdict of any run changes when the continual pilots count as
+  0 in ``E``, when its sum starts at ``m = 0``, when ``rnd`` is replaced by
+  a plain shift, or when ``4*E = B`` counts as a grid, so an RTL with one
+  of these faults passes every run. The model test checks the model's
+  ``E`` against its definition. The gap test alone decides the 72 P2
+  symbols of the three-path part of ``echo_paths``, and the correlation
+  test alone decides 13 symbols (5 in ``patterns``, 2 in ``resets``, 2 in
+  ``grid_test`` and 4 in ``pilot_map``). Every other verdict is the same
+  under either test.
 * Complete symbols followed after 5 to 39 idle cycles in the bench.
   ``stream_errors`` runs gaps of 0 to 4 cycles, around the edge of
   specification section 6.2, and only the model test sweeps 0 to 39.
