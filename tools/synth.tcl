@@ -7,7 +7,10 @@ lassign $argv out_dir ici_taps sram_lib sdc_file
 set rtl_files [lrange $argv 4 end]
 if {![llength $rtl_files]} { error "synth.tcl: no RTL files given" }
 
-set_thread_count 6
+# The netlist is the same at any thread count, so THREADS is not an input
+set threads 6
+if {[info exists ::env(SYNTH_THREADS)] && $::env(SYNTH_THREADS) ne ""} { set threads $::env(SYNTH_THREADS) }
+set_thread_count $threads
 
 # ----------------------------------------------------------------------------
 # Libraries

@@ -49,9 +49,9 @@ SYNTH_FOLLOW  ?=
 define synthesize
 	rm -f $(1)/che.v
 	mkdir -p $(1)
-	SYNTH_LIKE=$(SYNTH_FOLLOW) $(GATESYN) --run-record $(1)/run.json $(TOOLS_DIR)/synth.tcl $(1) $(2) $(SRAM_LIB) $(SYNTH_SDC) $(RTL_FILES) \
+	SYNTH_LIKE=$(SYNTH_FOLLOW) SYNTH_THREADS=$(THREADS) $(GATESYN) --run-record $(1)/run.json $(TOOLS_DIR)/synth.tcl $(1) $(2) $(SRAM_LIB) $(SYNTH_SDC) $(RTL_FILES) \
 	    2> $(1)/synth.log || { grep -E '^(ERROR|Warning)' $(1)/synth.log | head -20; exit 1; }
-	grep -E 'FLOW-04[0-2]' $(1)/synth.log
+	grep -E 'FLOW-04[0-2]|FLOW-063' $(1)/synth.log
 	grep -E '^(x|z|undriven|latch|full_case|parallel_case) ' $(1)/reference.findings || true
 endef
 
