@@ -1,10 +1,10 @@
 .. ============================================================================
-.. eco_operators.rst   Runs E17 to E19
+.. eco_operators.rst   Runs E17 to E19, E34 and E35
 .. ============================================================================
 
-==========================================================
-Runs E17 to E19: the revision's synthesis follows the base
-==========================================================
+=====================================================================
+Runs E17 to E19, E34 and E35: the revision's synthesis follows the base
+=====================================================================
 
 1 Cause
 =======
@@ -166,3 +166,79 @@ clean build of release 1.2 runs both checks on the new set.
 
 The P2 sums as a kept module were not laid out. Lines 68 and 87 were not
 tied to their RTL by a probe.
+
+6 Runs E34 and E35: release 1.5
+===============================
+
+In the clean build R26 the revision followed the base in 147 of its 154
+operators, and sign-off's equivalence check left the 69 registers
+``update.partial_re`` and ``update.partial_im`` undecided::
+
+    Note: [FLOW-063] 147 of 154 operators are built as the file of -like tells
+
+Run E34 repeated both syntheses from this checkout at 4 threads. The base's
+netlist and choice file are the same as those of run R26 byte for byte,
+and the revision again rebuilt lines 28, 29 and 138 to 141 of the base's
+choice file (counted from 0). Lines 28 and 29 read the 44 operand bits of
+taps 0 to 3 and load the partial sums, so they are the P2 interpolator's
+lower product sums. Lines 140 and 141 read 23 bits of partial sum and 44
+operand bits, so they are the final sums of the upper taps. Lines 138 and
+139 were not tied to a line of RTL.
+
+Every one of the six has the build kind 15 in the base's file and 11 in
+the revision's. Their revision lines carry a price of time of 51.12 in
+the file's units against the base's 50.84, and some of their weight
+inputs arrive 30 to 40 ps later. The synthesis manual gives the base's
+kind a lead of 4% where the two are held against each other. It names no
+option that makes the file binding or fixes the kind of an operator.
+
+The diagnoses tie the rebuild to logic that reads the decided cell. A flag
+from the decided pilot alone or from the decided codes alone follows the
+base in every operator. A single bit of the decided cell already rebuilds
+ten operators of the ICI canceller. The erasure distance rebuilds the same
+six in every form that was tried, whatever its clock gate, its place in
+the top and whether its sums are operators or gates. Taking the cell from
+the output stage's registers in place of the decided cell does not help
+either.
+
+The following table gives the trials. Each is the revision's synthesis
+alone with the base's choice file, about 35 s. Rows marked as a diagnosis
+change the revision's function and were never laid out.
+
+==============================================================  ====================  ============================
+Trial                                                           Operators followed    Base lines rebuilt
+==============================================================  ====================  ============================
+Patch of release 1.5 (run E34)                                  147 of 154            28, 29, 138 to 141
+Erasure instance placed after the update unit                   147 of 154            the same 6
+Flag line on the update unit's clock gate                       147 of 154            the same 6
+Distance sum and threshold test written as gates                147 of 153            the same 6
+Same, axis levels also written as gates                         147 of 153            the same 6
+Sum and test as gates, flag line on the update clock gate       147 of 153            the same 6
+Pilot test after the sum, axis parts not masked                 147 of 154            the same 6
+Threshold test as one compare of the whole distance             147 of 154            the same 6
+Erasure module kept as a module of its own                      138 of 154            16 (28, 29, 69, 88 to 111, ...)
+Erasure module under dont_touch                                 147 of 155            the same 6
+Flag tied off at the update unit (diagnosis)                    153 of 153            none
+Flag from the decided pilot alone (diagnosis)                   153 of 153            none
+Flag from a compare of the decided codes (diagnosis)            153 of 153            none
+Flag from one bit of the decided cell (diagnosis)               144 of 153            10 (69, 88 to 111)
+Flag from the top bits of both decided cells (diagnosis)        138 of 153            16 (28, 29, 69, 88 to 111, ...)
+Distance from the output stage's registers (diagnosis)          147 of 154            28, 29, 138 to 141
+==============================================================  ====================  ============================
+
+Run E35 is the nine rows from the erasure instance placed after the
+update unit to the module under dont_touch, which keep the revision's
+function. None of them follows the base, so the patch was left as it is. The
+synthesis step now prints FLOW-063, so every build of the revision shows
+the count.
+
+7 Not run in runs E34 and E35
+=============================
+
+No fix was found, so no equivalence proof was run for runs E34 and E35.
+Synthesizing the revision with a given period (``-period``) was not tried,
+because it drops the constraints' exceptions and rebuilds the whole
+design. Port borders were not tried, because they need kept modules and
+so a change of the base's synthesis. The new base's pilot sequencer was
+not synthesized. The functional forms of run E35 were not proved equal
+to the release 1.5 gate, since none of them was kept.
