@@ -998,103 +998,51 @@ module che_pilot_seq (
     // Gap test
     // ------------------------------------------------------------------------
     logic        [2:0]        gap_phase;
-    logic        [3:0]        gap_count;
+    logic                     gap_block;
     logic        [2:0]        pilot_phase;
-    logic        [3:0]        pilot_count;
-    logic        [29:0]       turn0;
-    logic        [29:0]       turn1;
-    logic signed [10:0]       z0_r;
-    logic signed [10:0]       z0_i;
-    logic signed [10:0]       z1_r;
-    logic signed [10:0]       z1_i;
-    logic        [14:0][10:0] line0_r;
-    logic        [14:0][10:0] line0_i;
-    logic        [15:0][10:0] line1_r;
-    logic        [15:0][10:0] line1_i;
-    logic                     eight_valid;
-    logic                     sixteen_valid;
-    logic signed [10:0]       eight_r;
-    logic signed [10:0]       eight_i;
-    logic signed [10:0]       sixteen_r;
-    logic signed [10:0]       sixteen_i;
-    logic signed [13:0]       term0_r;
-    logic signed [13:0]       term0_i;
-    logic signed [13:0]       term1_r;
-    logic signed [13:0]       term1_i;
-    logic                     pilot_negate_r;
-    logic                     pilot_negate_i;
-    logic        [2:0]        ahead_phase;
-    logic                     ahead_eight;
-    logic                     ahead_sixteen;
-    logic                     gap_first;
-    logic                     gap_counted;
-    logic                     gap_energy_first;
-    logic signed [11:0]       comb_r;
-    logic signed [11:0]       comb_i;
-    logic        [29:0]       turn_comb;
-    logic signed [14:0]       step_r;
-    logic signed [14:0]       step_i;
-    logic                     step_negate_r;
-    logic                     step_negate_i;
-    logic signed [13:0]       term_r;
-    logic signed [13:0]       term_i;
-    logic signed [19:0]       ahead0_r;
-    logic signed [19:0]       ahead0_i;
-    logic signed [17:0]       slope0_r;
-    logic signed [17:0]       slope0_i;
-    logic signed [19:0]       ahead1_r;
-    logic signed [19:0]       ahead1_i;
-    logic signed [17:0]       slope1_r;
-    logic signed [17:0]       slope1_i;
-    logic signed [19:0]       base_r;
-    logic signed [19:0]       base_i;
-    logic signed [17:0]       slope_base_r;
-    logic signed [17:0]       slope_base_i;
-    logic signed [19:0]       added_r;
-    logic signed [19:0]       added_i;
-    logic signed [19:0]       filtered_r;
-    logic signed [19:0]       filtered_i;
-    logic signed [17:0]       slope_r;
-    logic signed [17:0]       slope_i;
-    logic signed [19:0]       step_added_r;
-    logic signed [19:0]       step_added_i;
-    logic signed [19:0]       next_ahead_r;
-    logic signed [19:0]       next_ahead_i;
-    logic signed [17:0]       next_slope_r;
-    logic signed [17:0]       next_slope_i;
-    logic signed [12:0]       rounded_r;
-    logic signed [12:0]       rounded_i;
-    logic        [22:0]       square_gap_r;
-    logic        [22:0]       square_gap_i;
-    logic        [33:0]       gap_energy;
-    logic                     gap_issue0;
-    logic                     gap_issue1;
-    logic                     gap_issue2;
-    logic                     gap_issue3;
+    logic                     pilot_block;
+    logic signed [9:0]        sample0_r;
+    logic signed [9:0]        sample0_i;
+    logic signed [9:0]        sample1_r;
+    logic signed [9:0]        sample1_i;
+    logic        [2:0]        sample_phase;
+    logic                     sample_w;
+    logic                     sample_first;
+    logic                     sample_output;
+    logic                     sample_summed;
+    logic        [3:0]        gap_issue;
+    logic                     channel_branch;
+    logic                     channel_imag;
+    logic                     channel_swap;
+    logic signed [9:0]        channel_r;
+    logic signed [9:0]        channel_i;
+    logic signed [11:0]       pair;
+    logic signed [13:0]       turned;
+    logic signed [13:0]       gap_term;
+    logic                     gap_negate;
+    logic                     integrate_valid;
+    logic signed [19:0]       integrate_term;
+    logic signed [19:0]       integral1_base;
+    logic signed [19:0]       integral2_base;
+    logic        [3:0][19:0]  integral1;
+    logic        [3:0][19:0]  integral2;
+    logic                     comb_valid;
+    logic signed [19:0]       decimated;
+    logic signed [19:0]       previous1;
+    logic signed [19:0]       previous2;
+    logic signed [12:0]       comb_out;
+    logic        [3:0][19:0]  delay1;
+    logic        [3:0][19:0]  delay2;
+    logic                     square_valid;
+    logic signed [12:0]       rounded;
+    logic                     energy_valid;
+    logic        [22:0]       square_gap;
+    logic        [30:0]       gap_energy;
     logic                     grid_gap;
-
-    // Pilot turn
-    // Returns {re, im} of 7 * x or 5 * (1 - j) * x for an even or odd
-    // phase[0], swapped when phase[1] is set. The caller negates the real
-    // part for phase[2] and the imaginary part for phase[2] ^ phase[1], which
-    // completes the turn by (-j)**(phase/2).
-    function automatic logic [29:0] turn(input logic signed [11:0] re,
-                                         input logic signed [11:0] im,
-                                         input logic [1:0]         phase);
-        logic signed [14:0] sum;
-        logic signed [14:0] difference;
-        logic signed [14:0] scaled_re;
-        logic signed [14:0] scaled_im;
-        sum        = 15'(re) + 15'(im);
-        difference = 15'(im) - 15'(re);
-        scaled_re  = phase[0] ? (sum <<< 2) + sum : (15'(re) <<< 3) - 15'(re);
-        scaled_im  = phase[0] ? (difference <<< 2) + difference : (15'(im) <<< 3) - 15'(im);
-        return phase[1] ? {scaled_im, scaled_re} : {scaled_re, scaled_im};
-    endfunction
 
     // Squarer
     // Rows a[i] * (2**(2i) + 2**(2i+1) * a[11:i+1]) hold half the partial
-    // products of a full multiplier. |rnd(u)| stays below 2560, so 12 bits
+    // products of a full multiplier. |rnd(u)| stays below 2561, so 12 bits
     // of absolute value and 23 of square are enough.
     function automatic logic [22:0] square(input logic signed [12:0] value);
         logic [11:0] absolute;
@@ -1107,156 +1055,131 @@ module che_pilot_seq (
         return total;
     endfunction
 
-    // Pilot index m, modulo 8 and saturating at 15
+    // Pilot index m, modulo 8 and past the first block
     assign pilot_phase = start ? 3'd0 : gap_phase;
-    assign pilot_count = start ? 4'd0 : gap_count;
+    assign pilot_block = ~start & gap_block;
 
     always_ff @(posedge gclk) begin
         if (grid_pilot) begin
             gap_phase <= pilot_phase + 3'd1;
-            gap_count <= pilot_count + {3'd0, pilot_count != 4'd15};
+            gap_block <= pilot_block | (pilot_phase == 3'd7);
         end
     end
 
-    // Raw pilots with the sign of w_k, continual pilots included
-    assign z0_r = w_bit ? -11'(y0r) : 11'(y0r);
-    assign z0_i = w_bit ? -11'(y0i) : 11'(y0i);
-    assign z1_r = w_bit ? -11'(y1r) : 11'(y1r);
-    assign z1_i = w_bit ? -11'(y1i) : 11'(y1i);
-
-    assign turn0 = turn(12'(y0r), 12'(y0i), pilot_phase[1:0]);
-    assign turn1 = turn(12'(y1r), 12'(y1i), pilot_phase[1:0]);
-
-    // Comb taps for the next pilot
-    // Branch 0 reads its line before the pilot shifts in, branch 1 one cycle
-    // later, so both take z[m-7] and z[m-15] and line 0 is one entry shorter.
-    // Taps before carrier 0 count as 0, which keeps the last symbol out of
-    // the filter.
-    assign eight_valid   = grid_pilot ? pilot_count >= 4'd7 : ahead_eight;
-    assign sixteen_valid = grid_pilot ? pilot_count == 4'd15 : ahead_sixteen;
-    assign eight_r       = !eight_valid ? 11'sd0 : grid_pilot ? line0_r[6] : line1_r[7];
-    assign eight_i       = !eight_valid ? 11'sd0 : grid_pilot ? line0_i[6] : line1_i[7];
-    assign sixteen_r     = !sixteen_valid ? 11'sd0 : grid_pilot ? line0_r[14] : line1_r[15];
-    assign sixteen_i     = !sixteen_valid ? 11'sd0 : grid_pilot ? line0_i[14] : line1_i[15];
-
-    // Pilot stage
-    // The turned samples leave at most 5 * 1024 per part, so 14 bits hold them.
+    // Pilot samples, continual pilots included
     always_ff @(posedge gclk) begin
         if (grid_pilot) begin
-            line0_r          <= {line0_r[13:0], z0_r};
-            line0_i          <= {line0_i[13:0], z0_i};
-            line1_r          <= {line1_r[14:0], z1_r};
-            line1_i          <= {line1_i[14:0], z1_i};
-            term0_r          <= 14'(turn0[29:15]);
-            term0_i          <= 14'(turn0[14:0]);
-            term1_r          <= 14'(turn1[29:15]);
-            term1_i          <= 14'(turn1[14:0]);
-            pilot_negate_r   <= pilot_phase[2] ^ w_bit;
-            pilot_negate_i   <= pilot_phase[2] ^ pilot_phase[1] ^ w_bit;
-            ahead_phase      <= pilot_phase + 3'd1;
-            ahead_eight      <= pilot_count >= 4'd7;
-            ahead_sixteen    <= pilot_count == 4'd15;
-            gap_first        <= start;
-            gap_counted      <= pilot_count >= 4'd14;
-            gap_energy_first <= pilot_count == 4'd14;
-        end
-        if (grid_pilot || gap_issue0) begin
-            comb_r <= 12'(sixteen_r) - (12'(eight_r) <<< 1);
-            comb_i <= 12'(sixteen_i) - (12'(eight_i) <<< 1);
+            sample0_r     <= y0r;
+            sample0_i     <= y0i;
+            sample1_r     <= y1r;
+            sample1_i     <= y1i;
+            sample_phase  <= pilot_phase;
+            sample_w      <= w_bit;
+            sample_first  <= start;
+            sample_output <= pilot_phase == 3'd7;
+            sample_summed <= pilot_block & (pilot_phase == 3'd7);
         end
     end
 
-    // Filter stage
-    // With ahead = u[m-1] + G[m-1] - 2*v[m-8] + v[m-16] + 64 and
-    // slope = G[m-1] - 2*v[m-8] + v[m-16] ready before the pilot comes, the
-    // pilot's own term is one add away from u[m] + 64 and G[m]. The bias of
-    // 64 rounds u[m] by truncation.
-    assign term_r        = gap_issue1 ? term1_r : term0_r;
-    assign term_i        = gap_issue1 ? term1_i : term0_i;
-    assign base_r        = gap_first ? 20'sd64 : (gap_issue1 ? ahead1_r : ahead0_r);
-    assign base_i        = gap_first ? 20'sd64 : (gap_issue1 ? ahead1_i : ahead0_i);
-    assign slope_base_r  = gap_first ? 18'sd0 : (gap_issue1 ? slope1_r : slope0_r);
-    assign slope_base_i  = gap_first ? 18'sd0 : (gap_issue1 ? slope1_i : slope0_i);
-    assign added_r       = 20'(term_r) ^ {20{pilot_negate_r}};
-    assign added_i       = 20'(term_i) ^ {20{pilot_negate_i}};
-    assign turn_comb     = turn(comb_r, comb_i, ahead_phase[1:0]);
+    // Turn stage
+    // The four channels (branch 0 re and im, then branch 1) take one cycle
+    // each after the pilot. v is 7 * a for an even m and 5 * (a + b) for an
+    // odd one, with a and b the parts of z that the turn by (-j)**(m/2)
+    // brings to this channel.
+    assign channel_branch = gap_issue[2] | gap_issue[3];
+    assign channel_imag   = gap_issue[1] | gap_issue[3];
+    assign channel_swap   = sample_phase[1] ^ channel_imag;
+    assign channel_r      = channel_branch ? sample1_r : sample0_r;
+    assign channel_i      = channel_branch ? sample1_i : sample0_i;
 
-    always_ff @(posedge gclk) begin
-        if (gap_issue0 || gap_issue1) begin
-            filtered_r    <= base_r + added_r + 20'(pilot_negate_r);
-            filtered_i    <= base_i + added_i + 20'(pilot_negate_i);
-            slope_r       <= slope_base_r + 18'(added_r) + 18'(pilot_negate_r);
-            slope_i       <= slope_base_i + 18'(added_i) + 18'(pilot_negate_i);
-            step_r        <= signed'(turn_comb[29:15]);
-            step_i        <= signed'(turn_comb[14:0]);
-            step_negate_r <= ahead_phase[2];
-            step_negate_i <= ahead_phase[2] ^ ahead_phase[1];
+    always_comb begin
+        if (!sample_phase[0]) begin
+            pair = 12'(channel_swap ? channel_i : channel_r);
+        end else if (channel_swap) begin
+            pair = 12'(channel_i) - 12'(channel_r);
+        end else begin
+            pair = 12'(channel_i) + 12'(channel_r);
         end
     end
 
-    // Look-ahead stage
-    assign step_added_r = 20'(step_r) ^ {20{step_negate_r}};
-    assign step_added_i = 20'(step_i) ^ {20{step_negate_i}};
-    assign next_ahead_r = filtered_r + 20'(slope_r) + step_added_r + 20'(step_negate_r);
-    assign next_ahead_i = filtered_i + 20'(slope_i) + step_added_i + 20'(step_negate_i);
-    assign next_slope_r = slope_r + 18'(step_added_r) + 18'(step_negate_r);
-    assign next_slope_i = slope_i + 18'(step_added_i) + 18'(step_negate_i);
+    assign turned = sample_phase[0] ? (14'(pair) <<< 2) + 14'(pair)
+                                    : (14'(pair) <<< 3) - 14'(pair);
 
     always_ff @(posedge gclk) begin
-        if (gap_issue1) begin
-            ahead0_r <= next_ahead_r;
-            ahead0_i <= next_ahead_i;
-            slope0_r <= next_slope_r;
-            slope0_i <= next_slope_i;
-        end
-        if (gap_issue2) begin
-            ahead1_r <= next_ahead_r;
-            ahead1_i <= next_ahead_i;
-            slope1_r <= next_slope_r;
-            slope1_i <= next_slope_i;
+        if (gap_issue != 4'd0) begin
+            gap_term   <= turned;
+            gap_negate <= sample_phase[2] ^ sample_w ^ (channel_imag & sample_phase[1]);
         end
     end
 
-    // Square stage
-    assign rounded_r = filtered_r[19:7];
-    assign rounded_i = filtered_i[19:7];
+    // Integrator stage
+    // Each array is a ring of the four channels that turns by one entry per
+    // channel, so the head holds the channel in turn and the tail takes its
+    // new value. Both integrators wrap at 20 bits, which every u_m fits in.
+    assign integrate_term = 20'(gap_term) ^ {20{gap_negate}};
+    assign integral1_base = sample_first ? 20'sd0 : integral1[0];
+    assign integral2_base = sample_first ? 20'sd0 : integral2[0];
 
     always_ff @(posedge gclk) begin
-        if (gap_issue1 || gap_issue2) begin
-            square_gap_r <= square(rounded_r);
-            square_gap_i <= square(rounded_i);
+        if (integrate_valid) begin
+            integral1 <= {20'(integral1_base + integrate_term + 20'(gap_negate)), integral1[3:1]};
+            integral2 <= {20'(integral2_base + integral1_base + integrate_term + 20'(gap_negate)),
+                          integral2[3:1]};
         end
     end
 
-    // Energy stage
+    // Comb stage at m = 8k + 7
+    // The two delays hold w[k-1] and w[k-2], so u = w[k] - 2*w[k-1] + w[k-2].
+    // They restart at k = 0, whose partial output is not summed.
+    assign decimated = integral2[3];
+    assign previous1 = delay1[0];
+    assign previous2 = sample_summed ? delay2[0] : 20'sd0;
+    assign comb_out  = 13'((decimated - (previous1 <<< 1) + previous2 + 20'sd64) >>> 7);
+
     always_ff @(posedge gclk) begin
-        if ((gap_issue2 || gap_issue3) && gap_counted) begin
-            gap_energy <= ((gap_issue2 && gap_energy_first) ? 34'd0 : gap_energy)
-                        + 34'(square_gap_r)
-                        + 34'(square_gap_i);
+        if (comb_valid) begin
+            delay1  <= {decimated, delay1[3:1]};
+            delay2  <= {sample_summed ? previous1 : 20'sd0, delay2[3:1]};
+            rounded <= comb_out;
+        end
+    end
+
+    // Square and energy stages
+    always_ff @(posedge gclk) begin
+        if (square_valid) begin
+            square_gap <= square(rounded);
+        end
+    end
+
+    always_ff @(posedge gclk) begin
+        if (start) begin
+            gap_energy <= 31'd0;
+        end else if (energy_valid) begin
+            gap_energy <= gap_energy + 31'(square_gap);
         end
     end
 
     // Gap pipeline flags
-    // Branch 1 runs one cycle behind branch 0, so the last energy term lands
-    // with the last term of B and the verdict keeps its cycle. A symbol start
-    // cancels the gap terms in flight as it does the sums.
+    // The channels of a pilot finish well before the next pilot, and a
+    // symbol start cancels those still in flight as it does the sums.
     always_ff @(posedge gclk or negedge rst_n) begin
         if (!rst_n) begin
-            gap_issue0 <= 1'b0;
-            gap_issue1 <= 1'b0;
-            gap_issue2 <= 1'b0;
-            gap_issue3 <= 1'b0;
+            gap_issue       <= 4'd0;
+            integrate_valid <= 1'b0;
+            comb_valid      <= 1'b0;
+            square_valid    <= 1'b0;
+            energy_valid    <= 1'b0;
         end else begin
-            gap_issue0 <= grid_pilot;
-            gap_issue1 <= gap_issue0 & ~start;
-            gap_issue2 <= gap_issue1 & ~start;
-            gap_issue3 <= gap_issue2 & ~start;
+            gap_issue       <= {gap_issue[2:0] & {3{~start}}, grid_pilot};
+            integrate_valid <= (gap_issue != 4'd0) & ~start;
+            comb_valid      <= integrate_valid & sample_output & ~start;
+            square_valid    <= comb_valid & sample_summed & ~start;
+            energy_valid    <= square_valid & ~start;
         end
     end
 
-    // Verdict, the pair test or 4 * E < B
-    assign grid_gap = (gap_energy[33:28] == 6'd0) & ({gap_energy[27:0], 2'b00} < sum_energy);
+    // Verdict, the pair test or 32 * E < B
+    assign grid_gap = (gap_energy[30:25] == 6'd0) & ({gap_energy[24:0], 5'b00000} < sum_energy);
     assign grid     = grid_pairs | grid_gap;
 
     // ------------------------------------------------------------------------
