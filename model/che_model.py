@@ -358,6 +358,12 @@ def grid_sums(y0, y1, kmax, blank=()):
 
 
 GAP_TAPS = (1, 2, 3, 4, 5, 6, 7, 8, 7, 6, 5, 4, 3, 2, 1)
+GAP_STEP = 8
+GAP_WIDTH = 20
+
+
+def wrap(a, w):
+    return ((a + (1 << (w - 1))) & ((1 << w) - 1)) - (1 << (w - 1))
 
 
 def gap_turn(z, m):
@@ -373,20 +379,31 @@ def gap_turn(z, m):
 
 def gap_energy(y0, y1, kmax):
     """E of the grid test, the power between Tu/4 and Tu/3 of the P2 pilots'
-    impulse response, with every pilot counting (section 5.5)."""
+    impulse response at every eighth filter output (section 5.5)."""
     top = kmax // 3
-    first = len(GAP_TAPS) - 1
     energy = 0
     for y in (y0, y1):
-        v = []
+        first, second, taken, comb = [0, 0], [0, 0], [0, 0], [0, 0]
         for m in range(top + 1):
             sign = 1 - 2 * W_SEQUENCE[3 * m]
             yr, yi = y[3 * m]
-            v.append(gap_turn((sign * yr, sign * yi), m))
-        for m in range(first, top + 1):
-            ur = sum(t * v[m - i][0] for i, t in enumerate(GAP_TAPS))
-            ui = sum(t * v[m - i][1] for i, t in enumerate(GAP_TAPS))
-            energy += rnd(ur, 7) ** 2 + rnd(ui, 7) ** 2
+            v = gap_turn((sign * yr, sign * yi), m)
+
+            # integrators at the pilot rate
+            for part in (0, 1):
+                first[part] = wrap(first[part] + v[part], GAP_WIDTH)
+                second[part] = wrap(second[part] + first[part], GAP_WIDTH)
+            if m % GAP_STEP != GAP_STEP - 1:
+                continue
+
+            # combs at every eighth pilot
+            for part in (0, 1):
+                step = wrap(second[part] - taken[part], GAP_WIDTH)
+                u = wrap(step - comb[part], GAP_WIDTH)
+                taken[part], comb[part] = second[part], step
+                # the output at m = 7 spans only 8 pilots
+                if m >= len(GAP_TAPS):
+                    energy += rnd(u, 7) ** 2
     return energy
 
 
@@ -397,7 +414,7 @@ def grid_verdict(y0, y1, fft_size, pattern):
     a, c, b = grid_sums(y0, y1, KMAX[fft_size], blank)
     if 4 * max(abs(a[0]) + abs(a[1]), abs(c[0]) + abs(c[1])) > b:
         return True
-    return 4 * gap_energy(y0, y1, KMAX[fft_size]) < b
+    return 32 * gap_energy(y0, y1, KMAX[fft_size]) < b
 
 
 # ---------------------------------------------------------------------------

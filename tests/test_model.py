@@ -366,25 +366,72 @@ def test_grid_of_three_equal_paths():
                     f"no grid at l {symbol.l}, seed {seed}"
 
 
-@pytest.mark.parametrize("fft_size", [0, 1])
-def test_gap_energy_against_a_convolution(fft_size):
-    draw = np.random.default_rng(7 + fft_size)
-    kmax = KMAX[fft_size]
+GAP_FAULTS = ("round down at the half", "turns modulo 2", "5 * (1 + j)",
+              "last output left out", "phase 8k + 6", "phase 8k + 8", "output at m = 7")
+
+
+def decimated_gap_energy(y, kmax, fault=None):
+    """E of specification section 5.5 by a numpy convolution, or with one
+    fault put in."""
     count = kmax // 3 + 1
     m = np.arange(count)
-    turn = np.where(m % 2, 5 * (1 - 1j), 7) * np.array([1, -1j, -1, 1j])[m // 2 % 4]
+    quarters = m // 2 % (2 if fault == "turns modulo 2" else 4)
+    odd = 5 * (1 + 1j) if fault == "5 * (1 + j)" else 5 * (1 - 1j)
+    turn = np.where(m % 2, odd, 7) * np.array([1, -1j, -1, 1j])[quarters]
     taps = np.minimum(np.arange(15) + 1, 15 - np.arange(15))
     signs = 1 - 2 * np.asarray(W_SEQUENCE[:kmax + 1:3])
-    for _ in range(4):
-        y = draw.integers(-512, 512, size=(2, kmax + 1, 2))
-        expected = 0
-        for branch in y:
-            z = signs * (branch[::3, 0] + 1j * branch[::3, 1])
-            u = np.convolve(z * turn, taps)[14:count]
-            expected += int((np.floor((u.real + 64) / 128) ** 2).sum()
-                            + (np.floor((u.imag + 64) / 128) ** 2).sum())
-        samples = [[tuple(int(v) for v in pair) for pair in branch] for branch in y]
-        assert gap_energy(samples[0], samples[1], kmax) == expected
+    outputs = {"phase 8k + 6": np.arange(14, count, 8),
+               "phase 8k + 8": np.arange(16, count, 8),
+               "output at m = 7": np.arange(7, count, 8)}.get(fault, np.arange(15, count, 8))
+    if fault == "last output left out":
+        outputs = outputs[:-1]
+    half = 63 if fault == "round down at the half" else 64
+    energy = 0
+    for branch in y:
+        z = signs * (branch[::3, 0] + 1j * branch[::3, 1])
+        u = np.convolve(z * turn, taps)[outputs]
+        energy += int((np.floor((u.real + half) / 128) ** 2).sum()
+                      + (np.floor((u.imag + half) / 128) ** 2).sum())
+    return energy
+
+
+def gap_draws(kmax, seed):
+    """Four draws of random samples and one whose filter outputs need all
+    20 bits."""
+    draw = np.random.default_rng(seed)
+    draws = [draw.integers(-512, 512, size=(2, kmax + 1, 2)) for _ in range(4)]
+
+    # pilots turned back against v_m, so that every v_m points the same way
+    m = np.arange(kmax // 3 + 1)
+    back = np.where(m % 2, 1 + 1j, 1) * np.array([1, 1j, -1, -1j])[m // 2 % 4]
+    signs = 1 - 2 * np.asarray(W_SEQUENCE[:kmax + 1:3])
+    full = np.zeros((2, kmax + 1, 2), dtype=int)
+    pilots = signs * back * 511
+    full[:, ::3, 0] = np.round(pilots.real)
+    full[:, ::3, 1] = np.round(pilots.imag)
+    return draws + [full]
+
+
+def as_samples(y):
+    return [[tuple(int(v) for v in pair) for pair in branch] for branch in y]
+
+
+@pytest.mark.parametrize("fft_size", [0, 1])
+def test_gap_energy_against_a_convolution(fft_size):
+    kmax = KMAX[fft_size]
+    for y in gap_draws(kmax, 7 + fft_size):
+        samples = as_samples(y)
+        assert gap_energy(samples[0], samples[1], kmax) == decimated_gap_energy(y, kmax)
+
+
+@pytest.mark.parametrize("fault", GAP_FAULTS)
+@pytest.mark.parametrize("fft_size", [0, 1])
+def test_gap_energy_fault_is_seen(fft_size, fault):
+    # the convolution test must tell each fault from the model
+    kmax = KMAX[fft_size]
+    seen = [gap_energy(*as_samples(y), kmax) != decimated_gap_energy(y, kmax, fault)
+            for y in gap_draws(kmax, 7 + fft_size)]
+    assert any(seen), f"{fault} gives the model's E"
 
 
 # ---------------------------------------------------------------------------
