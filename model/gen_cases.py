@@ -1015,49 +1015,115 @@ def run_stream_errors():
     return lost_starts_part(stream_errors_part(Run("stream_errors")))
 
 
+def gap_edge(y, blank, low, high, seed):
+    """P2 samples y moved by single steps until 32*E - B lies in low..high."""
+    draw = random.Random(seed)
+    y = [list(branch) for branch in y]
+    kmax = len(y[0]) - 1
+
+    def miss(energy, power):
+        excess = 32 * energy - power
+        return max(0, low - excess, excess - high)
+
+    energy = gap_energy(y[0], y[1], kmax)
+    power = sum(y[b][k][0] ** 2 + y[b][k][1] ** 2
+                for b in (0, 1) for k in range(0, kmax + 1, 3) if k not in blank)
+    for _ in range(100000):
+        if not miss(energy, power):
+            return y
+        branch, k, part = draw.randrange(2), 3 * draw.randrange(kmax // 3 + 1), draw.randrange(2)
+        old = y[branch][k]
+        new = list(old)
+        new[part] += draw.choice((-1, 1))
+        if abs(new[part]) > 500:
+            continue
+        y[branch][k] = tuple(new)
+        trial = (gap_energy(y[0], y[1], kmax),
+                 power if k in blank else power + new[part] ** 2 - old[part] ** 2)
+        if miss(*trial) < miss(energy, power):
+            energy, power = trial
+        else:
+            y[branch][k] = old
+    raise ValueError(f"gap_edge: 32*E - B stays {32 * energy - power}, not in {low}..{high}")
+
+
+def gap_edge_symbols(fmt):
+    """P2 samples of three equal paths with 32*E just below B, equal to it
+    and just above. A fault of E that raises it by one turns the first
+    symbol's verdict, and one that lowers it turns the others'."""
+    blank = frozenset(CONTINUAL[fmt.fft_size, fmt.pilot_pattern])
+    base = Stream(fmt, THREE_PATHS, seed=112).next_symbol()
+    base = (spread_pilots(base.y0, 37, 3), spread_pilots(base.y1, 37, 4))
+    below = gap_edge(base, blank, -32, -1, 5)
+    equal = gap_edge(below, blank, 0, 0, 6)
+    above = gap_edge(equal, blank, 1, 31, 7)
+    return below, equal, above
+
+
+GRID_FORMAT = FrameFormat(fft_size=0, pilot_pattern=1, l_data=2, closing=0, constellation=QPSK)
+
+
 def run_grid_test():
-    fmt = FrameFormat(fft_size=0, pilot_pattern=1, l_data=2, closing=0, constellation=QPSK)
+    fmt = GRID_FORMAT
     config = config_for(fmt)
     run = Run("grid_test", fmt, seed=111)
     run.capture()
     kmax, n_p2 = fmt.kmax, fmt.p2_count
 
-    # Symbols that check A and C must fail the gap test, which would
-    # otherwise decide their verdict.
-    def crafted(y0, y1, gap_test=False):
-        _, _, b = grid_sums(y0, y1, kmax, frozenset(CONTINUAL[0, fmt.pilot_pattern]))
-        if not gap_test and 4 * gap_energy(y0, y1, kmax) < b:
-            raise ValueError("grid_test: the gap test finds the grid in a crafted symbol")
-        run.send(symbol=dataclasses.replace(run.stream.next_symbol(), y0=y0, y1=y1))
+    # Each crafted symbol must give the intended result in each of the two
+    # tests, so that the test meant decides its verdict.
+    blank = frozenset(CONTINUAL[0, fmt.pilot_pattern])
+
+    def crafted(y, correlation, gap):
+        a, c, b = grid_sums(y[0], y[1], kmax, blank)
+        found = (4 * max(abs(a[0]) + abs(a[1]), abs(c[0]) + abs(c[1])) > b,
+                 32 * gap_energy(y[0], y[1], kmax) < b)
+        if found != (correlation, gap):
+            raise ValueError(f"grid_test: a crafted symbol gives {found} for A or C and "
+                             f"the gap test, not {(correlation, gap)}")
+        run.send(symbol=dataclasses.replace(run.stream.next_symbol(), y0=y[0], y1=y[1]))
+
+    def restart():
+        run.update(config_for(fmt, enable=0))
+        run.send()
+        run.update(config)
 
     # both branches weigh alike: the grid on branch 0 alone
     run.skip_to(n_p2 - 2)
     run.update(config)
     alone = spread_pilots(pilot_grid(kmax, 200), 90, 1)
     crossed = spread_pilots(pilot_grid(kmax, 200, lambda m: 1 if m % 4 < 2 else -1), 90, 2)
-    crafted(alone, crossed)
-    crafted(alone, crossed)
+    crafted((alone, crossed), True, False)
+    crafted((alone, crossed), True, False)
     run.send()
     run.capture()
-
-    # restart
-    run.update(config_for(fmt, enable=0))
-    run.send()
-    run.update(config)
+    restart()
 
     # the first pilot is not paired with the last of the symbol before
     run.skip_to(n_p2 - 2)
     run.send()
     strong = pilot_grid(kmax, 400)
-    crafted(strong, strong, gap_test=True)
+    crafted((strong, strong), True, True)
     # a lone pilot mid-band fills the impulse response evenly
     quiet = [(100, 0)] + [(0, 0)] * kmax
     quiet[300] = (100, 0)
-    crafted(quiet, quiet)
+    crafted((quiet, quiet), False, False)
     run.capture()
     run.until(1)
     run.symbols(2)
     run.capture()
+
+    # gap test at its threshold
+    # The first symbol of each pair finds the grid and the second decides
+    # the lock, so the symbol at 32*E = B locks only under a strict compare.
+    below, equal, above = gap_edge_symbols(fmt)
+    strong, quiet = (strong, strong), (quiet, quiet)
+    for first, second in ((below, quiet), (strong, equal), (strong, above)):
+        restart()
+        run.skip_to(n_p2 - 1)
+        crafted(first, first is strong, True)
+        crafted(second, False, False)
+        run.capture()
     return run
 
 
@@ -1102,7 +1168,7 @@ def echo_part(run, fmt, paths):
             if symbol.kind == "p2":
                 a, c, b = grid_sums(symbol.y0, symbol.y1, fmt.kmax, blank)
                 ratios.append((4 * max(abs(a[0]) + abs(a[1]), abs(c[0]) + abs(c[1])) / b,
-                               4 * gap_energy(symbol.y0, symbol.y1, fmt.kmax) / b))
+                               32 * gap_energy(symbol.y0, symbol.y1, fmt.kmax) / b))
 
             # sent from the symbol after the acquisition symbol of frame 1
             if frame == 2 or (frame == 1 and l > 0):
@@ -1122,12 +1188,13 @@ def echo_part(run, fmt, paths):
     # without noise or Doppler every P2 symbol gives the same sums
     correlation = max(ratio for ratio, _ in ratios)
     gap = max(ratio for _, ratio in ratios)
-    if paths == 3 and correlation > 1:
-        raise ValueError(f"{run.name}: A or C finds the grid, at {correlation:.3f} B")
+    if paths == 3 and (correlation > 1 or gap >= 1):
+        raise ValueError(f"{run.name}: A or C finds the grid, at {correlation:.3f} B, or the "
+                         f"gap test misses it, at {gap:.3f} B")
     print(f"{run.name}: {paths} paths, {fmt.kmax + 1} carriers, PP{fmt.pilot_pattern + 1}, "
           f"locked at l = {n_p2}, acquired at the next l = 0, every cell after it sent and "
           f"every data decision right. P2 symbols: 4 * max(|Ar| + |Ai|, |Cr| + |Ci|) = "
-          f"{correlation:.3f} B, 4E = {gap:.3f} B")
+          f"{correlation:.3f} B, 32E = {gap:.3f} B")
     run.capture()
 
 

@@ -366,8 +366,9 @@ def test_grid_of_three_equal_paths():
                     f"no grid at l {symbol.l}, seed {seed}"
 
 
-GAP_FAULTS = ("round down at the half", "turns modulo 2", "5 * (1 + j)",
-              "last output left out", "phase 8k + 6", "phase 8k + 8", "output at m = 7")
+GAP_FAULTS = ("round down at the half", "round up below the half", "turns modulo 2",
+              "5 * (1 + j)", "last output left out", "phase 8k + 6", "phase 8k + 8",
+              "output at m = 7")
 
 
 def decimated_gap_energy(y, kmax, fault=None):
@@ -385,7 +386,7 @@ def decimated_gap_energy(y, kmax, fault=None):
                "output at m = 7": np.arange(7, count, 8)}.get(fault, np.arange(15, count, 8))
     if fault == "last output left out":
         outputs = outputs[:-1]
-    half = 63 if fault == "round down at the half" else 64
+    half = {"round down at the half": 63, "round up below the half": 65}.get(fault, 64)
     energy = 0
     for branch in y:
         z = signs * (branch[::3, 0] + 1j * branch[::3, 1])
@@ -432,6 +433,28 @@ def test_gap_energy_fault_is_seen(fft_size, fault):
     seen = [gap_energy(*as_samples(y), kmax) != decimated_gap_energy(y, kmax, fault)
             for y in gap_draws(kmax, 7 + fft_size)]
     assert any(seen), f"{fault} gives the model's E"
+
+
+@pytest.fixture(scope="module")
+def gap_edge_symbols():
+    return gen_cases.gap_edge_symbols(gen_cases.GRID_FORMAT)
+
+
+@pytest.mark.parametrize("fault", GAP_FAULTS + ("32 * E = B a grid",))
+def test_grid_test_sees_gap_fault(gap_edge_symbols, fault):
+    # a fault must turn the gap test's verdict on a symbol of run grid_test
+    fmt = gen_cases.GRID_FORMAT
+    blank = frozenset(CONTINUAL[fmt.fft_size, fmt.pilot_pattern])
+    turned = []
+    for y in gap_edge_symbols:
+        _, _, b = grid_sums(y[0], y[1], fmt.kmax, blank)
+        energy = gap_energy(y[0], y[1], fmt.kmax)
+        if fault == "32 * E = B a grid":
+            faulty = 32 * energy <= b
+        else:
+            faulty = 32 * decimated_gap_energy(np.array(y), fmt.kmax, fault) < b
+        turned.append(faulty != (32 * energy < b))
+    assert any(turned), f"{fault} leaves every verdict of the symbols at the threshold"
 
 
 # ---------------------------------------------------------------------------
