@@ -9,8 +9,8 @@ import sys
 
 import numpy as np
 
-from che_model import (CONTINUAL, GAP_TAPS, KMAX, QPSK, W_SEQUENCE, gap_energy, grid_sums,
-                       grid_verdict)
+from che_model import (CONTINUAL, GAP_STEP, GAP_TAPS, KMAX, QPSK, W_SEQUENCE, gap_energy,
+                       grid_sums, grid_verdict)
 from channel import AMPLITUDE, FFT_POINTS, ChannelSettings, FrameFormat, Stream
 
 CHANNEL = ChannelSettings(delays=(0.10, 0.125, 0.16), powers_db=(0.0, -3.0, -8.0),
@@ -35,18 +35,18 @@ def correlation_ratio(sums, alone=False):
 
 def ratios(symbol, fft_size, pattern):
     """Figures above 1 for a grid: the verdict's, A or C, the gap test
-    B/(4E), A or C with the continual pilots kept, and A alone left out and
-    kept. Also E/B."""
+    B/(32E), A or C with the continual pilots kept, and A alone left out and
+    kept. Also 32E/B."""
     kmax = KMAX[fft_size]
     blanked = grid_sums(symbol.y0, symbol.y1, kmax, frozenset(CONTINUAL[fft_size, pattern]))
     kept = grid_sums(symbol.y0, symbol.y1, kmax)
     energy = gap_energy(symbol.y0, symbol.y1, kmax)
     b = blanked[2]
-    gap = b / (4 * energy) if energy else math.inf
+    gap = b / (32 * energy) if energy else math.inf
     correlation = correlation_ratio(blanked)
     figures = [max(correlation, gap), correlation, gap, correlation_ratio(kept),
                correlation_ratio(blanked, True), correlation_ratio(kept, True)]
-    return figures, energy / b
+    return figures, 32 * energy / b
 
 
 # ---------------------------------------------------------------------------
@@ -86,7 +86,7 @@ def print_rates(sizes, jobs):
     print("False grids on data symbols of the model tests' channel, and the smallest figure "
           "on P2 symbols (a grid above 1)")
     print(f"{'size':6s}{'pattern':9s}{'data':>6s}" + "".join(f"{r:>11s}" for r in RULES)
-          + f"{'E/B':>8s}{'P2':>6s}" + "".join(f"{r:>11s}" for r in RULES))
+          + f"{'32E/B':>8s}{'P2':>6s}" + "".join(f"{r:>11s}" for r in RULES))
     cases = [(fft_size, pattern, DATA_SYMBOLS[fft_size]) for fft_size in sizes
              for pattern in sorted(p for size, p in CONTINUAL if size == fft_size
                                    and CONTINUAL[size, p])]
@@ -164,10 +164,10 @@ def vector_sums(re, im, fft_size, pattern):
     quarter = m // 2 % 4
     vr, vi = (np.select([quarter == 0, quarter == 1, quarter == 2], [vr, vi, -vr], -vi),
               np.select([quarter == 0, quarter == 1, quarter == 2], [vi, -vr, -vi], vr))
-    first = len(GAP_TAPS) - 1
-    count = re.shape[-1] - first
-    ur = sum(t * vr[..., first - i:first - i + count] for i, t in enumerate(GAP_TAPS))
-    ui = sum(t * vi[..., first - i:first - i + count] for i, t in enumerate(GAP_TAPS))
+    # every eighth output from m = 15, which fits 20 bits
+    outputs = np.arange(len(GAP_TAPS), re.shape[-1], GAP_STEP)
+    ur = sum(t * vr[..., outputs - i] for i, t in enumerate(GAP_TAPS))
+    ui = sum(t * vi[..., outputs - i] for i, t in enumerate(GAP_TAPS))
     energy = (((ur + 64) >> 7) ** 2 + ((ui + 64) >> 7) ** 2).sum(axis=(1, 2))
     return top, b, energy
 
@@ -208,8 +208,8 @@ def channel_sets(fft_size, rng, count):
 
 def print_margins(sizes, count):
     print("P2 symbols without noise, every path between 0 and Tu/4")
-    print(f"{'size':6s}{'channels':22s}{'count':>7s}{'pattern':>9s}{'4E/B':>8s}"
-          f"{'B/(4E)':>10s}{'A or C':>9s}{'rule':>9s}  worst delays (Tu)")
+    print(f"{'size':6s}{'channels':22s}{'count':>7s}{'pattern':>9s}{'32E/B':>8s}"
+          f"{'B/(32E)':>10s}{'A or C':>9s}{'rule':>9s}  worst delays (Tu)")
     for fft_size in sizes:
         rng = np.random.default_rng(2000 + fft_size)
         for name, delays, powers in channel_sets(fft_size, rng, count):
@@ -219,7 +219,7 @@ def print_margins(sizes, count):
                                   and CONTINUAL[size, p]):
                 top, b, energy = vector_sums(re, im, fft_size, pattern)
                 model_check(re, im, fft_size, pattern, top, b, energy)
-                gap = 4 * energy / b
+                gap = 32 * energy / b
                 rule = np.maximum(4 * top / b, 1 / np.maximum(gap, 1e-12))
                 row = (gap.max(), pattern, (4 * top / b).min(), rule.min(),
                        delays[np.argmax(gap)][powers[np.argmax(gap)] > 0])
@@ -253,7 +253,7 @@ def print_noise(sizes, count):
                                gain=0.4 * math.sqrt(3), snr_db=ratio_db - pilot_db)
             top, b, energy = vector_sums(re, im, fft_size, 0)
             model_check(re, im, fft_size, 0, top, b, energy)
-            shares.append(np.mean(4 * energy < b))
+            shares.append(np.mean(32 * energy < b))
         print(f"{SIZE_NAMES[fft_size]:6s}{'PP1':>4s}{count:7d}"
               + "".join(f"{s:7.3f}" for s in shares))
 
