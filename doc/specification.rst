@@ -522,16 +522,16 @@ P2                                  sqrt(31)/5  143    115    25, 56, 115
 5.5 Frame search
 ----------------
 
-The stream carries no frame position, so the block finds it. Every
-complete symbol (one that ends at carrier ``Kmax`` without a stream error)
-is tested for the P2 pilot grid over both branches by two tests. The first
-takes the correlations ``A`` and ``C`` of pilots 3 and 6 carriers apart
-against the power ``B``. The second takes the power ``E`` that the P2
-positions carry at delays between ``Tu/4`` and ``Tu/3``. The P2 pilots
-sample the channel every 3 carriers, so their impulse response repeats
-every ``Tu/3``. A channel whose paths all lie within ``Tu/4`` leaves the
-last quarter of that period empty, while the samples of a data symbol
-spread evenly over it.
+The stream carries no frame position, so the block finds it. Every complete
+symbol (one that ends at carrier ``Kmax`` without a stream error) is tested
+for the P2 pilot grid over both branches by two tests. The first takes the
+correlations ``A`` and ``C`` of pilots 3 and 6 carriers apart against the
+power ``B``. The second takes the power ``E`` that the P2 positions carry
+at delays between ``Tu/4`` and ``Tu/3``, sampled at every eighth filter
+output. The P2 pilots sample the channel every 3 carriers, so their impulse
+response repeats every ``Tu/3``. A channel whose paths all lie within
+``Tu/4`` leaves the last quarter of that period empty, while the samples of
+a data symbol spread evenly over it.
 
 The samples of the carriers in the continual-pilot table of the
 configured FFT size and pattern (section 5.3) count as 0 in ``A``, ``C``
@@ -546,9 +546,9 @@ With ``M = Kmax/3``::
     z_m  = (1 - 2*w_3m) * Y_b[3m]
     v_m  = 7 * z_m * (-j)**(m/2)                   for even m
     v_m  = 5 * (1 - j) * z_m * (-j)**((m-1)/2)     for odd m
-    u_m  = sum_{i=0}^{14} t_i * v_{m-i}            for m = 14 to M
-    E    = sum_b sum_{m=14}^{M} (rnd(u_mr, 7)**2 + rnd(u_mi, 7)**2)
-    grid = 4 * max(|Ar| + |Ai|, |Cr| + |Ci|) > B  or  4 * E < B
+    u_m  = sum_{i=0}^{14} t_i * v_{m-i}            for m = 8k + 7, 15 <= m <= M
+    E    = sum_b sum_{k=1}^{(M-7)/8} (rnd(u_mr, 7)**2 + rnd(u_mi, 7)**2)
+    grid = 4 * max(|Ar| + |Ai|, |Cr| + |Ci|) > B  or  32 * E < B
 
 where ``s3_m = (1 - 2*w_3m) * (1 - 2*w_3m+3)``,
 ``s6_m = (1 - 2*w_3m) * (1 - 2*w_3m+6)`` and ``t_i = min(i + 1, 15 - i)``,
@@ -558,13 +558,21 @@ takes ``(r, i)`` to ``(i, -r)`` and ``5 * (1 - j) * z`` is
 ``(5*(zr + zi), 5*(zi - zr))``. ``v_m`` is ``z_m`` turned by ``-pi*m/4``
 and scaled by 7 (``5 * (1 - j)`` is 7.07 at ``-pi/4``). The triangle
 filter then passes the delays between ``Tu/4`` and ``Tu/3`` and has double
-zeros at both ends of that range. The frame-level bit ``pn_l`` is common
-to a symbol's pilots and cancels in the products and in ``E``. ``C``
-leaves out the pair that ends at carrier ``Kmax``, whose product would
-come after the verdict. A symbol that ends early has no verdict.
+zeros at both ends of that range. ``E`` takes the outputs at
+``m = 8k + 7`` from ``m = 15`` to the last one at or below ``M`` (279 in 1K
+and 567 in 2K), 34 or 70 per branch, with ``(M-7)/8`` rounded down. The
+output at ``m = 7`` would span only eight pilots and is left out. The
+frame-level bit ``pn_l`` is common to a symbol's pilots and cancels in the
+products and in ``E``. ``C`` leaves out the pair that ends at carrier
+``Kmax``, whose product would come after the verdict. A symbol that ends
+early has no verdict.
 
-No value overflows: ``z`` takes 11 bits, ``v`` 14, ``u`` 20,
-``rnd(u, 7)`` 13 and ``E`` 34 bits, against 30 bits of ``B``.
+The taps ``t_i`` are two runs of eight ones convolved, so each ``u_m``
+at ``m = 8k + 7`` is the second difference, over steps of eight pilots,
+of ``v`` summed twice. The two sums of each branch and part may wrap at
+20 bits, because the differences then still give ``u_m`` exactly. No
+value overflows: ``z`` takes 11 bits, ``v`` 14, ``u`` 20,
+``rnd(u, 7)`` 13 and ``E`` 31 bits, against 30 bits of ``B``.
 
 A path at delay ``tau`` turns its share of ``A`` by ``6*pi*tau/Tu`` and its
 share of ``C`` by twice that, so one correlation alone can vanish: two
@@ -585,7 +593,7 @@ Symbol and channel             Margin without noise            Grid kept while
 P2, one path                   ``4 * |A|`` about ``4 * B``     ``S/N0 > (M+1)/(3M-1)``, about -4.8 dB
 P2, two paths, worst delays    ``4 * |A|`` or ``4 * |C|``      ``S/N0 > (M+1)/(M-1)``, about 0 dB
                                about ``2 * B``
-P2, paths within ``Tu/4``,     ``B`` at least 7.15 * ``4*E``   ``S/N0 > 3.16 / (1 - 4*E0/B0)``,
+P2, paths within ``Tu/4``,     ``B`` at least 7.08 * ``32*E``  ``S/N0 > 3.16 / (1 - 32*E0/B0)``,
 gap test alone                 (8.5 dB)                        5.1 dB to 5.7 dB
 =============================  ==============================  ====================================
 
@@ -595,37 +603,37 @@ equal power at 0, ``Tu/9`` and ``2Tu/9``, which leave
 finds the grid of such a channel. Its margin was measured by
 ``model/grid_rates.py`` on P2 symbols without noise, over each size's
 patterns. A single path swept over every
-sample from 0 to ``Tu/4`` gives the largest ``E``, with ``4*E`` at most
-0.138 ``B`` in 1K and 0.140 ``B`` in 2K, at 0.23 and 0.02 ``Tu``. Three
+sample from 0 to ``Tu/4`` gives the largest ``E``, with ``32*E`` at most
+0.138 ``B`` in 1K and 0.141 ``B`` in 2K, at 0.02 and 0.23 ``Tu``. Three
 equal paths at 0, ``Tu/9`` and ``2Tu/9``, each moved by up to 0.005 ``Tu``
-and the second and third up to 0.5 dB down, give at most 0.044 ``B``
+and the second and third up to 0.5 dB down, give at most 0.043 ``B``
 (3,000 channels of each size). Channels of 2 to 6 paths with delays
 uniform from 0 to ``Tu/4``, powers uniform from 0 to -15 dB and random
-phases give at most 0.138 ``B`` (3,000 of each size). White noise of
-power ``N0`` adds about ``1.04 * N0`` to ``E`` (the squared taps sum to
-344, and ``|v|**2`` is 49 or 50 times ``|z|**2``) and ``N0`` to ``B`` for
-each P2 position and branch. With ``E0`` and ``B0`` those of the symbol
-without noise, the gap test alone then holds on average while
-``S/N0 > 3.16 / (1 - 4*E0/B0)``, which is 5.1 dB for three equal paths
-and 5.7 dB at the largest ``E0`` above. On three equal paths at 0,
-``Tu/9`` and ``2Tu/9`` it showed the grid in every one of 1,000 P2
-symbols of each size from 7.0 dB on, and in half of them at about 5.1
-dB. With one or two paths, ``A`` or ``C`` keeps the grid at a far lower
-``S/N0`` (the rows above).
+phases give at most 0.139 ``B`` (3,000 of each size). White noise of
+power ``N0`` adds about ``0.13 * N0`` to ``E`` (the squared taps sum to
+344, ``|v|**2`` is 49 or 50 times ``|z|**2``, and one output in eight is
+summed) and ``N0`` to ``B`` for each P2 position and branch. With ``E0``
+and ``B0`` those of the symbol without noise, the gap test alone then
+holds on average while ``S/N0 > 3.16 / (1 - 32*E0/B0)``, which is 5.1 dB
+for three equal paths and 5.7 dB at the largest ``E0`` above. On three
+equal paths at 0, ``Tu/9`` and ``2Tu/9`` it showed the grid in every one
+of 1,000 P2 symbols of each size from 7.5 dB on, and in half of them at
+about 5.0 dB in 1K and 5.2 dB in 2K. With one or two paths, ``A`` or ``C``
+keeps the grid at a far lower ``S/N0`` (the rows above).
 
 On a data symbol no two scattered pilots lie 3 or 6 carriers apart,
 because ``Dx*Dy`` is 12 or more, and the continual pilots are left out, so
 ``A`` and ``C`` are sums of about ``2M`` products of independent cells
 with zero mean, and ``4 * max(|Ar| + |Ai|, |Cr| + |Ci|)`` is about a
 quarter of ``B``. The cells spread evenly over the impulse response, and
-``E`` is about ``B``. The tails depend on the channel. On the three-path
-channel of the model tests at 30 dB SNR (paths at 0.10, 0.125 and 0.16
-``Tu`` with 0, -3 and -8 dB), 3 of 15,000 1K data symbols (3,000 of each
-pattern) and none of 9,000 2K data symbols (1,500 of each pattern) showed
-a false grid, all of them by ``A`` or ``C``. The smallest ``E`` on these
-data symbols was 0.48 ``B`` in 1K and 0.68 ``B`` in 2K, so the gap test
-showed none (``model/grid_rates.py``). Each false grid drops a held lock
-(section 5.6).
+``32*E`` is about ``4*B``. The tails depend on the channel. On the
+three-path channel of the model tests at 30 dB SNR (paths at 0.10, 0.125
+and 0.16 ``Tu`` with 0, -3 and -8 dB), 3 of 15,000 1K data symbols (3,000
+of each pattern) and none of 9,000 2K data symbols (1,500 of each pattern)
+showed a false grid, all of them by ``A`` or ``C``. The smallest ``32*E``
+on these data symbols was 1.77 ``B`` in 1K and 2.65 ``B`` in 2K, so the
+gap test showed none (``model/grid_rates.py``). Each false grid drops a
+held lock (section 5.6).
 A frame-closing symbol whose pilots lie every 3 or 6 carriers (``Dx`` of 3
 or 6) can show the grid.
 
