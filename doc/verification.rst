@@ -206,11 +206,14 @@ stream_errors     Every error of specification section 6.1 while searching,     
                   symbol followed after 0, 3 and 4 idle cycles while
                   searching, a dropped start after 2 and 3, an acquisition
                   symbol followed after 1
-grid_test         Grid test on made-up pilot-only symbols: the grid sum A on    11        1,136     21,036    0.2 s
+grid_test         Grid test on made-up pilot-only symbols: the grid sum A on    20        1,136     38,880    0.8 s
                   branch 0 alone with branch 1 as strong without it, whose C
                   cancels that of branch 0, and a symbol with carriers 0
                   and 300 alone after a strong last pilot, each deciding
-                  the lock while the gap test misses it
+                  the lock while the gap test misses it. Then three P2
+                  symbols of three equal paths with ``32*E`` just below
+                  ``B``, equal to it and just above, which A and C miss,
+                  each deciding a search after a restart
 long_echo         2K, PP1, QPSK, two equal paths at 0 and a quarter of the      78        64,144    276,661   2.1 s
                   useful symbol time: lock, acquisition, and the P2 symbols
                   of that frame and the next. Then 2K with a closing symbol
@@ -257,12 +260,15 @@ hand one after another under a load average of about 6, 25.0 s for all
 twelve. ``echo_paths`` was timed on the RTL of commit 5d11352, whose
 verdict has no gap test and so misses its three-path part, with the
 simulator's error limit raised so that the whole stimulus played.
+``grid_test`` was timed with its present vectors on the RTL of commit
+68732da under a load average of about 14.
 
 Built the same way on copies of the RTL at 2 and 3 taps, with vectors
 written for those taps, the bench passed all twelve runs at both on commit
 76dc430, with a latency of 17 and 19 cycles and 2.000 cycles per pair in
-``workload``. The three-path part of ``echo_paths`` has not been run at 2
-or 3 taps.
+``workload``. The three-path part of ``echo_paths`` and the symbols of
+``grid_test`` at the gap test's threshold have not been run at 2 or 3
+taps.
 
 The errors after acquisition cut data symbols. Each cut falls just after
 a pilot, so every cell before it has both neighbours (specification
@@ -422,7 +428,7 @@ frame among the correlations. The second part takes a stream of its own
 through three paths of amplitude 0.4 (51 sample LSB) at 0, ``Tu/9`` and
 ``2Tu/9``, 0, 114 and 228 samples in 1K and 0, 228 and 455 in 2K. Its P2
 symbols give ``4 * max(|Ar| + |Ai|, |Cr| + |Ci|)`` of 0.085 ``B`` in 1K and
-0.039 ``B`` in 2K, and ``4*E`` of 0.021 and 0.019 ``B``, so only the gap
+0.039 ``B`` in 2K, and ``32*E`` of 0.020 and 0.018 ``B``, so only the gap
 test finds the frame. The size change between the parts restarts the
 search. The generator stops with an error unless A and C alone miss the
 grid in every P2 symbol of the second part, and unless, in every part,
@@ -437,13 +443,53 @@ burst 156, and misses the first cell expected, that of carrier 1 in burst
 97. The other eleven runs pass on that RTL with the vectors of that
 commit.
 
-The crafted symbols of ``grid_test`` test ``A``, ``C`` and ``B``, so the
-generator stops with an error unless the gap test misses each of them but
-the strong one. The pilots of the two symbols that carry the grid on
-branch 0 alone are moved by 90 on both axes in random directions, which
-gives ``4*E`` of 1.07 ``B`` while ``4 * (|Ar| + |Ai|)`` stays at 1.44 ``B``.
+Each crafted symbol of ``grid_test`` is meant to give a set result in
+each of the two grid tests, and the generator stops with an error unless
+it does. The pilots of the two symbols that carry the grid on branch 0
+alone are moved by 90 on both axes in random directions, which gives
+``32*E`` of 1.09 ``B`` while ``4 * (|Ar| + |Ai|)`` stays at 1.44 ``B``.
 The quiet symbol holds a second lone pilot at carrier 300, which gives
-``4*E`` of 2.05 ``B``.
+``32*E`` of 1.55 ``B``. The strong symbol shows the grid in both tests.
+
+The last part of ``grid_test`` holds the gap test at its threshold. The
+generator takes a P2 symbol of the three equal paths of ``echo_paths``,
+moves its pilots by 37 on both axes in random directions, and then moves
+single pilots by one step until ``32*E - B`` lies in -32 to -1, then at 0
+and then in 1 to 31. The three symbols have ``E`` of 204,612 and ``B`` of
+about 6.5 million, and ``4 * max(|Ar| + |Ai|, |Cr| + |Ci|)`` of 0.15
+``B``. After a restart each is sent as the last P2 symbol of a search,
+the one below the threshold ahead of the quiet symbol and the other two
+after the strong one, and a ring read after each pair shows whether the
+block locked. An ``E`` one too high turns the verdict of the first, and
+an ``E`` one too low or a grid at ``32*E = B`` turns that of the second
+or third.
+
+Each of the following edits of a copy of the pilot sequencer of commit
+68732da was built at one tap and run by hand on all twelve runs, and made
+the runs named fail. The first seven pass ``grid_test`` with its earlier
+vectors, those of commit 7f3e0d7, which end before the threshold symbols,
+and fail it at a ring read that finds the block searching where the
+model has locked.
+
+==========================================  =====================  ==================================
+Edit of ``che_pilot_seq``                   Runs that fail         First miss
+==========================================  =====================  ==================================
+Compare ``32*E <= B``                       grid_test              ring read 6, after burst 17
+Rounding offset 63 in place of 64           grid_test              ring read 6, after burst 17
+Rounding offset 65                          grid_test              ring read 6, after burst 17
+No rounding offset, a plain shift           grid_test              ring read 6, after burst 17
+Outputs at ``m = 8k + 6`` from 14           grid_test              ring read 6, after burst 17
+Continual pilots as 0 in ``E``              grid_test              ring read 5, after burst 14
+Output at ``m = 7`` summed                  grid_test, echo_paths  ring read 5, after burst 14, and
+                                                                   ring read 4, after burst 129
+``E`` of ``2**25`` or more compared         patterns               ring read 35, after burst 213
+==========================================  =====================  ==================================
+
+The edit that sums the output at ``m = 7`` takes the comb's delays as the
+previous symbol left them, so it differs from the partial output that the
+model test's fault sums. The last edit compares the low 25 bits of ``E``
+alone, and the data symbol of clipped samples in ``patterns`` then shows
+a false grid.
 
 ``pilot_map`` takes every pattern that the standard allows in 1K and then
 every one in 2K. For each pattern the generator counts the cells of every
@@ -545,9 +591,13 @@ Grid of two paths, 1K and 2K           a grid in every P2 symbol with equal     
 Grid of three equal paths, 1K and 2K   a grid in every P2 symbol with paths at  pass
                                        0, Tu/9 and 2Tu/9, where A and C miss
                                        it
-Gap energy against a convolution       ``E`` of random samples equal to a       pass
-                                       numpy convolution of its definition, 1K
-                                       and 2K
+Gap energy against a convolution       ``E`` of random and full-scale samples   pass
+                                       equal to a numpy convolution of its
+                                       definition, 1K and 2K, and eight faults
+                                       of the convolution seen
+Gap faults at the threshold            each fault of the convolution and        pass
+                                       ``32*E <= B`` turn a verdict of the
+                                       threshold symbols of ``grid_test``
 Symbol error rate, QPSK at 12 dB       0.0015 over 6,144 cells, bound 0.01      pass
 Symbol error rate, 16-QAM at 20 dB     0.0042 over 6,144 cells, bound 0.02      pass
 Symbol error rate, 64-QAM at 26 dB     0.0137 over 6,144 cells, bound 0.04      pass
@@ -598,9 +648,14 @@ between the paths A alone stays below ``B``, at 0.25, 0.52, 0.75 and 0.40
 ``B`` in 1K, and C gives the grid. Three equal paths leave both at
 0.07 ``B`` or less, and the gap test gives the grid. The convolution test
 builds ``E`` with numpy from the definition of specification section 5.5,
-and it fails with ``E`` rounded up at the half, with the quarter
-turns of ``-pi*m/4`` counted modulo 2, with ``5 * (1 + j)`` for
-``5 * (1 - j)``, or with the last pilot left out of the sum.
+on random samples and on full-scale pilots that turn against ``v_m``, whose
+outputs need all 20 bits. It fails with the rounding offset 63 or 65 in
+place of 64, with the quarter turns of ``-pi*m/4`` counted modulo 2, with
+``5 * (1 + j)`` for ``5 * (1 - j)``, with the last output left out, with
+the outputs at ``m = 8k + 6`` or ``8k + 8``, or with the partial output at
+``m = 7`` summed. Each of these faults, and the compare ``32*E <= B``,
+also turns the verdict of one of the three symbols of ``grid_test`` at the
+gap test's threshold (section 3).
 
 ``model/grid_rates.py`` has three parts. The first measures the
 false-grid rate of the model's grid verdict on data symbols and the
@@ -611,31 +666,31 @@ Tu with 0, -3 and -8 dB, a Doppler shift of 0.01 of the carrier spacing,
 closing symbol, from a fixed seed for each size and pattern. It counts
 3,000 data symbols of each allowed pattern in 1K and 1,500 in 2K. A figure
 above 1 is a grid. That of the verdict is the larger of
-``4 * max(|Ar| + |Ai|, |Cr| + |Ci|) / B`` and ``B / (4*E)``. Besides the
+``4 * max(|Ar| + |Ai|, |Cr| + |Ci|) / B`` and ``B / (32*E)``. Besides the
 verdict it counts each of its two tests alone, the correlation test with
 the continual pilots kept in the sums, and the test on A alone,
 ``4 * (|Ar| + |Ai|) > B``, with the continual pilots left out and kept. It
-also gives the smallest ``E/B`` of the data symbols. The following table
+also gives the smallest ``32*E/B`` of the data symbols. The following table
 gives its output.
 
-=========  =======  ========  ==================================  =======  ====================
-FFT size   Pattern  Data      False grids: verdict, A or C, gap,  Least    Smallest P2 figure:
-                    symbols   CP kept, A alone, A alone CP kept   ``E/B``  verdict, A or C, gap
-=========  =======  ========  ==================================  =======  ====================
-1K         PP1      3,000     2, 2, 0, 3, 2, 1                    0.477    76.9, 4.668, 76.9
-1K         PP2      3,000     1, 1, 0, 3, 1, 0                    0.574    69.3, 4.658, 69.3
-1K         PP3      3,000     0, 0, 0, 1, 0, 0                    0.682    92.2, 4.890, 92.2
-1K         PP4      3,000     0, 0, 0, 0, 0, 0                    0.572    60.2, 4.623, 60.2
-1K         PP5      3,000     0, 0, 0, 0, 0, 0                    0.607    46.3, 4.757, 46.3
-1K         all      15,000    3, 3, 0, 7, 3, 1                    0.477    46.3, 4.623, 46.3
-2K         PP1      1,500     0, 0, 0, 0, 0, 0                    0.675    72.5, 4.825, 72.5
-2K         PP2      1,500     0, 0, 0, 0, 0, 0                    1.070    126.6, 4.981, 126.6
-2K         PP3      1,500     0, 0, 0, 0, 0, 0                    0.711    106.0, 4.965, 106.0
-2K         PP4      1,500     0, 0, 0, 0, 0, 0                    0.695    83.5, 4.968, 83.5
-2K         PP5      1,500     0, 0, 0, 0, 0, 0                    0.734    60.4, 4.737, 60.4
-2K         PP7      1,500     0, 0, 0, 0, 0, 0                    0.734    82.6, 5.045, 82.6
-2K         all      9,000     0, 0, 0, 0, 0, 0                    0.675    60.4, 4.737, 60.4
-=========  =======  ========  ==================================  =======  ====================
+=========  =======  ========  ==================================  =========  ====================
+FFT size   Pattern  Data      False grids: verdict, A or C, gap,  Least      Smallest P2 figure:
+                    symbols   CP kept, A alone, A alone CP kept   ``32E/B``  verdict, A or C, gap
+=========  =======  ========  ==================================  =========  ====================
+1K         PP1      3,000     2, 2, 0, 3, 2, 1                    1.771      77.4, 4.668, 77.4
+1K         PP2      3,000     1, 1, 0, 3, 1, 0                    2.371      67.0, 4.658, 67.0
+1K         PP3      3,000     0, 0, 0, 1, 0, 0                    2.722      87.4, 4.890, 87.4
+1K         PP4      3,000     0, 0, 0, 0, 0, 0                    2.140      59.8, 4.623, 59.8
+1K         PP5      3,000     0, 0, 0, 0, 0, 0                    2.180      49.0, 4.757, 49.0
+1K         all      15,000    3, 3, 0, 7, 3, 1                    1.771      49.0, 4.623, 49.0
+2K         PP1      1,500     0, 0, 0, 0, 0, 0                    2.649      76.1, 4.825, 76.1
+2K         PP2      1,500     0, 0, 0, 0, 0, 0                    4.303      129.7, 4.981, 129.7
+2K         PP3      1,500     0, 0, 0, 0, 0, 0                    3.179      116.2, 4.965, 116.2
+2K         PP4      1,500     0, 0, 0, 0, 0, 0                    2.965      92.5, 4.968, 92.5
+2K         PP5      1,500     0, 0, 0, 0, 0, 0                    2.667      62.7, 4.737, 62.7
+2K         PP7      1,500     0, 0, 0, 0, 0, 0                    3.122      91.0, 5.045, 91.0
+2K         all      9,000     0, 0, 0, 0, 0, 0                    2.649      62.7, 4.737, 62.7
+=========  =======  ========  ==================================  =========  ====================
 
 Every P2 symbol of this part is a grid symbol under each test, 2,400 in
 1K and 720 in 2K. The gap test adds no false grid, and every false grid of
@@ -653,26 +708,26 @@ samples as ``model/channel.py`` does. It builds the pilot samples of many
 channels at once and computes ``A``, ``C``, ``B`` and ``E`` with numpy, and
 it stops with an error unless these equal the model's own sums for the
 first 50 channels of every set and pattern. The following table gives the
-largest ``4*E/B`` over every allowed pattern of the size, the pattern and
+largest ``32*E/B`` over every allowed pattern of the size, the pattern and
 the delays where it falls, and the smallest figures of the correlation
 test and of the verdict.
 
-=========  ==============================  ========  =======  ========  ========  =======  ===================
-FFT size   Channels                        Number    Pattern  ``4E/B``  ``B/4E``  A or C   Verdict, worst
-                                                                                           delays (Tu)
-=========  ==============================  ========  =======  ========  ========  =======  ===================
-1K         one path, every sample from 0   257       PP3      0.1383    8.6 dB    3.731    7.23, 0.231
+=========  ==============================  ========  =======  =========  =========  =======  ===================
+FFT size   Channels                        Number    Pattern  ``32E/B``  ``B/32E``  A or C   Verdict, worst
+                                                                                             delays (Tu)
+=========  ==============================  ========  =======  =========  =========  =======  ===================
+1K         one path, every sample from 0   257       PP3      0.1384     8.6 dB     3.731    7.23, 0.019
            to ``Tu/4``
-1K         three equal at 0, Tu/9, 2Tu/9   3,000     PP3      0.0442    13.5 dB   0.050    22.6, 0.004 0.107
-           moved by up to 0.005 Tu, two                                                    0.227
+1K         three equal at 0, Tu/9, 2Tu/9   3,000     PP3      0.0428     13.7 dB    0.050    23.4, 0.004 0.107
+           moved by up to 0.005 Tu, two                                                      0.227
            up to 0.5 dB down
-1K         2 to 6 paths, delays uniform    3,000     PP3      0.1322    8.8 dB    0.218    7.56, 0.016 0.230
+1K         2 to 6 paths, delays uniform    3,000     PP3      0.1332     8.8 dB     0.218    7.51, 0.017 0.058
            in 0 to Tu/4, 0 to -15 dB
-2K         one path                        513       PP2      0.1398    8.5 dB    3.816    7.15, 0.019
-2K         three equal, moved              3,000     PP2      0.0422    13.7 dB   0.018    23.7, 0.004 0.107
-                                                                                           0.227
-2K         2 to 6 paths                    3,000     PP2      0.1383    8.6 dB    1.048    7.23, 0.017 0.017
-=========  ==============================  ========  =======  ========  ========  =======  ===================
+2K         one path                        513       PP5      0.1412     8.5 dB     3.809    7.08, 0.232
+2K         three equal, moved              3,000     PP2      0.0412     13.8 dB    0.018    24.3, 0.004 0.107
+                                                                                             0.227
+2K         2 to 6 paths                    3,000     PP2      0.1388     8.6 dB     1.048    7.21, 0.017 0.017
+=========  ==============================  ========  =======  =========  =========  =======  ===================
 
 The third part takes the three equal paths of ``echo_paths`` (amplitude
 0.4 at 0, ``Tu/9`` and ``2Tu/9``, random phases) with white noise, 1,000
@@ -680,15 +735,15 @@ P2 symbols at each ``S/N0`` from 2 to 10 dB in steps of 0.5 dB, and
 counts the symbols in which the gap test alone shows the grid. The
 following table gives the share at some of the steps.
 
-=========  ======  ======  ======  ======  ======  ======  ======  ======
-FFT size   4.0 dB  4.5 dB  5.0 dB  5.5 dB  6.0 dB  6.5 dB  7.0 dB  10 dB
-=========  ======  ======  ======  ======  ======  ======  ======  ======
-1K         0.065   0.194   0.457   0.709   0.912   0.984   1.000   1.000
-2K         0.016   0.091   0.380   0.726   0.963   0.999   1.000   1.000
-=========  ======  ======  ======  ======  ======  ======  ======  ======
+=========  ======  ======  ======  ======  ======  ======  ======  ======  ======
+FFT size   4.0 dB  4.5 dB  5.0 dB  5.5 dB  6.0 dB  6.5 dB  7.0 dB  7.5 dB  10 dB
+=========  ======  ======  ======  ======  ======  ======  ======  ======  ======
+1K         0.082   0.216   0.465   0.707   0.902   0.977   0.999   1.000   1.000
+2K         0.014   0.086   0.344   0.702   0.947   0.999   1.000   1.000   1.000
+=========  ======  ======  ======  ======  ======  ======  ======  ======  ======
 
-These tables are the output of the script on commit d467280, which took
-211 s with ``--jobs 6``. It runs outside CI.
+These tables are the output of the script on commit 5adee4a, which took
+155 s with ``--jobs 6``. It runs outside CI.
 
 6 Not covered
 =============
@@ -718,16 +773,19 @@ The following are not exercised by the bench or the model tests.
   sequencer that leaves out wrong carriers elsewhere passes every run. The RTL takes
   these carriers from the same table as the pilot map, which the
   ``pilot_map`` checks in every allowed size and pattern.
-* The details of ``E`` (specification section 5.5). On copies of the
-  model no verdict of any run changes when the continual pilots count as
-  0 in ``E``, when its sum starts at ``m = 0``, when ``rnd`` is replaced by
-  a plain shift, or when ``4*E = B`` counts as a grid, so an RTL with one
-  of these faults passes every run. The model test checks the model's
-  ``E`` against its definition. The gap test alone decides the 72 P2
-  symbols of the three-path part of ``echo_paths``, and the correlation
-  test alone decides 13 symbols (5 in ``patterns``, 2 in ``resets``, 2 in
-  ``grid_test`` and 4 in ``pilot_map``). Every other verdict is the same
-  under either test.
+* The 20-bit width of the gap test's integrators (specification section
+  5.5). On a copy of the model whose integrators wrap at 19 bits no run
+  changes, so an RTL with 19-bit integrators passes every run. The model
+  test's full-scale symbol fails at 19 bits. Every other detail of ``E``
+  tried on copies of the model (the faults of the convolution test of
+  section 5, the compare ``32*E <= B``, a plain shift for ``rnd`` and the
+  continual pilots as 0 in ``E``) changes ``grid_test``, and the quarter
+  turns modulo 2 and ``5 * (1 + j)`` change ``echo_paths`` as well. The gap test alone
+  decides 73 verdicts, the 72 P2 symbols of the three-path part of
+  ``echo_paths`` and the symbol below the threshold in ``grid_test``. The
+  correlation test alone decides 13 (5 in ``patterns``, 2 in ``resets``,
+  2 in ``grid_test`` and 4 in ``pilot_map``). Every other verdict is the
+  same under either test.
 * Complete symbols followed after 5 to 39 idle cycles in the bench.
   ``stream_errors`` runs gaps of 0 to 4 cycles, around the edge of
   specification section 6.2, and only the model test sweeps 0 to 39.
