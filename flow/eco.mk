@@ -58,12 +58,13 @@ $(ECO_WORK)/inputs/patch.tcl: $(ECO_SYNTH)/che.v $(BASE_SYNTH) $(FINAL)/che.v $(
 eco-patch: $(ECO_WORK)/patch.tcl
 
 # The base's synthesized netlist with the same patch laid in, which the
-# revision's layout is made from; a diagnosis of the revision's equivalence
+# revision's layout is made from, and the revision's synthesized netlist in
+# sign-off
 $(ECO_ROOT)/patched/che.v: $(ECO_ROOT)/patched/inputs/che.v
-	$(PYTHON) $(PROJECT_ROOT)/flow/eco_netlist.py --base $(BASE_SYNTH) --patch $(ECO_WORK)/patch.tcl --output $@ \
+	$(PYTHON) $(PROJECT_ROOT)/flow/eco_netlist.py --base $(BASE_SYNTH) --layout $(FINAL)/che.v --patch $(ECO_WORK)/patch.tcl --output $@ \
 	  --lef $(ECO_CELL_LEFS)
 
-$(ECO_ROOT)/patched/inputs/che.v: $(ECO_WORK)/patch.tcl $(BASE_SYNTH) $(ECO_CELL_LEFS) \
+$(ECO_ROOT)/patched/inputs/che.v: $(ECO_WORK)/patch.tcl $(BASE_SYNTH) $(FINAL)/che.v $(ECO_CELL_LEFS) \
                                   $(addprefix $(PROJECT_ROOT)/flow/,eco_netlist.py eco_cones.py) FORCE
 	$(call inputs)
 
@@ -124,7 +125,7 @@ $(ECO_FINAL)/inputs/che: $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.def $
                          $(PROJECT_ROOT)/flow/pin_shapes.py FORCE
 	$(call inputs,KLAYOUT_PY)
 
-eco-layout: $(ECO_FINAL)/che.def $(ECO_FINAL)/che.gds $(ECO_FINAL)/che.v
+eco-layout: $(ECO_FINAL)/che.def $(ECO_FINAL)/che.gds $(ECO_FINAL)/che.v $(ECO_ROOT)/patched/che.v
 	cat $(ECO_REPORTS)/eco_cells.txt
 
 # Cells added and moved against the ECO's budget (specification, section 13)

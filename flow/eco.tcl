@@ -223,6 +223,77 @@ foreach inst $created {
 }
 
 # ----------------------------------------------------------------------------
+# Base nets on slow paths
+# ----------------------------------------------------------------------------
+# A patch pin on a base net adds its wire to the base's own paths, and no
+# repair can mend those, since every base cell is held. In run E37 one such
+# pin, 87 um from ici.decided_code_re[2], left a base path 0.13 ns short at
+# sign-off, and buffering in the routed rounds won back only 0.08 ns of it
+# (run E38). A base net on a slow path therefore feeds the patch through a
+# buffer of its own, placed on its driver. The estimate before routing reads
+# these paths over 0.5 ns better than the routed wires do, so the routed
+# rounds look again: with the estimate alone, the pin on
+# ici.decided_code_im[1] kept sign-off's setup slack to 0.065 ns (run E40).
+proc isolate_patch_loads {limit created_name touched_name} {
+  upvar $created_name created $touched_name touched
+  global block db
+  set own [dict create]
+  foreach inst $created {
+    if {![dict exists $::isolation_buffers $inst]} {
+      dict set own $inst 1
+    }
+  }
+  set added {}
+  foreach net [dict keys [track_fill_slow_nets $limit]] {
+    if {![dict exists $touched $net] || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || [dict exists $own [$driver getInst]] || [dict exists $::isolation_buffers [$driver getInst]]} {
+      continue
+    }
+    set patch_loads {}
+    set clocked 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [dict exists $own [$iterm getInst]]} {
+        lappend patch_loads $iterm
+      }
+      if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
+        set clocked 1
+      }
+    }
+    if {$clocked || ![llength $patch_loads]} {
+      continue
+    }
+    set index [incr ::isolated]
+    set buffer [odb::dbInst_create $block [$db findMaster sky130_fd_sc_hd__buf_2] "eco_isolate_$index"]
+    set feed [odb::dbNet_create $block "eco_isolated_$index"]
+    foreach iterm $patch_loads {
+      $iterm disconnect
+      $iterm connect $feed
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $feed
+    lassign [inst_center [$driver getInst]] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lappend created $buffer
+    lappend added $buffer
+    dict set ::isolation_buffers $buffer 1
+    dict set touched $feed 1
+    utl::info FLW 974 "[$net getName] feeds the patch through [$buffer getName]"
+  }
+  return $added
+}
+
+set ::isolated 0
+set ::isolation_buffers [dict create]
+estimate_parasitics -placement
+if {[llength [isolate_patch_loads 1.0 created touched]]} {
+  detailed_placement
+}
+
+# ----------------------------------------------------------------------------
 # Repair of the patch
 # ----------------------------------------------------------------------------
 # The revision's gates were sized for its own placement, not for the free
@@ -336,6 +407,8 @@ route_touched [dict keys $touched] $reports
 # the repair keeps only a 2% slew margin. On the flow's own rules nine patch
 # pins read 3% over the 0.5 ns limit at sign-off, and the 8% margin that
 # cleared them cost 21 buffers more.
+# The rounds may also buffer the touched nets, within the cell budget,
+# since sizing the patch alone left a base path 0.13 ns short (run E37).
 set routed_slew_margin 2
 for {set round 1} {$round <= 3} {incr round} {
   extract_parasitics -ext_model_file $::env(ECO_RCX_RULES)
@@ -347,6 +420,9 @@ for {set round 1} {$round <= 3} {incr round} {
   foreach inst $created {
     dict set sizes $inst [[$inst getMaster] getName]
   }
+  foreach inst [isolate_patch_loads 0.1 created touched] {
+    dict set sizes $inst ""
+  }
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $sizes $inst]} {
       $inst setPlacementStatus LOCKED
@@ -355,11 +431,7 @@ for {set round 1} {$round <= 3} {incr round} {
   hold_base [expr {$repair_buffers eq "" ? $created : [lmap inst $created {expr {$inst in $patch_cells ? [continue] : $inst}}]}] $touched
   set before [llength [$block getInsts]]
   repair_design -slew_margin $routed_slew_margin -cap_margin 0
-  if {$repair_buffers eq ""} {
-    repair_timing -setup -setup_margin 0.05 -skip_buffering -skip_gate_cloning -skip_pin_swap
-  } else {
-    repair_timing -setup -setup_margin 0.05 -skip_gate_cloning -skip_pin_swap
-  }
+  repair_timing -setup -setup_margin 0.05 -skip_gate_cloning -skip_pin_swap
   release_base
   utl::info FLW 972 "routed repair round $round added [expr {[llength [$block getInsts]] - $before}] cells"
 
@@ -377,6 +449,13 @@ for {set round 1} {$round <= 3} {incr round} {
           dict set changed [$iterm getNet] 1
         }
       }
+    }
+  }
+  # A repair that is taken back can still leave a net it tried without
+  # its detailed wires (GRT-1347), so such nets are routed again too.
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] > 1} {
+      dict set changed $net 1
     }
   }
   if {![dict size $changed]} {

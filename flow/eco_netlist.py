@@ -89,6 +89,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--base", required=True, help="base synthesized netlist")
     parser.add_argument("--patch", required=True, help="patch.tcl of eco_cones.py")
+    parser.add_argument("--layout", required=True, help="routed base netlist that the patch was made on")
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--output", required=True)
     args = parser.parse_args()
@@ -97,6 +98,47 @@ def main():
     netlist = Netlist(args.base, pins)
     cells, rewired = read_patch(args.patch)
     new_nets = set()
+    layout = []
+    statements = []
+    created = set()
+
+    def add_cell(name, master, wiring):
+        if name in netlist.cells:
+            raise SystemExit(f"new cell {name} exists in the base")
+        if master not in pins:
+            raise SystemExit(f"{master} has no LEF view")
+        for pin, net in wiring.items():
+            netlist.connect(name, master, pin, net, {}, pins, args.patch)
+        netlist.cells[name] = (master, wiring)
+        created.add(name)
+        body = ",\n".join(f"    .{pin}({verilog_name(net)})" for pin, net in wiring.items())
+        statements.append(f"  {master} {verilog_name(name)} (\n{body}\n  );")
+
+    # A base net of the patch that the layout's repair made (a buffer's or
+    # an inverter's output) is rebuilt here from its driver in the layout.
+    def layout_net(net):
+        if not layout:
+            layout.append(Netlist(args.layout, pins))
+        routed = layout[0]
+        if net not in routed.driver:
+            raise SystemExit(f"base net {net} has no driver in the layout")
+        inst, _ = routed.driver[net]
+        master, wiring = routed.cells[inst]
+        if SEQUENTIAL.match(master) or not master.startswith("sky130_fd_sc_hd__"):
+            raise SystemExit(f"base net {net} comes from {master} {inst}, which is not rebuilt")
+        copied = {}
+        for pin, source in wiring.items():
+            if pins[master].get(pin) == "OUTPUT":
+                if source != net and routed.loads.get(source):
+                    raise SystemExit(f"{inst} drives {source} besides {net}")
+                copied[pin] = source
+                new_nets.add(source)
+            else:
+                copied[pin] = source if source in netlist.nets else layout_net(source)
+        add_cell(inst, master, copied)
+        netlist.nets.update(copied.values())
+        print(f"layout net {net} rebuilt from {master} {inst}")
+        return net
 
     def resolve(ref):
         kind = ref[0]
@@ -114,6 +156,8 @@ def main():
             if net is None:
                 raise SystemExit(f"{ref[1]}/{ref[2]} has no net in the base netlist")
             return net
+        if kind == "net":
+            return ref[1] if ref[1] in netlist.nets else layout_net(ref[1])
         if kind == "port":
             if ref[1] not in netlist.nets:
                 raise SystemExit(f"port {ref[1]} is not in the base netlist")
@@ -121,22 +165,8 @@ def main():
         raise SystemExit(f"unknown reference {ref}")
 
     # new cells
-    statements = []
-    created = set()
     for name, master, register, connections in cells:
-        if name in netlist.cells:
-            raise SystemExit(f"new cell {name} exists in the base")
-        if master not in pins:
-            raise SystemExit(f"{master} has no LEF view")
-        wiring = {}
-        for pin, ref in connections:
-            net = resolve(ref)
-            wiring[pin] = net
-            netlist.connect(name, master, pin, net, {}, pins, args.patch)
-        netlist.cells[name] = (master, wiring)
-        created.add(name)
-        body = ",\n".join(f"    .{pin}({verilog_name(net)})" for pin, net in wiring.items())
-        statements.append(f"  {master} {verilog_name(name)} (\n{body}\n  );")
+        add_cell(name, master, {pin: resolve(ref) for pin, ref in connections})
 
     # rewired pins
     edits = {}
