@@ -13,7 +13,7 @@ PDK_ROOT ?= /opt/pdk
 export PDK_ROOT
 
 .DELETE_ON_ERROR:
-.PHONY: synth synth-taps eq-synth eq-layout
+.PHONY: synth synth-taps eq-synth eq-layout eq-netlists
 
 # ----------------------------------------------------------------------------
 # Inputs
@@ -140,8 +140,25 @@ $(EQ_DIR)/inputs/layout: $(LAYOUT_NETLIST) $(SYNTH_DIR)/che.v $(RTL_FILES) $(TOO
                          $(TOOLS_DIR)/strip_outputs.py $(TOOLS_DIR)/layout_ladder.py $(CELL_LIB) $(SRAM_LIB) FORCE
 	$(call inputs,ICI_TAPS GATESYN EQCHECK,prove,$(SYNTH_DIR)/stages)
 
+# A routed netlist against the synthesized one that it was made from. Both
+# lose scan_out; EQ_GOLDEN and EQ_CANDIDATE name them.
+EQ_GOLDEN    ?= $(SYNTH_DIR)/che.v
+EQ_CANDIDATE ?= $(LAYOUT_NETLIST)
+
+$(EQ_DIR)/netlists/passed: $(EQ_DIR)/inputs/netlists
+	rm -rf $(@D)
+	mkdir -p $(@D)/in
+	$(PYTHON) $(TOOLS_DIR)/strip_outputs.py --top che --port scan_out $(EQ_GOLDEN) $(@D)/in/golden.v
+	$(PYTHON) $(TOOLS_DIR)/strip_outputs.py --top che --port scan_out $(EQ_CANDIDATE) $(@D)/in/che.v
+	$(call prove,$(@D),$(TOOLS_DIR)/eqcheck_netlists.yaml)
+
+$(EQ_DIR)/inputs/netlists: $(EQ_GOLDEN) $(EQ_CANDIDATE) $(TOOLS_DIR)/eqcheck_netlists.yaml $(TOOLS_DIR)/strip_outputs.py \
+                           $(CELL_LIB) $(SRAM_LIB) FORCE
+	$(call inputs,EQCHECK,prove)
+
 eq-synth: $(EQ_DIR)/synth/passed
 eq-layout: $(EQ_DIR)/layout/passed
+eq-netlists: $(EQ_DIR)/netlists/passed
 
 # ----------------------------------------------------------------------------
 # ECO patch on the spare cells
