@@ -58,8 +58,7 @@ $(ECO_WORK)/inputs/patch.tcl: $(ECO_SYNTH)/che.v $(BASE_SYNTH) $(FINAL)/che.v $(
 eco-patch: $(ECO_WORK)/patch.tcl
 
 # The base's synthesized netlist with the same patch laid in, which the
-# revision's layout is made from, and the revision's synthesized netlist in
-# sign-off
+# revision's layout is made from; a diagnosis of the revision's equivalence
 $(ECO_ROOT)/patched/che.v: $(ECO_ROOT)/patched/inputs/che.v
 	$(PYTHON) $(PROJECT_ROOT)/flow/eco_netlist.py --base $(BASE_SYNTH) --layout $(FINAL)/che.v --patch $(ECO_WORK)/patch.tcl --output $@ \
 	  --lef $(ECO_CELL_LEFS)
@@ -125,7 +124,7 @@ $(ECO_FINAL)/inputs/che: $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.def $
                          $(PROJECT_ROOT)/flow/pin_shapes.py FORCE
 	$(call inputs,KLAYOUT_PY)
 
-eco-layout: $(ECO_FINAL)/che.def $(ECO_FINAL)/che.gds $(ECO_FINAL)/che.v $(ECO_ROOT)/patched/che.v
+eco-layout: $(ECO_FINAL)/che.def $(ECO_FINAL)/che.gds $(ECO_FINAL)/che.v
 	cat $(ECO_REPORTS)/eco_cells.txt
 
 # Cells added and moved against the ECO's budget (specification, section 13)
@@ -137,10 +136,14 @@ eco-cells: $(ECO_FINAL)/che.def
 # ----------------------------------------------------------------------------
 # Checks of the revision
 # ----------------------------------------------------------------------------
-# The inner make names the revision's synthesis as the rule above does, so
-# that it finds the netlist current
+# The revision's synthesis is proved equal to its RTL, and the routed
+# revision to that synthesis, register by register. A proof of the routed
+# netlist against the RTL straight away, with the synthesis stages of the
+# base and of the revision as hints, left 188 points undecided at 5,400 s
+# (run E45). The inner make names the revision's synthesis as the rule
+# above does, so that it finds the netlist current.
 eco-equivalence: $(ECO_FINAL)/che.v
-	$(ECO_SYNTH_MAKE) EQ_DIR=$(ECO_ROOT)/eq LAYOUT_NETLIST=$(ECO_FINAL)/che.v eq-synth eq-layout
+	$(ECO_SYNTH_MAKE) EQ_DIR=$(ECO_ROOT)/eq EQ_CANDIDATE=$(ECO_FINAL)/che.v eq-synth eq-netlists
 
 eco-scan-sim: $(ECO_FINAL)/che.v
 	$(MAKE) -C $(PROJECT_ROOT) DFT_DIR=$(ECO_ROOT)/dft SCAN_NETLIST=$(ECO_FINAL)/che.v scan-sim
