@@ -170,6 +170,19 @@ L4     che, df09b6a     route          +0.23   0.00    \-       \-        0     
 L4s    che, df09b6a     slack, drv     +0.561  0.00    +0.102   \-        \-     376,883   ``pilot_standard.rst``
 E33    che-eco on L4    ECO, routed    +0.105  \-      +0.484   \-        \-     380,016   ``pilot_standard.rst``
 R26    all, 6724102     sign-off       +0.499  0.00    +0.102   \-        0      376,883   ``pilot_standard.rst``
+L5     che, eb1ebbf     route          \-      \-      \-       \-        \-     432,942   ``grid_window.rst``
+L6     che, 68732da     route          \-      \-      \-       \-        0      398,961   ``grid_window.rst``
+L6s    che, 68732da     slack, drv     +0.213  0.00    +0.102   \-        \-     398,961   ``grid_window.rst``
+B3     RTL 68732da      bench          \-      \-      \-       \-        \-     \-        ``grid_window.rst``
+E36    che-eco on L6    ECO, routed    \-      \-      \-       \-        \-     400,324   ``eco_isolation.rst``
+E37    che-eco on L6    slack, drv     -0.127  -0.16   +0.102   \-        \-     400,324   ``eco_isolation.rst``
+E38    che-eco on L6    slack          -0.045  -0.04   +0.102   \-        \-     400,324   ``eco_isolation.rst``
+E39    che-eco on L6    ECO, routed    \-      \-      \-       \-        \-     400,324   ``eco_isolation.rst``
+E40    che-eco on L6    slack          +0.065  0.00    +0.102   \-        \-     400,324   ``eco_isolation.rst``
+E43    che-eco on L6    slack, drv     +0.182  0.00    +0.102   \-        \-     400,324   ``eco_isolation.rst``
+E44    che-eco on L6    slack, frozen  +0.182  0.00    +0.102   \-        \-     400,324   ``eco_isolation.rst``
+E45    che-eco          equivalence    \-      \-      \-       \-        \-     400,324   ``eco_isolation.rst``
+E46    che-eco on L6    equivalence    \-      \-      \-       \-        \-     400,324   ``eco_isolation.rst``
 =====  ===============  =============  ======  ======  =======  ========  =====  ========  ===========================
 
 Overflow at global route counts the gcell edges that run into the 20%
@@ -306,3 +319,11 @@ Runs L1 to L4 are trial layouts of release 1.5, and run L4s gives
 sign-off's ``slack``, ``electrical`` and ``clocks`` checks alone on L4.
 Run R26 is ``make signoff`` from a clean clone of commit 6724102; its row
 gives the worst setup and hold of both configurations (``che`` +0.561 ns).
+Run L5 is the trial layout of the gap test that summed every filter
+output, stopped in the routed repair, and its area that of its synthesis.
+Run L6 is the base of commit 68732da, and run L6s gives sign-off's
+``slack``, ``electrical`` and ``clocks`` checks alone on it. Rows E36 to
+E46 are the revision on the base of run L6. Its rows give sign-off's
+checks alone, as the stage column names them, and the area of the
+revision's synthesis. Runs E41 and E42 ran no sign-off check and are left
+out of the table (``eco_isolation.rst``).
