@@ -343,3 +343,53 @@ the faults of all readings.
      - low
      - Section 14.1 states that ``T`` stays 0 until a later update is applied at a symbol start (section 6.5)
      - Revision's bench run ``resets``, whose capture after the update that follows the last release, taken before a symbol start applies it, reads ``T`` as 0
+
+7 Review of the gap test
+========================
+
+The grid verdict of section 5.5 gained a gap test, so that no channel
+with all its paths within ``Tu/4`` cancels it, and the lock check of
+section 5.6 uses the same verdict. Sections 5.5 and 5.6 were read with
+the requirements by a reviewer with no part in the change, who recomputed
+its widths (``u`` reaches 278,256 at a full-scale input, so it needs 20
+bits, and ``E`` stays under ``2**31``), the identity of the integrators
+and combs with the taps ``t_i``, the outputs at ``m = 8k + 7`` up to 279
+and 567, and the margins without noise, and found them as stated. The
+faults are listed in the following table. F1, F3 and F4 come from the way
+the verdict is used, which the gap test did not change, and no change was
+made to the design for them in this release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 30 21
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - A held lock in 1K on the model tests' three-path channel at 30 dB: 3 of 15,000 data symbols show the grid by ``A`` or ``C``, and a flat Rayleigh channel gave 2 of 12,000 with PP1. At about 7,000 symbols a second that drops the lock about once a second, and each drop loses one or two frames. The gap test showed no false grid on these symbols.
+     - high
+     - None in this release, since the rate is that of the verdict before the gap test. A stricter verdict for data symbols alone (``2 * max(...) > B`` or ``64*E < B``) is the proposed change
+     - Open point of the README; ``model/grid_rates.py`` gives the rate
+   * - F2
+     - Three equal paths at 0, ``Tu/9`` and ``2Tu/9`` with PP1 in 1K at 7.0 dB: 236 of 100,000 P2 symbols miss the grid, so 3.7% of frames drop a held lock. Section 5.5 gave only the noise at which half the symbols keep the grid.
+     - medium
+     - Section 5.5 gives the rates of single misses (none in 100,000 from 8.0 dB in 1K, none in 50,000 at 7.5 dB in 2K)
+     - Not tested by a committed test; the rates come from the review's own runs of the model's channel generator
+   * - F3
+     - The last P2 symbol misses the grid after a run of earlier ones. The run ends there and the block locks one symbol early, taking the last data symbol, or a frame-closing symbol with ``Dx`` of 3 or 6, as the acquisition symbol.
+     - medium
+     - None in this release. A lock after a run of at least ``N_P2`` grid symbols is the proposed change
+     - Not tested; worked through the text
+   * - F4
+     - A symbol that is zero but for one sample of (1, 0) at carrier 300: ``B`` is 1 and ``E`` 0, so it shows the grid, and integer noise of 0.15 to 0.2 LSB a part shows it in over half the symbols. ``A`` and ``C`` have the same weakness.
+     - low
+     - None in this release. A floor on ``B`` for any grid is the proposed change
+     - Not tested
+   * - F5
+     - A lone sample of (0, 24) at carrier 48 gives ``E`` of 100 and (0, -24) gives 121, because ``rnd`` takes half-values up, while section 5.5 said that ``pn_l`` cancels in ``E``.
+     - low
+     - Section 5.5 states that ``pn_l`` cancels in ``|u_m|`` and that ``E`` is taken from ``z_m`` as defined
+     - Model test of ``E`` against the definition; wording

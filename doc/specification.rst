@@ -563,7 +563,10 @@ zeros at both ends of that range. ``E`` takes the outputs at
 and 567 in 2K), 34 or 70 per branch, with ``(M-7)/8`` rounded down. The
 output at ``m = 7`` would span only eight pilots and is left out. The
 frame-level bit ``pn_l`` is common to a symbol's pilots and cancels in the
-products and in ``E``. ``C`` leaves out the pair that ends at carrier
+products and in ``|u_m|``. It does not cancel exactly in ``E``, because
+``rnd`` takes half-values up (a lone sample of (0, 24) at carrier 48 of
+a 1K symbol gives ``E`` of 100, and (0, -24) gives 121), so ``E`` is taken
+from ``z_m`` as defined. ``C`` leaves out the pair that ends at carrier
 ``Kmax``, whose product would come after the verdict. A symbol that ends
 early has no verdict.
 
@@ -618,14 +621,19 @@ holds on average while ``S/N0 > 3.16 / (1 - 32*E0/B0)``, which is 5.1 dB
 for three equal paths and 5.7 dB at the largest ``E0`` above. On three
 equal paths at 0, ``Tu/9`` and ``2Tu/9`` it showed the grid in every one
 of 1,000 P2 symbols of each size from 7.5 dB on, and in half of them at
-about 5.0 dB in 1K and 5.2 dB in 2K. With one or two paths, ``A`` or ``C``
-keeps the grid at a far lower ``S/N0`` (the rows above).
+about 5.0 dB in 1K and 5.2 dB in 2K. A held lock needs every P2 symbol,
+so the rate at which a single P2 symbol misses counts (section 5.6). On
+the same channel with PP1 in 1K, 236 of 100,000 P2 symbols missed at
+7.0 dB, 10 at 7.5 dB and none from 8.0 dB, and in 2K 4 of 50,000 at
+7.0 dB and none at 7.5 dB (design review, section 7). With one or two
+paths, ``A`` or ``C`` keeps the grid at a far lower ``S/N0`` (the rows
+above).
 
 On a data symbol no two scattered pilots lie 3 or 6 carriers apart,
 because ``Dx*Dy`` is 12 or more, and the continual pilots are left out, so
 ``A`` and ``C`` are sums of about ``2M`` products of independent cells
 with zero mean, and ``4 * max(|Ar| + |Ai|, |Cr| + |Ci|)`` is about a
-quarter of ``B``. The cells spread evenly over the impulse response, and
+third of ``B``. The cells spread evenly over the impulse response, and
 ``32*E`` is about ``4*B``. The tails depend on the channel. On the
 three-path channel of the model tests at 30 dB SNR (paths at 0.10, 0.125
 and 0.16 ``Tu`` with 0, -3 and -8 dB), 3 of 15,000 1K data symbols (3,000
