@@ -37,7 +37,8 @@ judge() {
 # Twelve jobs take a whole run from about 35 minutes to 15
 jobs=12
 
-# release bars and recorded figures, for example SIGNOFF_FLAGS="--release --record"
+# recorded figures or the release bars, for example SIGNOFF_FLAGS=--record;
+# the command takes the two in separate runs, the release after the record
 read -r -a flags <<< "${SIGNOFF_FLAGS:-}"
 
 rm -rf build/che build/che-eco build/signoff/che build/signoff/che-eco
