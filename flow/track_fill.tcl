@@ -27,9 +27,12 @@ set ::track_fill_wide 3.0
 # fill does not load the tree that was balanced without it. So do the nets
 # of every path with less setup slack than ::track_fill_slack_ns, because
 # fill at the spacing on all sides cost the worst path 0.38 ns when
-# extracted as grounded metal.
+# extracted as grounded metal. Those nets keep two tracks, because with one
+# the fill still cost the worst path of the base of commit 3f9f2c6 0.23 ns
+# and took its setup to -0.014 ns (run R27).
 set ::track_fill_cell_clearance  0.5
 set ::track_fill_clock_tracks    1
+set ::track_fill_slow_tracks     2
 set ::track_fill_edge            1.0
 set ::track_fill_slack_ns        0.7
 set ::track_fill_kept_nets       [dict create]
@@ -42,7 +45,8 @@ proc track_fill_dbu {microns} {
 # Shapes that fill must clear
 # ----------------------------------------------------------------------------
 # Every shape goes into ::track_fill_shapes(LAYER) as {xl yl xh yh keep},
-# where keep is "rule", "track" (one free track beyond the rule) or a
+# where keep is "rule", "track" (one free track beyond the rule), "slow"
+# (::track_fill_slow_tracks beyond it) or a
 # clearance in database units.
 proc track_fill_add {layer xl yl xh yh {keep rule}} {
   if {[info exists ::track_fill_shapes($layer)]} {
@@ -69,7 +73,7 @@ proc track_fill_wires {block} {
     if {$wire eq "NULL"} {
       continue
     }
-    set keep [expr {[$net getSigType] eq "CLOCK" || [dict exists $::track_fill_kept_nets $net] ? "track" : "rule"}]
+    set keep [expr {[$net getSigType] eq "CLOCK" ? "track" : [dict exists $::track_fill_kept_nets $net] ? "slow" : "rule"}]
     $shapes begin $wire
     while {[$shapes next $shape]} {
       if {![$shape isVia]} {
@@ -279,6 +283,7 @@ proc track_fill_layer {block layer_name bar spacing wide_spacing least_area trac
   set wide_space [track_fill_dbu $wide_spacing]
   set wide [track_fill_dbu $::track_fill_wide]
   set track_space [expr {$space + $::track_fill_clock_tracks * $pitch}]
+  set slow_space [expr {$space + $::track_fill_slow_tracks * $pitch}]
   set least_length [expr {int(ceil($least_area * 1e6 / (2 * $half) / 5.0)) * 5}]
   if {($tracks - 1) * $pitch + 2 * $half >= $wide} {
     utl::error FLW 994 "$layer_name: a bar over $tracks tracks would be wide metal"
@@ -290,6 +295,8 @@ proc track_fill_layer {block layer_name bar spacing wide_spacing least_area trac
     set clearance [expr {min($xh - $xl, $yh - $yl) > $wide ? $wide_space : $space}]
     if {$keep eq "track"} {
       set clearance $track_space
+    } elseif {$keep eq "slow"} {
+      set clearance $slow_space
     } elseif {$keep ne "rule"} {
       set clearance [expr {max($clearance, $keep)}]
     }
@@ -395,7 +402,7 @@ proc track_fill_slow_nets {limit} {
       }
     }
   }
-  utl::info FLW 995 "[dict size $kept] nets of $ends endpoints under $limit ns of setup slack keep a free track"
+  utl::info FLW 995 "[dict size $kept] nets of $ends endpoints under $limit ns of setup slack keep free tracks"
   return $kept
 }
 
