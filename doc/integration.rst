@@ -129,9 +129,9 @@ since the abstract obstructs met1 to met5 over the whole die.
 
 The block's static IR limit is 3% per rail, counted from its met5 straps
 with every strap fed along its whole length, each SRAM drawing 5 mW. Run
-F3 read 0.0095%. The chip must keep its own drop within the rest of its
+R28 read 0.017%. The chip must keep its own drop within the rest of its
 budget, because the drops of the levels add. Power on the workload is
-150 mW, 77 mW of it in the SRAMs (run F3), which rests on the SRAMs'
+151.4 mW, 76.5 mW of it in the SRAMs (run R28), which rests on the SRAMs'
 typical-only view and is an estimate.
 
 5 Clocks, resets and crossings
@@ -181,15 +181,15 @@ arcs as false in mode ``func``.
 Every register is a scan flip-flop. The following table gives the eight
 chains, with the lengths that the chain tracer of the scan-shift bench
 (*Sardine-CHE verification*, section 8.1) read from the routed netlist of
-the base (run F7). All 6,668 flip-flops are on a chain. The revision adds
+the base (run R28). All 7,231 flip-flops are on a chain. The revision adds
 5 flip-flops to the clock chains, inserted inside them, so its chain ends
 do not change.
 
 =======  ============  ===============  ================  ==========
 Chain    Clock         In               Out               Flip-flops
 =======  ============  ===============  ================  ==========
-0 to 5   ``clk``       ``scan_in[i]``   ``scan_out[i]``   939
-6        ``clk``       ``scan_in[6]``   ``scan_out[6]``   938
+0 and 1  ``clk``       ``scan_in[i]``   ``scan_out[i]``   1,020
+2 to 6   ``clk``       ``scan_in[i]``   ``scan_out[i]``   1,019
 7        ``clk_ring``  ``scan_in[7]``   ``scan_out[7]``   96
 =======  ============  ===============  ================  ==========
 
@@ -258,8 +258,9 @@ and pin plan, so the chip floorplan does not change between them, but the GDS,
 netlists, SPEF and timing models of one revision must not be mixed with
 those of another.
 
-The base carries 1,323 spare cells in 87 islands, 9,570 um2 in all, each
-island tied low through its own ``conb_1`` (specification, section 15).
+The base of run R28 carries 1,278 spare cells in 78 islands, 9,342 um2 in
+all, each island tied low through its own ``conb_1`` (specification,
+section 15).
 The following table gives where they stand. Their flip-flops are on no
 scan chain and no clock tree.
 
@@ -270,9 +271,9 @@ background  46       over the spine on a pitch of about 126 by 138 um,
                      and along the middle channel every 220 um
 patch       5        four in a block 100 to 165 um north of the decided
                      cells of the canceller, one at the write line
-driver      18       beside every base driver of the erasure patch,
+driver      12       beside every base driver of the erasure patch,
                      shared within 25 um
-repeater    12       every 120 um along the patch's runs from the
+repeater    9        every 120 um along the patch's runs from the
                      threshold bits to the decided cells and on to the
                      write line
 flop        6        beside registers of six leaves of the decision
@@ -328,23 +329,22 @@ footprints cover 23.3% to 45.1% of the window's area. The macro is nearly
 empty on met3 and met4 and sparse on diffusion, and that part of the
 window keeps those three layers under their minimum. Over the rest of
 each window every layer meets its minimum, and met3 and met4 keep at
-least 4.5 and 5.8 points of margin. The following table gives the lowest
+least 4.2 and 4.1 points of margin. The following table gives the lowest
 and highest density of the 91 spine windows, over the whole window and
 over the part outside the SRAM footprints. The figures were measured by
-``scripts/density.py`` as of commit 0c4e091, with the arguments of
-``make final-density``, on the final GDS of run R8, built from commit
-0a1573d.
+``scripts/density.py``, with the arguments of ``make final-density``, on
+the final GDS of run R28, built from commit 264ebc5.
 
 =========  =========  ================  =================
 Layer      Minimum    Whole window      Outside the SRAMs
 =========  =========  ================  =================
-diff       33%        26.9% to 35.0%    38.7% to 42.8%
-poly       none       26.0% to 31.7%    33.4% to 38.6%
-li1        35%        41.3% to 49.6%    56.9% to 60.7%
-met1       35%        38.7% to 43.4%    50.1% to 50.8%
-met2       35%        37.0% to 43.3%    48.2% to 51.4%
-met3       35%        26.0% to 38.5%    39.5% to 49.1%
-met4       35%        24.3% to 33.3%    40.8% to 43.9%
+diff       33%        26.3% to 33.6%    37.9% to 40.9%
+poly       none       24.6% to 29.6%    31.6% to 36.5%
+li1        35%        40.2% to 47.7%    55.6% to 58.8%
+met1       35%        37.4% to 42.2%    48.4% to 49.6%
+met2       35%        35.9% to 41.4%    46.4% to 48.8%
+met3       35%        24.8% to 36.3%    39.2% to 45.6%
+met4       35%        23.1% to 36.4%    39.1% to 47.8%
 met5       45%        58.0% to 59.4%    58.2% to 59.7%
 =========  =========  ================  =================
 
@@ -375,16 +375,16 @@ The following points rest on estimates or were not checked.
   the exceptions given with ``-to`` (the false paths to ``scan_out``), so
   those arcs are tighter than the block's own constraints.
 * The view check covers pins, edges, order and outline, and times each
-  mode on the views' SPEF. In run H9 that SPEF differed from the one that
-  sign-off extracted in run R20 only in its date line, at every corner and
-  for all three configurations. The check gave the worst setup in mode
-  ``func`` at the slow corner as +0.297 ns for ``che``, +0.295 ns for
-  ``che-eco`` and -0.010 ns for ``che-eco-metal``, against sign-off's
-  +0.298 ns, +0.296 ns and -0.009 ns. The rest comes from the timer of
-  the views' sessions. Before run H6 the views' own extraction read 11%
-  more capacitance and was pessimistic by up to 0.28 ns (run H5).
+  mode on the views' SPEF. In run H10 that SPEF differed from the one that
+  sign-off extracted in run R28 only in its date line, at every corner and
+  for both configurations. The check gave the worst setup in mode
+  ``func`` at the slow corner as +0.212 ns for ``che`` and +0.181 ns for
+  ``che-eco``, against sign-off's +0.213 ns and @@ECOSETUP@@. The rest
+  comes from the timer of the views' sessions. Before run H6 the views'
+  own extraction read 11% more capacitance and was pessimistic by up to
+  0.28 ns (run H5).
 * The GDS of each configuration is the one that sign-off's DRC and LVS
-  read in the clean build of release 1.4 (run R20).
+  read in the clean build of release 1.5 (run R28).
 * The abstract's antenna figures are the writer's and were not checked
   against a top.
 * The chip's drop on its own grid up to the block's straps was not
@@ -396,7 +396,5 @@ The following points rest on estimates or were not checked.
   typical corner, and the pin of ``clk_ring`` within 1 ps. Port paths can
   differ from sign-off's by that much, and were not compared path by path.
 * The timing figures of sections 5 and 6 were read from the views of run
-  H9 (the layouts of run R20) by ``make integration-figures``. The
-  metal-only revision's views are of a configuration that has not closed,
-  and the least period of its slow model (12.16 ns) is over the clock's
-  12.152 ns.
+  H10 (the layouts of run R28) by ``make integration-figures``. The
+  metal-only revision is not built on this base and has no views.
