@@ -379,7 +379,7 @@ The following points rest on estimates or were not checked.
   sign-off extracted in run R28 only in its date line, at every corner and
   for both configurations. The check gave the worst setup in mode
   ``func`` at the slow corner as +0.212 ns for ``che`` and +0.181 ns for
-  ``che-eco``, against sign-off's +0.213 ns and @@ECOSETUP@@. The rest
+  ``che-eco``, against sign-off's +0.213 ns and +0.182 ns. The rest
   comes from the timer of the views' sessions. Before run H6 the views'
   own extraction read 11% more capacitance and was pessimistic by up to
   0.28 ns (run H5).
