@@ -183,6 +183,11 @@ E43    che-eco on L6    slack, drv     +0.182  0.00    +0.102   \-        \-    
 E44    che-eco on L6    slack, frozen  +0.182  0.00    +0.102   \-        \-     400,324   ``eco_isolation.rst``
 E45    che-eco          equivalence    \-      \-      \-       \-        \-     400,324   ``eco_isolation.rst``
 E46    che-eco on L6    equivalence    \-      \-      \-       \-        \-     400,324   ``eco_isolation.rst``
+R27    all, 3f9f2c6     fill timing    -0.014  \-      +0.098   \-        \-     398,961   ``signoff_15.rst``
+R28    all, 264ebc5     sign-off       +0.182  0.00    +0.102   \-        0      398,961   ``signoff_15.rst``
+R29    che, 264ebc5     release        +0.213  0.00    +0.102   \-        0      398,961   ``signoff_15.rst``
+R30    che-eco          release        +0.182  0.00    +0.102   \-        0      400,324   ``signoff_15.rst``
+H10    both, R28        view check     +0.181  \-      +0.102   \-        \-     \-        ``signoff_15.rst``
 =====  ===============  =============  ======  ======  =======  ========  =====  ========  ===========================
 
 Overflow at global route counts the gcell edges that run into the 20%
@@ -327,3 +332,12 @@ E46 are the revision on the base of run L6. Its rows give sign-off's
 checks alone, as the stage column names them, and the area of the
 revision's synthesis. Runs E41 and E42 ran no sign-off check and are left
 out of the table (``eco_isolation.rst``).
+Run R27 is ``make signoff`` from a clean clone of commit 3f9f2c6, in which
+the command refused ``--release`` and ``--record`` together; its row gives
+the base's timing with the fill extracted, the only own step that failed
+beside the window density. Run R28 is ``make signoff`` with ``--record``
+from a clean clone of commit 264ebc5; its row gives the worst setup and
+hold of both configurations (``che`` +0.213 ns). Runs R29 and R30 are the
+sign-off command under the release bars on the layouts of run R28, and
+run H10 the hand-off views of those layouts, whose row gives the worst of
+both revisions.
