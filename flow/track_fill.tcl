@@ -12,7 +12,7 @@
 #
 #   layer  bar width  spacing  wide spacing  least area  tracks
 set ::track_fill_layers {
-  li1      0.29       0.17     0.17          0.0561      1
+  li1      0.29       0.17     0.17          0.0561      3
   met1     0.20       0.14     0.28          0.083       1
   met2     0.32       0.14     0.28          0.0676      1
   met3     0.38       0.30     0.40          0.240       4
@@ -22,17 +22,19 @@ set ::track_fill_wide 3.0
 
 # The project's own keep-outs. li1 fill stays 0.5 um clear of every cell,
 # since it must keep off diffusion and poly, and the extraction does not
-# see the cells' own li1 that closer fill would load. Clock wires keep one
-# free track on each side, as a double-spaced clock rule would, so that
-# fill does not load the tree that was balanced without it. So do the nets
-# of every path with less setup slack than ::track_fill_slack_ns, because
-# fill at the spacing on all sides cost the worst path 0.38 ns when
-# extracted as grounded metal. Those nets keep two tracks, because with one
-# the fill still cost the worst path of the base of commit 3f9f2c6 0.23 ns
-# and took its setup to -0.014 ns (run R27).
+# see the cells' own li1 that closer fill would load. li1 fill therefore
+# lies only in the macro halos, the channels and the margins, and its bars
+# span three tracks there to raise the li1 density of the windows over the
+# SRAMs. The nets of every path with less setup slack than
+# ::track_fill_slack_ns keep one free track on each side, because fill at
+# the spacing on all sides cost the worst path 0.38 ns when extracted as
+# grounded metal. Clock wires keep none: the timing with the fill
+# extracted holds setup and hold at both corners without it, and the free
+# tracks beside the tree cost the spine windows their met3 and met4
+# density (runs L7 and X21 to X23).
 set ::track_fill_cell_clearance  0.5
-set ::track_fill_clock_tracks    1
-set ::track_fill_slow_tracks     2
+set ::track_fill_clock_tracks    0
+set ::track_fill_slow_tracks     1
 set ::track_fill_edge            1.0
 set ::track_fill_slack_ns        0.7
 set ::track_fill_kept_nets       [dict create]
