@@ -582,6 +582,7 @@ module che_pilot_seq (
     logic       sym_locked;
     logic       sym_p2;
     logic       sym_data;
+    logic       sym_first;
     logic       sym_acq;
     logic [4:0] sym_phase;
     logic       sym_pn;
@@ -594,6 +595,7 @@ module che_pilot_seq (
             sym_locked <= 1'b0;
             sym_p2     <= 1'b0;
             sym_data   <= 1'b0;
+            sym_first  <= 1'b0;
             sym_acq    <= 1'b0;
             sym_phase  <= '0;
             sym_pn     <= 1'b0;
@@ -601,6 +603,7 @@ module che_pilot_seq (
             sym_locked <= start_locked;
             sym_p2     <= start_locked & step_p2;
             sym_data   <= start_locked & step_data;
+            sym_first  <= start_locked & step_data & (l_step == p2_count);
             sym_acq    <= start_locked & step_acq;
             sym_phase  <= step_phase;
             sym_pn     <= step_pn;
@@ -1190,27 +1193,41 @@ module che_pilot_seq (
     logic lock_now;
     logic drop_now;
     logic acquire_now;
-    logic run;
+    logic [1:0] run;
+    logic first_grid;
 
     // Verdict outcome
     assign verdict         = sums_final & ~start & ~sym_abort & ~sym_aborted;
     assign verdict_pending = (operand_valid & operand_final) | (held_valid & held_final)
                            | (term_valid & term_final) | sums_final;
-    assign lock_now        = verdict & ~locked & run & ~grid;
-    assign drop_now        = verdict & locked & ((sym_p2 & ~grid) | (sym_data & grid));
+    assign lock_now        = verdict & ~locked & run[1] & ~grid;
+    assign drop_now        = verdict & locked & ((sym_p2 & ~grid) | (sym_first & grid & first_grid));
     assign acquire_now     = verdict & locked & sym_acq & ~drop_now;
 
-    // Search run
+    // Search run, counted to two
     // A symbol without a verdict clears the run.
     always_ff @(posedge gclk or negedge rst_n) begin
         if (!rst_n) begin
-            run <= 1'b0;
+            run <= 2'b00;
         end else if (restart || lock_now || sym_abort) begin
-            run <= 1'b0;
+            run <= 2'b00;
         end else if (start && (sym_open || verdict_pending)) begin
-            run <= 1'b0;
-        end else if (verdict && !locked && grid) begin
-            run <= 1'b1;
+            run <= 2'b00;
+        end else if (verdict && !locked) begin
+            run <= grid ? {run[0], 1'b1} : 2'b00;
+        end
+    end
+
+    // Grid of the last first data symbol
+    // A lone chance grid on a data symbol must not drop the lock, so the
+    // first data symbol drops it only when the one before also showed it.
+    always_ff @(posedge gclk or negedge rst_n) begin
+        if (!rst_n) begin
+            first_grid <= 1'b0;
+        end else if (restart || lock_now || drop_now) begin
+            first_grid <= 1'b0;
+        end else if (verdict && locked && sym_first) begin
+            first_grid <= grid;
         end
     end
 
