@@ -634,23 +634,24 @@ because ``Dx*Dy`` is 12 or more, and the continual pilots are left out, so
 ``A`` and ``C`` are sums of about ``2M`` products of independent cells
 with zero mean, and ``4 * max(|Ar| + |Ai|, |Cr| + |Ci|)`` is about a
 third of ``B``. The cells spread evenly over the impulse response, and
-``32*E`` is about ``4*B``. The tails depend on the channel. On the
-three-path channel of the model tests at 30 dB SNR (paths at 0.10, 0.125
-and 0.16 ``Tu`` with 0, -3 and -8 dB), 3 of 15,000 1K data symbols (3,000
-of each pattern) and none of 9,000 2K data symbols (1,500 of each pattern)
-showed a false grid, all of them by ``A`` or ``C``. The smallest ``32*E``
-on these data symbols was 1.77 ``B`` in 1K and 2.65 ``B`` in 2K, so the
-gap test showed none (``model/grid_rates.py``). Each false grid drops a
-held lock (section 5.6).
+``32*E`` is about ``4*B``. The tails depend on the channel, and a data
+symbol can show the grid by ``A`` or ``C`` by chance. The lock check and
+the search therefore act on a grid only where a second grid verdict
+confirms it (section 5.6), and the rates that follow are given there.
 A frame-closing symbol whose pilots lie every 3 or 6 carriers (``Dx`` of 3
 or 6) can show the grid.
 
-Searching, the block waits for a run of one or more grid symbols followed
+Searching, the block waits for a run of two or more grid symbols followed
 by a complete symbol without the grid. P2 symbols are the last grid symbols
 before the data, and a frame-closing symbol, which can show the grid,
 always comes before P2 symbols, so that symbol is the first data symbol,
 ``l = N_P2``. The block locks at its end, and the next symbol has
-``l = N_P2 + 1``. A symbol without a verdict clears the run.
+``l = N_P2 + 1``. A symbol without a verdict clears the run. A single data
+symbol that shows the grid by chance does not make a run, so it cannot
+lock the block by itself. A first data symbol that shows it lengthens the
+run of the P2 symbols before it, and the block then locks one symbol late
+and drops the lock at the next frame's first data symbol, which it takes
+as its last P2 symbol (section 5.6).
 
 5.6 Lock
 --------
@@ -660,8 +661,40 @@ Locked, ``l`` advances at every accepted symbol start and wraps after
 lock is checked:
 
 * a P2 symbol (``l < N_P2``) without the grid drops the lock;
-* a data symbol (``N_P2 <= l < N_P2 + L_DATA``) with the grid drops the lock;
-* the frame-closing symbol is not checked.
+* the first data symbol (``l = N_P2``) with the grid drops the lock when
+  the first data symbol checked before it also showed the grid;
+* the other data symbols and the frame-closing symbol are not checked.
+
+The lock itself counts as a check of the first data symbol without the
+grid. A first data symbol without a verdict leaves the last check as it
+was.
+
+On 100,000 QPSK data symbols of each size, spread evenly over its patterns
+and each through its own draw of the model tests' three-path channel at
+30 dB SNR, the largest ``4 * max(|Ar| + |Ai|, |Cr| + |Ci|)`` was 1.160 ``B``
+in 1K and 0.840 ``B`` in 2K, and 20 of the 1K symbols showed the grid.
+Through one path at the same level and Doppler shift the largest was 1.180
+``B`` and 0.773 ``B``, with 3 grids in 1K. The gap test showed none
+(``model/grid_rates.py``). A data symbol thus shows the grid with a chance
+``p`` of 2.0e-4 in 1K on three paths and 3e-5 on one path, and below the
+95% bound of 3e-5 in 2K. A held lock drops with ``p**2`` in a frame, which
+at 25.7 million 1K symbols an hour (guard interval ``Tu/4``) and frames of
+17 symbols is 0.06 drops an hour on three paths and 0.0014 on one path,
+0.009 and 0.0002 with ``L_DATA`` of 100, and below 0.0013 in 2K. These
+rates take each symbol through its own channel draw. On a channel that
+holds still over two frames the rate is the mean of ``p(h)**2`` over the
+channel ``h``, which is higher and was not measured. A search
+locks at a wrong position with ``p**2`` at a data symbol, and one symbol
+late with ``p`` at the first data symbol (section 5.5).
+
+A lost symbol start (section 6.2) makes ``l`` lag the stream, so the last
+symbols that the block takes as P2 symbols are data symbols, and the lock
+drops at the latest at the last P2 symbol of the next frame. A lock one
+symbol early, after a search run whose last P2 symbol missed the grid,
+takes the symbol before the P2 symbols as ``l = 0``. Where that symbol is
+a frame-closing symbol that shows the grid, every P2 symbol that the
+block expects shows it, and the stream's last P2 symbol falls at
+``l = N_P2`` in every frame, so the second frame drops the lock.
 
 A drop sets the sticky ``lock_lost`` status bit and returns the block to
 searching. The verdict comes after the symbol's last pair, so the symbol
