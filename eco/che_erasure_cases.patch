@@ -1,8 +1,8 @@
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
-@@ -9,10 +9,10 @@
- import random
- import sys
+@@ -11,10 +11,10 @@
+ 
+ import numpy as np
  
 -from che_model import (CONTINUAL, LARGEST_LEVEL, PILOT_VALUES, STATUS_MASK, W_SEQUENCE, CheModel,
 -                       Config, Sample, constellation_of, decide, gap_energy, grid_sums,
@@ -15,7 +15,7 @@
  from channel import BPSK, ChannelSettings, FrameFormat, Stream
  
  TAPS = 1
-@@ -299,6 +299,72 @@
+@@ -301,6 +301,72 @@
          return p2_interpolate(filled, k, kmax)
  
  
@@ -88,7 +88,7 @@
  def replay(model, bursts, variant=None, received=None):
      """Cells of bursts played on a copy of model, by symbol and carrier.
  
-@@ -338,7 +404,7 @@
+@@ -340,7 +406,7 @@
  class Run:
      def __init__(self, name, fmt=None, seed=None, settings=CHANNEL):
          self.name = name
@@ -97,7 +97,7 @@
          self.stream = None if fmt is None else Stream(fmt, settings, seed)
          self.stim = []
          self.cells = []
-@@ -599,6 +665,40 @@
+@@ -602,6 +668,40 @@
      run.capture()
      run.until(fmt.p2_count + 2)
      run.capture()
@@ -138,7 +138,7 @@
      return run
  
  
-@@ -665,6 +765,32 @@
+@@ -668,6 +768,32 @@
      run.ring("Z 85 30", 16)
      run.model.receive(sixth.word())
      disabled_then_relock()
@@ -171,7 +171,7 @@
      return run
  
  
-@@ -717,11 +843,131 @@
+@@ -720,11 +846,131 @@
      run.capture()
      for fmt in (first, second, third):
          start_at_last_p2(run, fmt, config_for(fmt))
@@ -303,7 +303,7 @@
  def run_config_update():
      fmt = FrameFormat(fft_size=0, pilot_pattern=3, l_data=2, closing=1, constellation=QPSK)
      base = config_for(fmt)
-@@ -914,9 +1160,43 @@
+@@ -917,9 +1163,43 @@
      cut_p2_symbols(run, fmt, [(2, 100, "valid_low_after_branch0"), (4, 427, None),
                                (7, 30, None), (9, 20, None), (11, 845, None),
                                (13, 850, "short"), (15, 600, "skip")])
@@ -347,7 +347,7 @@
  def lost_starts_part(run):
      fmt = FrameFormat(fft_size=0, pilot_pattern=3, l_data=4, closing=0, constellation=QAM16)
      run.begin(fmt, seed=101, settings=FLAT)
-@@ -1306,9 +1586,49 @@
+@@ -1536,9 +1816,49 @@
          send_read(run, samples, first, OtherWord, range(pairs),
                    f"symbol {second.l} starts {2 * pairs + idle} cycles after symbol {first.l}")
      run.capture()

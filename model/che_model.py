@@ -643,7 +643,8 @@ class CheModel:
             self.symbol_known = False
         self.locked = False
         self.acquired = False
-        self.grid_run = False
+        self.grid_run = 0
+        self.first_grid = False
         self.l = 0
 
     def receive(self, word):
@@ -732,7 +733,7 @@ class CheModel:
             if self.start_pending:
                 if self.due is not None:
                     self.settle_verdict(self.due.start_gap >= DROPPED_START_GAP)
-                self.grid_run = False
+                self.grid_run = 0
             self.start_pending = False
             if self.symbol is not None:
                 cells += self.end_symbol()
@@ -851,15 +852,20 @@ class CheModel:
     # ------------------------------------------------------------------
 
     def search(self, verdict, config):
+        # a lone grid symbol, such as a data symbol's chance grid, makes no run
         if verdict is None:
-            self.grid_run = False
+            self.grid_run = 0
         elif verdict:
-            self.grid_run = True
-        elif self.grid_run:
+            self.grid_run += 1
+        elif self.grid_run >= 2:
             self.locked = True
             self.acquired = False
             self.l = P2_COUNT[config.fft_size]
-            self.grid_run = False
+            self.grid_run = 0
+            # the lock counts as a first data symbol checked without the grid
+            self.first_grid = False
+        else:
+            self.grid_run = 0
 
     def check_lock(self, symbol, verdict):
         n_p2 = P2_COUNT[symbol.config.fft_size]
@@ -867,8 +873,11 @@ class CheModel:
         if verdict is not None:
             if symbol.l < n_p2 and not verdict:
                 dropped = True
-            elif n_p2 <= symbol.l < n_p2 + symbol.config.l_data and verdict:
-                dropped = True
+            elif symbol.l == n_p2 and symbol.config.l_data:
+                # Only the first data symbol is checked, and a grid drops the
+                # lock only when the last one checked also showed it.
+                dropped = verdict and self.first_grid
+                self.first_grid = verdict
         if dropped:
             self.lock_lost = 1
             self.restart()

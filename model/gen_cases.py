@@ -9,6 +9,8 @@ import os
 import random
 import sys
 
+import numpy as np
+
 from che_model import (CONTINUAL, LARGEST_LEVEL, PILOT_VALUES, STATUS_MASK, W_SEQUENCE, CheModel,
                        Config, Sample, constellation_of, decide, gap_energy, grid_sums,
                        idle_cycles, p2_interpolate, p2_window, pair_cycles, pilot_map, predict,
@@ -473,10 +475,11 @@ class Run:
 # ---------------------------------------------------------------------------
 
 def start_at_last_p2(run, fmt, config):
-    """Enables at the last P2 symbol, locks and acquires."""
-    run.switch(fmt, fmt.p2_count - 1)
+    """Enables at the last two P2 symbols, the shortest run that locks, and
+    locks and acquires."""
+    run.switch(fmt, fmt.p2_count - 2)
     run.update(config)
-    run.send()
+    run.symbols(2)
     run.capture()
     run.until(0)
     run.capture()
@@ -773,7 +776,7 @@ def run_config_update():
     run.send()
     run.capture()
     run.send()
-    run.until(fmt.p2_count - 1)
+    run.until(fmt.p2_count - 2)
     run.update(base)
     run.until(fmt.p2_count + 1)
     run.capture()
@@ -943,13 +946,14 @@ def lost_starts_part(run):
     run.capture()
 
     # a start right after a branch 0 sample, then a start whose branch 1
-    # sample is wrong: l slips by two and the P2 symbol drops the lock
+    # sample is wrong: l slips by two, and the block's last P2 symbols, data
+    # symbols of the stream, drop the lock
     run.until(n_p2)
     cut = run.stream.next_symbol()
     following = run.stream.next_symbol()
     run.send(samples=cut_by_start(cut, following, 1), symbol=cut)
     bad("start_branch1_index")
-    run.symbols(2)
+    run.until(n_p2 + 1)
     run.capture()
 
     # stream error in the cycle of a capture's load
@@ -974,9 +978,10 @@ def lost_starts_part(run):
         run.send()
         run.update(config_for(fmt))
 
+    # two grid symbols go ahead, so that a lost verdict left in the run locks
     def last_p2(gap):
-        run.skip_to(n_p2 - 2)
-        run.send()
+        run.skip_to(n_p2 - 3)
+        run.symbols(2)
         run.send(gap=gap)
 
     # searching, the last P2 symbol loses its verdict to a burst after 0 or
@@ -1114,16 +1119,174 @@ def run_grid_test():
     run.capture()
 
     # gap test at its threshold
-    # The first symbol of each pair finds the grid and the second decides
-    # the lock, so the symbol at 32*E = B locks only under a strict compare.
+    # A P2 symbol and the first symbol of each pair make the grid run, and
+    # the second decides the lock, so the symbol at 32*E = B locks only under
+    # a strict compare.
     below, equal, above = gap_edge_symbols(fmt)
     strong, quiet = (strong, strong), (quiet, quiet)
     for first, second in ((below, quiet), (strong, equal), (strong, above)):
         restart()
-        run.skip_to(n_p2 - 1)
+        run.skip_to(n_p2 - 2)
+        run.send()
         crafted(first, first is strong, True)
         crafted(second, False, False)
         run.capture()
+    return run
+
+
+# ---------------------------------------------------------------------------
+# Lock check
+# ---------------------------------------------------------------------------
+
+CHANCE_SEED = 163
+
+# A search from draw 0 finds these after 10,635 and 17,150 draws without the
+# grid, so it starts at them to keep the generation short.
+CHANCE_DRAWS = {"searching": 10635, "locked": 17150}
+
+
+def correlation_figure(symbol):
+    """4 * max(|Ar| + |Ai|, |Cr| + |Ci|) / B of a symbol, a grid above 1."""
+    fmt = symbol.fmt
+    a, c, b = grid_sums(symbol.y0, symbol.y1, fmt.kmax,
+                        frozenset(CONTINUAL[fmt.fft_size, fmt.pilot_pattern]))
+    return 4 * max(abs(a[0]) + abs(a[1]), abs(c[0]) + abs(c[1])) / b
+
+
+def chance_grid(run, first):
+    """The stream's next data symbol with its data and noise drawn again, from
+    draw first on, until A or C shows the grid. The stream goes on from the
+    draw taken."""
+    draw = first
+    while True:
+        trial = copy.deepcopy(run.stream)
+        trial.rng = trial.link.rng = np.random.default_rng((CHANCE_SEED, draw))
+        symbol = trial.next_symbol()
+        if symbol.kind != "data":
+            raise ValueError(f"{run.name}: symbol {symbol.l} is no data symbol")
+        if correlation_figure(symbol) > 1:
+            run.stream = trial
+            return symbol, draw
+        draw += 1
+
+
+def run_chance_grid():
+    fmt = FrameFormat(fft_size=0, pilot_pattern=1, l_data=3, closing=0, constellation=QPSK)
+    run = Run("chance_grid", fmt, seed=161)
+    run.capture()
+    n_p2 = fmt.p2_count
+
+    # searching, a lone data symbol with the grid and then one without
+    run.skip_to(n_p2)
+    run.update(config_for(fmt, alpha=4, beta=1))
+    symbol, draw = chance_grid(run, CHANCE_DRAWS["searching"])
+    run.send(symbol=symbol)
+    run.send()
+    if run.model.locked:
+        raise ValueError(f"{run.name}: a lone grid symbol locks")
+    run.capture()
+    print(f"{run.name}: searching, data symbol {symbol.l} of draw {draw} at "
+          f"4 * max(|Ar| + |Ai|, |Cr| + |Ci|) = {correlation_figure(symbol):.4f} B, not locked")
+
+    # Two data symbols of clipped samples, then one without the grid. Their E
+    # reaches 2**25, and a gap test on its low 25 bits alone would find the
+    # grid in both and lock.
+    run.skip_to(n_p2)
+    figures = []
+    for seed in (1, 5):
+        symbol = run.stream.next_symbol()
+        y0, y1 = impulse(fmt.kmax + 1, seed), impulse(fmt.kmax + 1, seed + 1)
+        blank = frozenset(CONTINUAL[fmt.fft_size, fmt.pilot_pattern])
+        _, _, b = grid_sums(y0, y1, fmt.kmax, blank)
+        energy = gap_energy(y0, y1, fmt.kmax)
+        figures.append(32 * (energy % 2 ** 25) / b)
+        if energy < 2 ** 25 or figures[-1] >= 1 or 32 * energy < b:
+            raise ValueError(f"{run.name}: clipped symbol {seed} gives E {energy}, B {b}")
+        run.send(symbol=dataclasses.replace(symbol, y0=y0, y1=y1))
+    run.send()
+    if run.model.locked:
+        raise ValueError(f"{run.name}: clipped symbols lock")
+    run.capture()
+    print(f"{run.name}: searching, two clipped data symbols with 32 * (E mod 2**25) of "
+          f"{figures[0]:.3f} B and {figures[1]:.3f} B, not locked")
+
+    # lock and acquisition
+    run.until(n_p2 + 1)
+    run.capture()
+    run.until(1)
+    run.capture()
+
+    # a chance grid on the second data symbol, then the rest of the frame
+    # and the next frame
+    run.until(n_p2 + 1)
+    symbol, draw = chance_grid(run, CHANCE_DRAWS["locked"])
+    sent = [run.send(symbol=symbol)]
+    run.capture()
+    while len(sent) < fmt.frame_length:
+        sent.append(run.send())
+        if (not run.model.locked or run.model.lock_lost
+                or [cell.index for cell in run.sent] != non_pilots(sent[-1])):
+            raise ValueError(f"{run.name}: symbol {sent[-1].l} after the chance grid sends "
+                             f"{len(run.sent)} cells")
+    run.capture()
+    print(f"{run.name}: locked, data symbol {symbol.l} of draw {draw} at "
+          f"4 * max(|Ar| + |Ai|, |Cr| + |Ci|) = {correlation_figure(symbol):.4f} B, the lock "
+          f"holds and the {len(sent) - 1} symbols after it send every cell")
+    return run
+
+
+def run_early_lock():
+    fmt = FrameFormat(fft_size=0, pilot_pattern=0, l_data=2, closing=1, constellation=QPSK)
+    run = Run("early_lock", fmt, seed=171)
+    run.capture()
+    n_p2 = fmt.p2_count
+    blank = frozenset(CONTINUAL[fmt.fft_size, fmt.pilot_pattern])
+
+    # enabled in the data symbols, and the last P2 symbol of the first frame
+    # carries a data symbol's samples, so the grid run ends one symbol early
+    run.skip_to(n_p2 + 1)
+    run.update(config_for(fmt))
+    run.until(n_p2 - 1)
+    ahead = copy.deepcopy(run.stream)
+    ahead.skip_to(n_p2)
+    data = ahead.next_symbol()
+    missed = dataclasses.replace(run.stream.next_symbol(), y0=data.y0, y1=data.y1)
+    a, c, b = grid_sums(missed.y0, missed.y1, fmt.kmax, blank)
+    if (4 * max(abs(a[0]) + abs(a[1]), abs(c[0]) + abs(c[1])) > b
+            or 32 * gap_energy(missed.y0, missed.y1, fmt.kmax) < b):
+        raise ValueError(f"{run.name}: the last P2 symbol's samples show the grid")
+    run.send(symbol=missed)
+    run.capture()
+
+    # Each frame's last P2 symbol falls at l = N_P2, checked as the first
+    # data symbol, until the second such frame drops the lock. The block
+    # then locks at the first data symbol and acquires at the next l = 0.
+    events = [(0, missed.l, "locked", run.model.l)] if run.model.locked else []
+    frame = 0
+    while not (frame == 4 and run.stream.l == n_p2 + 1):
+        was = (run.model.locked, run.model.acquired, run.model.first_grid)
+        symbol = run.send()
+        frame += symbol.l == 0
+        now = (run.model.locked, run.model.acquired, run.model.first_grid)
+        if now == was:
+            continue
+        if now[0] and not was[0]:
+            events.append((frame, symbol.l, "locked", run.model.l))
+        elif was[0] and not now[0]:
+            events.append((frame, symbol.l, "dropped", run.model.lock_lost))
+        elif now[1] and not was[1]:
+            events.append((frame, symbol.l, "acquired", run.model.l))
+        elif now[2]:
+            events.append((frame, symbol.l, "grid at l = N_P2", run.model.l))
+        run.capture()
+    expected = [(0, n_p2 - 1, "locked", n_p2), (0, n_p2 + fmt.l_data, "acquired", 0),
+                (1, n_p2 - 1, "grid at l = N_P2", n_p2), (2, n_p2 - 1, "dropped", 1),
+                (3, n_p2, "locked", n_p2), (4, 0, "acquired", 0)]
+    if events != expected:
+        raise ValueError(f"{run.name}: events {events}")
+    run.capture()
+    print(f"{run.name}: " + ", ".join(f"frame {f} symbol {l} {name}" for f, l, name, _ in events)
+          + ", every P2 check of the early lock passed and lock_lost is set")
     return run
 
 
@@ -1255,12 +1418,12 @@ def cut_chain(symbols, first):
 
 
 def lock_and_acquire(run, fmt, config):
-    """Enables at the last P2 symbol, locks at the first data symbol and
+    """Enables at the last two P2 symbols, locks at the first data symbol and
     acquires at the next l = 0. The symbols between are cut after eight pairs
     by the next start, since nothing is written or sent until acquisition."""
-    run.switch(fmt, fmt.p2_count - 1)
+    run.switch(fmt, fmt.p2_count - 2)
     run.update(config)
-    run.symbols(2)
+    run.symbols(3)
     early = [run.stream.next_symbol() for _ in range(fmt.frame_length - fmt.p2_count)]
     samples = []
     for symbol in early[:-1]:
@@ -1344,7 +1507,7 @@ def run_long_echo():
     run.update(config_for(wide, enable=0))
     run.send()
     run.update(config_for(wide))
-    run.skip_to(wide.p2_count - 1)
+    run.skip_to(wide.p2_count - 2)
     run.until(wide.p2_count + 1)
     run.capture()
     run.until(0)
@@ -1389,6 +1552,8 @@ RUNS = {
     "echo_paths": run_echo_paths,
     "pilot_map": run_pilot_map,
     "frame_sequence": run_frame_sequence,
+    "chance_grid": run_chance_grid,
+    "early_lock": run_early_lock,
 }
 
 

@@ -3,15 +3,16 @@
 # ============================================================================
 
 import argparse
+import dataclasses
 import math
 import multiprocessing
 import sys
 
 import numpy as np
 
-from che_model import (CONTINUAL, GAP_STEP, GAP_TAPS, KMAX, QPSK, W_SEQUENCE, gap_energy,
-                       grid_sums, grid_verdict)
-from channel import AMPLITUDE, FFT_POINTS, ChannelSettings, FrameFormat, Stream
+from che_model import (CONTINUAL, GAP_STEP, GAP_TAPS, KMAX, P2_COUNT, QPSK, W_SEQUENCE,
+                       gap_energy, grid_sums, grid_verdict, pilot_map)
+from channel import AMPLITUDE, FFT_POINTS, SCALE, ChannelSettings, FrameFormat, Link, Stream
 
 CHANNEL = ChannelSettings(delays=(0.10, 0.125, 0.16), powers_db=(0.0, -3.0, -8.0),
                           doppler=0.01, snr_db=30.0)
@@ -20,7 +21,18 @@ L_DATA = 100
 SIZE_NAMES = {0: "1K", 1: "2K"}
 RULES = ("rule", "A or C", "gap", "CP kept", "A only", "A, CP kept")
 CHECKED = 50
-PARTS = ("rates", "margins", "noise")
+PARTS = ("rates", "margins", "noise", "chance")
+
+# One path at the same receive level, turning with the same Doppler shift
+FLAT = ChannelSettings(delays=(0.0,), powers_db=(0.0,), doppler=0.01, snr_db=30.0,
+                       fading=False)
+CHANCE_CHANNELS = (("three paths", CHANNEL), ("one path", FLAT))
+CHANCE_SYMBOLS = 100000
+BATCH = 400
+
+# Symbols an hour at the 64/7 MHz sample rate and a guard of Tu/4
+SYMBOLS_PER_HOUR = {size: 3600 * 64e6 / 7 / (1.25 * points)
+                    for size, points in FFT_POINTS.items()}
 
 
 # ---------------------------------------------------------------------------
@@ -258,11 +270,168 @@ def print_noise(sizes, count):
               + "".join(f"{s:7.3f}" for s in shares))
 
 
+# ---------------------------------------------------------------------------
+# Chance grids on data symbols of many channels at once
+# ---------------------------------------------------------------------------
+
+def channel_draws(settings, count, rng):
+    """Path gains and Doppler shifts of count channels, as channel.Channel
+    draws those of one, as (count, 2, paths) arrays."""
+    powers = 10 ** (np.asarray(settings.powers_db) / 10)
+    powers = powers / powers.sum() * settings.gain ** 2
+    shape = (count, 2, len(powers))
+    if settings.fading:
+        gains = np.sqrt(powers / 2) * (rng.standard_normal(shape)
+                                       + 1j * rng.standard_normal(shape))
+    else:
+        gains = np.sqrt(powers) * np.exp(2j * np.pi * rng.uniform(0, 1, shape))
+    return gains, settings.doppler * np.cos(rng.uniform(0, 2 * np.pi, shape))
+
+
+def data_cells(fft_size, pattern, ls, rng):
+    """Transmitted cells of QPSK data symbols at l in ls, with their pilots."""
+    kmax = KMAX[fft_size]
+    parts = 2 * rng.integers(0, 2, (2, len(ls), kmax + 1)) - 1
+    values = SCALE[QPSK] * (parts[0] + 1j * parts[1])
+    for l in np.unique(ls):
+        table = pilot_map("data", int(l), fft_size, pattern)
+        carriers = [k for k, pilot in enumerate(table) if pilot is not None]
+        values[np.ix_(ls == l, carriers)] = [AMPLITUDE[table[k][0]] * table[k][1]
+                                             for k in carriers]
+    return values
+
+
+def received_grid(values, fft_size, settings, gains, dopplers, rng, noise=True):
+    """z_m = (1 - 2*w_3m) * Y[3m] of both branches of every symbol, each
+    through its own channel from sample 0 on, as channel.Link.receive makes
+    Y. Returns the parts as (symbols, 2, M + 1) integers."""
+    count, carriers = values.shape
+    kmax = carriers - 1
+    points = FFT_POINTS[fft_size]
+    guard = int(round(points * settings.guard))
+    bins = (np.arange(kmax + 1) - kmax // 2) % points
+    spectrum = np.zeros((count, points), dtype=complex)
+    spectrum[:, bins] = values
+    burst = np.fft.ifft(spectrum, axis=1)
+    burst = np.concatenate((burst[:, -guard:], burst), axis=1)
+    delays = np.round(np.asarray(settings.delays) * points).astype(int)
+    window = np.arange(guard, guard + points)
+    shifted = burst[:, window[:, None] - delays[None, :]]
+    noise_power = settings.gain ** 2 * 10 ** (-settings.snr_db / 10)
+    signs = 1 - 2 * np.asarray(W_SEQUENCE[:kmax + 1:3])
+    re = np.empty((count, 2, len(signs)), dtype=np.int64)
+    im = np.empty_like(re)
+    for branch in range(2):
+        turns = np.exp(2j * np.pi * window[None, :, None] * dopplers[:, branch, None, :] / points)
+        received = (gains[:, branch, None, :] * turns * shifted).sum(axis=2)
+        y = np.fft.fft(received, axis=1)[:, bins[::3]]
+        if noise:
+            y += np.sqrt(noise_power / 2) * (rng.standard_normal(y.shape)
+                                             + 1j * rng.standard_normal(y.shape))
+        re[:, branch] = signs * np.clip(np.rint(128 * y.real), -512, 511).astype(np.int64)
+        im[:, branch] = signs * np.clip(np.rint(128 * y.imag), -512, 511).astype(np.int64)
+    return re, im
+
+
+def link_check(fft_size, pattern, settings, rng):
+    """Compares the batch channel with channel.Link on symbols without noise."""
+    quiet = dataclasses.replace(settings, snr_db=400.0)
+    ls = P2_COUNT[fft_size] + np.arange(4)
+    values = data_cells(fft_size, pattern, ls, rng)
+    gains, dopplers = channel_draws(quiet, len(ls), rng)
+    re, im = received_grid(values, fft_size, quiet, gains, dopplers, rng, noise=False)
+    signs = 1 - 2 * np.asarray(W_SEQUENCE[:KMAX[fft_size] + 1:3])
+    for c in range(len(ls)):
+        link = Link(quiet, np.random.default_rng(c))
+        link.channel.gains, link.channel.dopplers = gains[c], dopplers[c]
+        link.channel.ramps = np.zeros_like(gains[c])
+        samples, _ = link.receive(values[c], fft_size)
+        for branch in range(2):
+            pilots = np.array(samples[branch][::3])
+            if (not np.array_equal(signs * pilots[:, 0], re[c, branch])
+                    or not np.array_equal(signs * pilots[:, 1], im[c, branch])):
+                raise ValueError(f"batch channel differs from channel.Link at symbol {c}")
+
+
+def measure_chance(fft_size, pattern, channel, count, seed):
+    """Figures of count data symbols: the largest 4*max(...)/B, the number
+    with a grid by A or C, the smallest 32E/B, the number by the gap test and
+    the number with either."""
+    _, settings = CHANCE_CHANNELS[channel]
+    rng = np.random.default_rng(seed)
+    link_check(fft_size, pattern, settings, rng)
+    largest, smallest = 0.0, math.inf
+    by_correlation = by_gap = either = 0
+    for first in range(0, count, BATCH):
+        ls = P2_COUNT[fft_size] + (np.arange(first, min(first + BATCH, count)) % L_DATA)
+        values = data_cells(fft_size, pattern, ls, rng)
+        gains, dopplers = channel_draws(settings, len(ls), rng)
+        re, im = received_grid(values, fft_size, settings, gains, dopplers, rng)
+        top, b, energy = vector_sums(re, im, fft_size, pattern)
+        if first == 0:
+            model_check(re, im, fft_size, pattern, top, b, energy)
+        largest = max(largest, (4 * top / b).max())
+        smallest = min(smallest, (32 * energy / b).min())
+        correlation, gap = 4 * top > b, 32 * energy < b
+        by_correlation += int(correlation.sum())
+        by_gap += int(gap.sum())
+        either += int((correlation | gap).sum())
+    return count, largest, by_correlation, smallest, by_gap, either
+
+
+def print_chance(sizes, jobs):
+    """The chance p that a data symbol shows the grid, and the rates of the
+    lock check and the search of specification section 5.6 that follow."""
+    cases = []
+    for fft_size in sizes:
+        patterns = sorted(p for size, p in CONTINUAL if size == fft_size and CONTINUAL[size, p])
+        share = -(-CHANCE_SYMBOLS // len(patterns))
+        for channel in range(len(CHANCE_CHANNELS)):
+            for pattern in patterns:
+                seed = 4000 + 100 * fft_size + 10 * channel + pattern
+                cases.append((fft_size, pattern, channel, share, seed))
+    with multiprocessing.Pool(jobs) as pool:
+        results = pool.starmap(measure_chance, cases)
+
+    print("Data symbols of QPSK, each through its own channel draw at 30 dB SNR, every "
+          "allowed pattern alike")
+    print(f"{'size':6s}{'channel':13s}{'symbols':>9s}{'4max/B':>9s}{'A or C':>8s}"
+          f"{'32E/B':>8s}{'gap':>5s}{'p':>10s}{'drop/frame':>12s}{'/hour L1':>11s}"
+          f"{'/hour L100':>12s}")
+    for fft_size in sizes:
+        for channel, (name, _) in enumerate(CHANCE_CHANNELS):
+            rows = [result for case, result in zip(cases, results)
+                    if case[0] == fft_size and case[2] == channel]
+            count = sum(row[0] for row in rows)
+            largest = max(row[1] for row in rows)
+            by_correlation = sum(row[2] for row in rows)
+            smallest = min(row[3] for row in rows)
+            by_gap = sum(row[4] for row in rows)
+            either = sum(row[5] for row in rows)
+            # none seen: the one-sided 95% bound
+            p = either / count if either else 3 / count
+            bound = "" if either else "<"
+            frame = p * p
+            hour = [frame * SYMBOLS_PER_HOUR[fft_size] / (P2_COUNT[fft_size] + l_data)
+                    for l_data in (1, 100)]
+            print(f"{SIZE_NAMES[fft_size]:6s}{name:13s}{count:9d}{largest:9.4f}"
+                  f"{by_correlation:8d}{smallest:8.3f}{by_gap:5d}{bound + f'{p:.2e}':>10s}"
+                  f"{bound + f'{frame:.2e}':>12s}{bound + f'{hour[0]:.2e}':>11s}"
+                  f"{bound + f'{hour[1]:.2e}':>12s}")
+    print("p is the share with either test, or 3/n where none showed the grid. A held "
+          "lock drops with p**2 a frame, and a search locks at a wrong position with p**2 a "
+          "symbol and one symbol late with p. An hour holds "
+          + " or ".join(f"{SYMBOLS_PER_HOUR[size] / 1e6:.1f} million {SIZE_NAMES[size]} symbols"
+                        for size in sizes) + ".")
+
+
 def main(argv=None):
     parser = argparse.ArgumentParser(
         description="Counts false grids on data symbols of the three-path channel of the "
                     "model tests, the grid margins on P2 symbols of channels within Tu/4, "
-                    "and the gap test under noise. It takes some minutes and runs outside CI.")
+                    "the gap test under noise, and the chance grids of 100,000 data symbols "
+                    "of each size with the lock rates that follow. It takes some minutes "
+                    "and runs outside CI.")
     parser.add_argument("--sizes", type=int, nargs="*", default=[0, 1], choices=(0, 1))
     parser.add_argument("--jobs", type=int, default=1, choices=range(1, 7))
     parser.add_argument("--parts", nargs="*", default=list(PARTS), choices=PARTS)
@@ -276,6 +445,8 @@ def main(argv=None):
         print_margins(args.sizes, args.channels)
     if "noise" in args.parts:
         print_noise(args.sizes, args.channels // 3)
+    if "chance" in args.parts:
+        print_chance(args.sizes, args.jobs)
     return 0
 
 

@@ -333,6 +333,109 @@ def test_verdict_of_a_symbol_followed_closely():
         assert model.locked == (gap >= 3), f"gap {gap}"
 
 
+def judged(model, verdicts):
+    """Gives each verdict to a symbol started as the block would start it."""
+    for verdict in verdicts:
+        model.start_symbol()
+        symbol, model.symbol = model.symbol, None
+        model.judge(symbol, verdict)
+
+
+def test_search_needs_two_grid_symbols():
+    config = Config(enable=1, fft_size=0, l_data=2)
+    for verdicts, locked in (([True, False], False), ([True, None, True, False], False),
+                             ([True, True, None, False], False), ([True, True, False], True),
+                             ([False, True, True, True, False], True)):
+        model = CheModel()
+        model.active = config
+        judged(model, verdicts)
+        assert model.locked == locked, f"verdicts {verdicts}"
+        if locked:
+            assert model.l == P2_COUNT[0]
+
+
+def test_lock_check_of_the_first_data_symbol():
+    # with l_data 2 and no closing symbol, l = 16 and 17 are the data symbols
+    model = CheModel()
+    model.active = Config(enable=1, fft_size=0, l_data=2)
+    judged(model, [True, True, False])
+    p2 = [True] * P2_COUNT[0]
+
+    def frame(first, last=True):
+        judged(model, [last] + p2 + [first])
+        return model.locked
+
+    # grids on the last data symbol are not checked
+    assert frame(False) and frame(False)
+    assert model.lock_lost == 0
+
+    # a grid on the first data symbol in one frame, then in two running
+    assert frame(True) and frame(False) and frame(True)
+    # a first data symbol without a verdict leaves the last check
+    assert frame(None)
+    assert model.lock_lost == 0
+    assert not frame(True)
+    assert model.lock_lost == 1
+
+    # the lock clears the last check
+    judged(model, [True, True, False])
+    assert model.locked and frame(True)
+
+
+def with_grid(symbol, grid):
+    """The symbol with the samples of every third carrier taken from grid."""
+    samples = [list(symbol.y0), list(symbol.y1)]
+    for branch, other in zip(samples, (grid.y0, grid.y1)):
+        branch[::3] = other[::3]
+    return dataclasses.replace(symbol, y0=samples[0], y1=samples[1])
+
+
+def test_chance_grids_on_data_symbols():
+    fmt = FrameFormat(fft_size=0, pilot_pattern=1, l_data=6, closing=0, constellation=QPSK)
+    stream = Stream(fmt, ChannelSettings(**CENTRED), seed=6)
+    n_p2 = P2_COUNT[0]
+    p2_symbol = stream.next_symbol()
+
+    def grid_in(symbol):
+        shown = with_grid(symbol, p2_symbol)
+        assert grid_verdict(shown.y0, shown.y1, 0, 1)
+        return shown
+
+    # searching, a lone grid on a data symbol does not lock, two do
+    stream.skip_to(n_p2)
+    model = enabled_model(fmt)
+    for data, locked in enumerate((False, False, False, False, False, True)):
+        symbol = stream.next_symbol()
+        feed(model, grid_in(symbol) if data in (1, 3, 4) else symbol)
+        assert model.locked == locked, f"data symbol {data}"
+
+    # restart, then lock and acquire at the frame's P2 symbols
+    model = enabled_model(fmt)
+    stream.skip_to(n_p2 - 2)
+    while not (model.acquired and stream.l == n_p2):
+        feed(model, stream.next_symbol())
+
+    # frames whose first or second data symbol shows the grid
+    shown = {(0, 1), (1, 0), (3, 0), (4, 0)}
+    for number in range(5):
+        for data in range(fmt.l_data):
+            symbol = stream.next_symbol()
+            if (number, data) in shown:
+                symbol = grid_in(symbol)
+            cells = feed(model, symbol)
+            assert len(cells) == fmt.kmax + 1 - symbol.is_pilot.sum()
+            if (number, data) == (4, 0):
+                assert not model.locked and model.lock_lost == 1
+                break
+            assert model.locked and model.acquired, f"frame {number}, data symbol {data}"
+        while number < 4 and stream.l != n_p2:
+            feed(model, stream.next_symbol())
+
+    # nothing is sent after the drop
+    for _ in range(fmt.frame_length):
+        assert feed(model, stream.next_symbol()) == []
+
+
 def p2_symbols(fft_size, delays, powers_db, seed):
     """The P2 symbols of a frame over paths of fixed power and random phase,
     without noise, of amplitude 0.5 each for two equal paths."""
@@ -471,7 +574,7 @@ def test_symbol_error_rate(constellation, snr_db, bound):
                       constellation=constellation)
     settings = ChannelSettings(**CENTRED, doppler=0.01, snr_db=snr_db)
     stream = Stream(fmt, settings, seed=5)
-    stream.skip_to(fmt.p2_count - 1)
+    stream.skip_to(fmt.p2_count - 2)
     model = enabled_model(fmt)
     largest = LARGEST_LEVEL[constellation]
     errors = total = 0
@@ -499,7 +602,7 @@ def test_symbol_error_rate(constellation, snr_db, bound):
 def test_quarter_turn_pulled_back_by_next_p2():
     fmt = FrameFormat(fft_size=0, pilot_pattern=1, l_data=4, closing=0, constellation=QPSK)
     stream = Stream(fmt, ChannelSettings(**CENTRED, doppler=0.005, snr_db=30.0), seed=9)
-    stream.skip_to(fmt.p2_count - 1)
+    stream.skip_to(fmt.p2_count - 2)
     model = enabled_model(fmt)
     while not (model.acquired and stream.l == fmt.p2_count):
         feed(model, stream.next_symbol())
@@ -538,7 +641,7 @@ def test_p2_update_ignores_l1_cells():
         fmt = FrameFormat(fft_size=1, pilot_pattern=3, l_data=2, closing=0,
                           constellation=QPSK, l1_modulation=l1)
         stream = Stream(fmt, ChannelSettings(**CENTRED, doppler=0.0, snr_db=200.0), seed=4)
-        stream.skip_to(fmt.p2_count - 1)
+        stream.skip_to(fmt.p2_count - 2)
         model = enabled_model(fmt)
         while not (model.acquired and stream.l == fmt.p2_count - 1):
             feed(model, stream.next_symbol())
@@ -573,7 +676,7 @@ def acquired_long_echo(fft_size, seed):
     fmt = FrameFormat(fft_size=fft_size, pilot_pattern=0, l_data=2, closing=0,
                       constellation=QPSK)
     stream = Stream(fmt, LONG_ECHO, seed=seed)
-    stream.skip_to(fmt.p2_count - 1)
+    stream.skip_to(fmt.p2_count - 2)
     model = enabled_model(fmt)
     while not model.acquired:
         symbol = stream.next_symbol()
@@ -599,7 +702,7 @@ def test_flat_channel_band_edges(fft_size):
     fmt = FrameFormat(fft_size=fft_size, pilot_pattern=0, l_data=2, closing=0,
                       constellation=QAM64)
     stream = Stream(fmt, settings, seed=5)
-    stream.skip_to(fmt.p2_count - 1)
+    stream.skip_to(fmt.p2_count - 2)
     model = enabled_model(fmt)
     while not model.acquired:
         symbol = stream.next_symbol()
@@ -618,7 +721,7 @@ def test_echo_inside_the_delay_range(delay):
                                snr_db=40.0)
     fmt = FrameFormat(fft_size=0, pilot_pattern=0, l_data=2, closing=0, constellation=QPSK)
     stream = Stream(fmt, settings, seed=11)
-    stream.skip_to(fmt.p2_count - 1)
+    stream.skip_to(fmt.p2_count - 2)
     model = enabled_model(fmt)
     while not model.acquired:
         symbol = stream.next_symbol()
@@ -678,7 +781,7 @@ def wrong_after_fade(erasure, threshold):
     fmt = FrameFormat(fft_size=0, pilot_pattern=1, l_data=12, closing=0, constellation=QPSK)
     settings = ChannelSettings(**CENTRED, doppler=0.01, snr_db=30.0)
     stream = Stream(fmt, settings, seed=5)
-    stream.skip_to(fmt.p2_count - 1)
+    stream.skip_to(fmt.p2_count - 2)
     model = enabled_model(fmt, erasure=erasure, reserved=threshold)
     while not (model.acquired and stream.l == fmt.p2_count):
         feed(model, stream.next_symbol())
