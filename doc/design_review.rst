@@ -84,8 +84,8 @@ The cases of the second reading are listed in the following table.
    * - S1
      - With PP1 and a frame-closing symbol, enabled in the data symbols, the closing symbol (grid on every third carrier) is taken as ``l = 0`` and the count never recovers.
      - high
-     - A run of grid symbols followed by a symbol without the grid locks at that symbol with ``l = N_P2``, and a data symbol that shows the grid drops the lock
-     - Bench run ``lock``; model test of the lock position
+     - A run of two or more grid symbols followed by a symbol without the grid locks at that symbol with ``l = N_P2``, and a grid on the first data symbol in two checked frames running drops the lock (section 5.6)
+     - Bench runs ``lock`` and ``early_lock``; model test of the lock position
    * - S2
      - Acquisition has no rule for the two thirds of carriers that are not P2 pilots. With a path delayed by a quarter of the useful symbol time, holding or linear interpolation is 90 degrees wrong.
      - high
@@ -356,8 +356,9 @@ bits, and ``E`` stays under ``2**31``), the identity of the integrators
 and combs with the taps ``t_i``, the outputs at ``m = 8k + 7`` up to 279
 and 567, and the margins without noise, and found them as stated. The
 faults are listed in the following table. F1, F3 and F4 come from the way
-the verdict is used, which the gap test did not change, and no change was
-made to the design for them in this release.
+the verdict is used, which the gap test did not change. F1 is mended by
+the lock rule of section 5.6, and no change was made to the design for F3
+and F4.
 
 .. list-table::
    :header-rows: 1
@@ -369,10 +370,10 @@ made to the design for them in this release.
      - Fix
      - Covered by
    * - F1
-     - A held lock in 1K on the model tests' three-path channel at 30 dB: 3 of 15,000 data symbols show the grid by ``A`` or ``C``, and a flat Rayleigh channel gave 2 of 12,000 with PP1. At about 7,000 symbols a second that drops the lock about once a second, and each drop loses one or two frames. The gap test showed no false grid on these symbols.
+     - A data symbol that shows the grid drops a held lock. In 1K on the model tests' three-path channel at 30 dB, 3 of 15,000 data symbols show the grid by ``A`` or ``C``, and a flat Rayleigh channel gave 2 of 12,000 with PP1. The gap test showed no false grid on these symbols.
      - high
-     - None in this release, since the rate is that of the verdict before the gap test. A stricter verdict for data symbols alone (``2 * max(...) > B`` or ``64*E < B``) is the proposed change
-     - Open point of the README; ``model/grid_rates.py`` gives the rate
+     - The lock check takes only the first data symbol of each frame and drops the lock when it shows the grid in two checked frames running, and the search locks only after a run of two or more grid symbols (sections 5.5 and 5.6)
+     - Bench runs ``chance_grid`` and ``early_lock``; model tests of the search and the lock check; ``model/grid_rates.py`` gives the rates
    * - F2
      - Three equal paths at 0, ``Tu/9`` and ``2Tu/9`` with PP1 in 1K at 7.0 dB: 236 of 100,000 P2 symbols miss the grid, so 3.7% of frames drop a held lock. Section 5.5 gave only the noise at which half the symbols keep the grid.
      - medium
@@ -382,7 +383,7 @@ made to the design for them in this release.
      - The last P2 symbol misses the grid after a run of earlier ones. The run ends there and the block locks one symbol early, taking the last data symbol, or a frame-closing symbol with ``Dx`` of 3 or 6, as the acquisition symbol.
      - medium
      - None in this release. A lock after a run of at least ``N_P2`` grid symbols is the proposed change
-     - Not tested; worked through the text
+     - Bench run ``early_lock``, with a frame-closing symbol that shows the grid
    * - F4
      - A symbol that is zero but for one sample of (1, 0) at carrier 300: ``B`` is 1 and ``E`` 0, so it shows the grid, and integer noise of 0.15 to 0.2 LSB a part shows it in over half the symbols. ``A`` and ``C`` have the same weakness.
      - low

@@ -146,9 +146,9 @@ specification section 6.5. The closer bursts of ``config_update``,
 ``stream_errors`` and ``long_echo``, the 40 idle cycles of ``echo_paths``
 and the symbols that the next symbol start cuts in ``frame_sequence`` and
 ``pilot_map`` are the exception.
-Where a run restarts the search it may jump the stream to the last P2
-symbols of a frame, which the searching block cannot tell from a complete
-stream.
+While the block searches, a run may jump the stream, for example to the
+last P2 symbols of a frame, which the searching block cannot tell from a
+complete stream.
 
 ``patterns``, ``resets`` and ``stream_errors`` each hold two parts with
 streams of their own. The second part begins with a core reset of 8
@@ -164,14 +164,14 @@ Run               Covers                                                        
 ================  ============================================================  ========  ========  ========  =======
 workload          2K, PP7, 64-QAM, three frames sustained, reset values,        36        30,208    127,043   1.0 s
                   lock and acquisition status, throughput figure
-patterns          PP1 to PP4, QPSK, 16-QAM and 64-QAM, closing symbol with      213       106,373   386,234   4.3 s
+patterns          PP1 to PP4, QPSK, 16-QAM and 64-QAM, closing symbol with      221       106,373   400,411   4.3 s
                   PP2 and PP4, restart on each pattern change. Then PP5 to
                   PP8, P2 symbols whose L1 cells are 64-QAM, 16-QAM and
                   QPSK under another data constellation (case d), a
                   clipped data symbol, a last P2 symbol with full-scale
                   turning pilots, data pilots whose gradient lies just
                   below the clamp
-resets            Core reset in mid-burst with the handshake idle, with an      91        34,728    171,592   1.7 s
+resets            Core reset in mid-burst with the handshake idle, with an      95        34,728    178,676   1.7 s
                   update and a capture pending (case b), and after an update
                   was acknowledged, symbol start in the first cycle after
                   release, update just after release, relock. Then ring
@@ -184,13 +184,13 @@ resets            Core reset in mid-burst with the handshake idle, with an      
 lock              Enable during the data symbols with PP1 and a closing         62        18,568    111,941   1.2 s
                   symbol (case a), missing P2 symbol, drop, sticky
                   ``lock_lost`` read and cleared, relock
-size_change       1K to 2K and back to 1K with search and acquisition restart   57        31,828    126,513   1.3 s
-config_update     Update received in mid-burst, two updates before a symbol     61        26,928    112,655   1.1 s
+size_change       1K to 2K and back to 1K with search and acquisition restart   60        31,828    133,534   1.3 s
+config_update     Update received in mid-burst, two updates before a symbol     62        26,928    114,426   1.1 s
                   start, update during a running handshake, update and
                   capture in one cycle, disable and enable again, an
                   update waiting through starts 42 and 55 cycles after the
                   last pair and applied at 56
-stream_errors     Every error of specification section 6.1 while searching,     247       63,934    445,230   3.6 s
+stream_errors     Every error of specification section 6.1 while searching,     268       73,258    482,405   3.6 s
                   an error in the last P2 symbol, errors after acquisition
                   with the rest of the symbol dropped, sticky
                   ``stream_error`` read and cleared, two acquisition
@@ -200,13 +200,14 @@ stream_errors     Every error of specification section 6.1 while searching,     
                   sample is wrong ending a grid run; after acquisition a
                   start right after a branch 0 sample and a start with a
                   wrong branch 1 sample, ``l`` slipping by two until the
-                  next P2 symbol drops the lock; ``stream_error`` set in
+                  block's last P2 symbols, data symbols of the stream,
+                  drop the lock; ``stream_error`` set in
                   the cycle of a capture's load. Close bursts: the last
                   data symbol followed at once by a P2 symbol, the last P2
                   symbol followed after 0, 3 and 4 idle cycles while
                   searching, a dropped start after 2 and 3, an acquisition
                   symbol followed after 1
-grid_test         Grid test on made-up pilot-only symbols: the grid sum A on    20        1,136     38,880    0.8 s
+grid_test         Grid test on made-up pilot-only symbols: the grid sum A on    23        1,136     44,189    0.8 s
                   branch 0 alone with branch 1 as strong without it, whose C
                   cancels that of branch 0, and a symbol with carriers 0
                   and 300 alone after a strong last pilot, each deciding
@@ -214,7 +215,7 @@ grid_test         Grid test on made-up pilot-only symbols: the grid sum A on    
                   symbols of three equal paths with ``32*E`` just below
                   ``B``, equal to it and just above, which A and C miss,
                   each deciding a search after a restart
-long_echo         2K, PP1, QPSK, two equal paths at 0 and a quarter of the      78        64,144    276,661   2.1 s
+long_echo         2K, PP1, QPSK, two equal paths at 0 and a quarter of the      81        64,144    287,086   2.1 s
                   useful symbol time: lock, acquisition, and the P2 symbols
                   of that frame and the next. Then 2K with a closing symbol
                   on the three-path channel: P2 symbols cut after
@@ -233,7 +234,7 @@ echo_paths        QPSK, one data symbol a frame, ``alpha`` 4 and ``beta`` 1,    
                   frames from the first P2 symbol, lock at the first data
                   symbol, acquisition at the next ``l = 0``, a cell for
                   every non-pilot carrier after it
-pilot_map         PP1 to PP5 in 1K with four data symbols and a closing         205       156,520   524,430   3.8 s
+pilot_map         PP1 to PP5 in 1K with four data symbols and a closing         216       156,520   554,137   3.8 s
                   symbol, QPSK, 16-QAM and 64-QAM in turn: for each pattern
                   lock, the symbols up to acquisition cut after eight pairs,
                   and a frame after acquisition with the continual pilots of
@@ -241,7 +242,7 @@ pilot_map         PP1 to PP5 in 1K with four data symbols and a closing         
                   frame-closing pilots, ``Kmax - 1`` with PP4 and PP5. Then
                   the same in 2K with PP1 to PP5 and PP7, the frame-closing
                   pilot at ``Kmax - 1`` with PP7
-frame_sequence    1K, PP1, 64-QAM, one still path without noise, a frame of     45        98,968    288,136   3.3 s
+frame_sequence    1K, PP1, 64-QAM, one still path without noise, a frame of     46        98,968    289,907   3.3 s
                   2,700 data symbols and a closing symbol: lock, the symbols
                   up to acquisition cut after eight pairs, a frame after
                   acquisition whose P2 symbols and first 16 data symbols are
@@ -249,6 +250,20 @@ frame_sequence    1K, PP1, 64-QAM, one still path without noise, a frame of     
                   the next start, with ``alpha`` 2 to 8 and ``beta`` 0 to 4 in
                   13 settings, then the next P2 symbol: every chip of the
                   frame sequence and 93 symbols beyond it
+chance_grid       1K, PP2, QPSK, ``alpha`` 4 and ``beta`` 1, the three-path     60        20,680    107,975   \-
+                  channel at 30 dB. Searching, a lone data symbol whose random
+                  data and noise show the grid by A, then two data symbols of
+                  clipped samples whose ``E`` reaches ``2**25``, neither
+                  locking. After lock and acquisition, a chance grid on the
+                  second data symbol of a frame, the lock kept and every cell
+                  of the next 18 symbols sent
+early_lock        1K, PP1, QPSK, a closing symbol that shows the grid, enabled  95        29,752    170,137   \-
+                  in the data symbols. The first frame's last P2 symbol
+                  carries a data symbol's samples, so the block locks one
+                  symbol early and acquires on the closing symbol. The
+                  stream's last P2 symbol then falls at ``l = N_P2`` and drops
+                  the lock in the second frame with ``lock_lost``, and the
+                  block locks at the first data symbol and acquires again
 ================  ============================================================  ========  ========  ========  =======
 
 The runs are started with ``+test=<run> +verilator+quiet`` followed by
@@ -260,15 +275,16 @@ hand one after another under a load average of about 6, 25.0 s for all
 twelve. ``echo_paths`` was timed on the RTL of commit 5d11352, whose
 verdict has no gap test and so misses its three-path part, with the
 simulator's error limit raised so that the whole stimulus played.
-``grid_test`` was timed with its present vectors on the RTL of commit
-68732da under a load average of about 14.
+``grid_test`` was timed on the RTL of commit 68732da under a load average
+of about 14. The times were taken on the vectors of those commits. The
+lock rule of specification section 5.6 added symbols to several runs,
+which have since grown by up to 14% in cycles (``grid_test``).
+``chance_grid`` and ``early_lock`` have not been timed on that build.
 
-Built the same way on copies of the RTL at 2 and 3 taps, with vectors
-written for those taps, the bench passed all twelve runs at both on commit
-76dc430, with a latency of 17 and 19 cycles and 2.000 cycles per pair in
-``workload``. The three-path part of ``echo_paths`` and the symbols of
-``grid_test`` at the gap test's threshold have not been run at 2 or 3
-taps.
+Built the same way on copies of the RTL with the lock rule at 2 and 3
+taps, with vectors written for those taps, the bench passed all fourteen
+runs at both, with a latency of 17 and 19 cycles and 2.000 cycles per pair
+in ``workload``.
 
 The errors after acquisition cut data symbols. Each cut falls just after
 a pilot, so every cell before it has both neighbours (specification
@@ -457,12 +473,11 @@ moves its pilots by 37 on both axes in random directions, and then moves
 single pilots by one step until ``32*E - B`` lies in -32 to -1, then at 0
 and then in 1 to 31. The three symbols have ``E`` of 204,612 and ``B`` of
 about 6.5 million, and ``4 * max(|Ar| + |Ai|, |Cr| + |Ci|)`` of 0.15
-``B``. After a restart each is sent as the last P2 symbol of a search,
-the one below the threshold ahead of the quiet symbol and the other two
-after the strong one, and a ring read after each pair shows whether the
-block locked. An ``E`` one too high turns the verdict of the first, and
-an ``E`` one too low or a grid at ``32*E = B`` turns that of the second
-or third.
+``B``. After a restart and one P2 symbol, the one below the threshold is
+sent ahead of the quiet symbol and the other two after the strong one,
+and a ring read after each pair shows whether the block locked. An ``E``
+one too high turns the verdict of the first, and an ``E`` one too low or
+a grid at ``32*E = B`` turns that of the second or third.
 
 Each of the following edits of a copy of the pilot sequencer of commit
 68732da was built at one tap and run by hand on all twelve runs, and made
@@ -501,11 +516,13 @@ another place changes the number of cells of its symbol, and the bench
 then finds a cell that it does not expect or misses one.
 
 One data symbol of 1K PP2 in ``pilot_map`` shows the grid only with its
-continual pilots in the sums (specification section 5.5). A build whose
-pilot sequencer keeps them, that of commit f833b3c, loses the lock there
-and fails the run at ring read 5 after burst 46, whose status shows
-``lock_lost``. No verdict of any other run changes with the continual
-pilots kept.
+continual pilots in the sums (specification section 5.5), and the lock
+check does not take it. With the continual pilots kept in ``A``, ``C``
+and ``B``, a copy of the model changes the verdicts of that symbol, of
+the data symbol with the chance grid while searching in ``chance_grid``,
+and of the two symbols of ``grid_test`` at and above the gap test's
+threshold, whose larger ``B`` then shows the grid. Of all runs only
+``grid_test`` changes its vectors.
 
 ``frame_sequence`` tracks a frame of 2,717 symbols, longer than the 2,624
 chips of the frame sequence (specification section 5.2). From ``l = 32``
@@ -522,6 +539,47 @@ decision of the data and frame-closing symbols is right. In this run and
 in ``pilot_map`` the symbols between the lock and the
 acquisition symbol carry nothing, since nothing is written or sent before
 acquisition, and are cut after eight pairs.
+
+``chance_grid`` holds data symbols that show the grid by chance
+(specification section 5.6). Its stream passes the model tests' three-path
+channel at 30 dB SNR, and the generator draws the data and noise of a data
+symbol again until ``A`` or ``C`` shows the grid. While the block
+searches, a lone data symbol reaches 1.031 ``B`` by ``A`` at draw 10,635,
+and the block must not lock at the data symbol after it. Two data symbols
+of clipped samples follow, whose ``E`` exceeds ``2**25`` and whose
+``32 * (E mod 2**25)`` is 0.626 and 0.746 ``B``, so a gap test on the low
+25 bits of ``E`` would lock after them. After lock and acquisition the
+second data symbol of a frame reaches 1.041 ``B`` by ``C`` at draw 17,150,
+and the generator stops with an error unless the lock holds and each of
+the 18 symbols after it sends a cell for every non-pilot carrier. The
+decisions are not checked, because 34 of the 768 cells of the next
+frame's first data symbol lie in a fade and are decided wrong at
+``alpha`` 4 and ``beta`` 1.
+
+``early_lock`` enables the block in the data symbols of a 1K PP1 stream
+with a frame-closing symbol, and the last P2 symbol of the first frame
+carries the samples of a data symbol, which show the grid in neither test.
+The search run of the closing symbol and 15 P2 symbols ends there, so the
+block locks one symbol early, acquires on the closing symbol as ``l = 0``
+and passes every P2 check. The stream's last P2 symbol falls at
+``l = N_P2``, sets the last check in the next frame and drops the lock in
+the frame after it, with ``lock_lost`` set. The block then locks at the
+first data symbol of the following frame and acquires at the next
+``l = 0``. The generator stops with an error unless these events come in
+this order, and a ring read follows each.
+
+On the RTL of commit 8156eaf, whose search locks after one grid symbol and
+whose lock check drops the lock at every data symbol with the grid,
+``chance_grid`` fails at ring read 2 after burst 2, which reads the block
+locked (``0104061400065`` against ``0000061400065``). With the
+simulator's error limit raised it also fails ring read 6 after burst 42,
+which reads the lock lost, and misses the cells of burst 43 on.
+``early_lock`` fails at ring read 4 after burst 37, which reads the block
+searching with ``lock_lost`` set (``000206fc20041`` against
+``010c06fc20041``), and ``stream_errors`` at ring read 31 after burst 191,
+where that RTL dropped the lock at the stream's next P2 symbol and locked
+again. The other eleven runs pass on that RTL with the vectors of this
+section, and all fourteen pass on the RTL with the rule.
 
 4 Reference model
 =================
@@ -584,6 +642,21 @@ Lock position with a closing symbol    locks at l = 16, l right for a frame     
 Verdict of a symbol followed closely   for gaps of 0 to 39 idle cycles, locks   pass
                                        from 4 on, and from 3 on when the next
                                        start's pair is dropped
+Search needs two grid symbols          no lock after one grid symbol or after   pass
+                                       two cut by a symbol without a verdict,
+                                       a lock at ``l = 16`` after two or three
+Lock check of the first data symbol    grids on the last data symbol kept, a    pass
+                                       grid at ``l = 16`` kept in one frame,
+                                       kept across a first data symbol
+                                       without a verdict, dropped with
+                                       ``lock_lost`` in the next checked frame
+Chance grids on data symbols           1K PP2 data symbols with a P2 symbol's   pass
+                                       samples on every third carrier. While
+                                       searching one does not lock and two
+                                       do. Once locked one on the second data
+                                       symbol and one at ``l = 16`` keep the
+                                       lock and every cell, and two frames
+                                       running drop it
 Grid of two paths, 1K and 2K           a grid in every P2 symbol with equal     pass
                                        paths Tu/6, 0.16 Tu, 0.18 Tu and 19/128
                                        Tu apart, and Tu/6 apart with 0.9 dB
@@ -630,7 +703,7 @@ Erasure distance of che-eco            rounding, and threshold 2 at 23 and 24   
 Deep fade, che against che-eco         0.913 and 0.015 wrong after the fade,    pass
                                        bounds above 0.5 and below 0.05
 Vector check on a flipped bit          rejected                                 pass
-Stored vectors against the model       identical for all twelve runs            pass
+Stored vectors against the model       identical for all fourteen runs          pass
 =====================================  =======================================  ===========
 
 The long-echo figures are the error of the channel stored by the
@@ -657,7 +730,7 @@ the outputs at ``m = 8k + 6`` or ``8k + 8``, or with the partial output at
 also turns the verdict of one of the three symbols of ``grid_test`` at the
 gap test's threshold (section 3).
 
-``model/grid_rates.py`` has three parts. The first measures the
+``model/grid_rates.py`` has four parts. The first measures the
 false-grid rate of the model's grid verdict on data symbols and the
 smallest grid figure on P2 symbols (specification section 5.5). It uses
 the three-path channel of the model tests (paths at 0.10, 0.125 and 0.16
@@ -742,8 +815,37 @@ FFT size   4.0 dB  4.5 dB  5.0 dB  5.5 dB  6.0 dB  6.5 dB  7.0 dB  7.5 dB  10 dB
 2K         0.014   0.086   0.344   0.702   0.947   0.999   1.000   1.000   1.000
 =========  ======  ======  ======  ======  ======  ======  ======  ======  ======
 
-These tables are the output of the script on commit 5adee4a, which took
-155 s with ``--jobs 6``. It runs outside CI.
+The fourth part gives the chance grids on which the lock rule of
+specification section 5.6 rests. It takes 100,000 QPSK data symbols of
+each size, an equal share for each allowed pattern at every ``l`` of
+frames of 100 data symbols, each through its own draw of the channel, and
+builds the samples of their P2 positions with numpy as ``model/channel.py``
+builds a symbol. It stops with an error unless four symbols without noise
+give exactly the samples of ``model/channel.py`` and the first 50 of each
+set give the model's sums. The channels are the three-path channel of the
+first part and one path at the same level and Doppler shift without
+fading, both at 30 dB SNR. The following table gives its output, with the
+largest ``4 * max(|Ar| + |Ai|, |Cr| + |Ci|) / B`` and the least
+``32*E/B``. ``p`` is the share of symbols with the grid by either test, or
+the one-sided 95% bound of 3 in the number of symbols where none showed
+it. A held lock drops with ``p**2`` in a frame of ``N_P2 + L_DATA``
+symbols, and an hour holds 25.7 million 1K symbols or 12.9 million 2K
+symbols at a guard interval of ``Tu/4``.
+
+=========  ===========  ========  ========  ======  =========  ======  ========  ==================
+FFT size   Channel      Symbols   Largest   By A    Least      By the  ``p``     Drops an hour,
+                                  figure    or C    ``32E/B``  gap               ``L_DATA`` 1, 100
+=========  ===========  ========  ========  ======  =========  ======  ========  ==================
+1K         three paths  100,000   1.160     20      1.704      0       2.0e-4    0.060, 0.0089
+1K         one path     100,000   1.180     3       1.244      0       3.0e-5    0.0014, 0.00020
+2K         three paths  100,002   0.840     0       2.246      0       < 3e-5    < 0.0013, < 0.00011
+2K         one path     100,002   0.773     0       1.555      0       < 3e-5    < 0.0013, < 0.00011
+=========  ===========  ========  ========  ======  =========  ======  ========  ==================
+
+The first three tables are the output of the script on commit 5adee4a,
+which took 155 s with ``--jobs 6``. The fourth is the output of
+``--parts chance``, which took about 130 s with ``--jobs 4``. The script runs
+outside CI.
 
 6 Not covered
 =============
@@ -768,11 +870,12 @@ The following are not exercised by the bench or the model tests.
   leaves out (specification section 5.5). No symbol of any run changes its
   verdict when the pair is taken in.
 * The continual pilots left out of the grid sums in any size and pattern
-  but 1K PP2 (specification section 5.5). Only the one data symbol of
-  1K PP2 in ``pilot_map`` changes its verdict with the rule, so a
-  sequencer that leaves out wrong carriers elsewhere passes every run. The RTL takes
-  these carriers from the same table as the pilot map, which the
-  ``pilot_map`` checks in every allowed size and pattern.
+  but 1K PP2 (specification section 5.5). With them kept in the sums only
+  ``grid_test`` changes, through ``B`` of its symbols at the gap test's
+  threshold, so a sequencer that leaves out wrong carriers elsewhere
+  passes every run. The RTL takes these carriers from the same table as
+  the pilot map, which the ``pilot_map`` checks in every allowed size and
+  pattern.
 * The 20-bit width of the gap test's integrators (specification section
   5.5). On a copy of the model whose integrators wrap at 19 bits no run
   changes, so an RTL with 19-bit integrators passes every run. The model
@@ -783,9 +886,13 @@ The following are not exercised by the bench or the model tests.
   turns modulo 2 and ``5 * (1 + j)`` change ``echo_paths`` as well. The gap test alone
   decides 73 verdicts, the 72 P2 symbols of the three-path part of
   ``echo_paths`` and the symbol below the threshold in ``grid_test``. The
-  correlation test alone decides 13 (5 in ``patterns``, 2 in ``resets``,
-  2 in ``grid_test`` and 4 in ``pilot_map``). Every other verdict is the
-  same under either test.
+  correlation test alone decides 15 (5 in ``patterns``, 2 in ``resets``,
+  2 in ``grid_test``, 4 in ``pilot_map`` and the 2 chance grids of
+  ``chance_grid``). Every other verdict is the same under either test.
+* A search whose first data symbol shows the grid by chance, which then
+  locks one symbol late (specification section 5.5), and a lock one
+  symbol early where the symbol before the P2 symbols does not show the
+  grid.
 * Complete symbols followed after 5 to 39 idle cycles in the bench.
   ``stream_errors`` runs gaps of 0 to 4 cycles, around the edge of
   specification section 6.2, and only the model test sweeps 0 to 39.
