@@ -1194,14 +1194,19 @@ module che_pilot_seq (
     logic drop_now;
     logic acquire_now;
     logic [1:0] run;
-    logic first_grid;
+    logic [1:0] first_grid;
+    logic [1:0] data_run;
+    logic first_drop;
+    logic run_drop;
 
     // Verdict outcome
     assign verdict         = sums_final & ~start & ~sym_abort & ~sym_aborted;
     assign verdict_pending = (operand_valid & operand_final) | (held_valid & held_final)
                            | (term_valid & term_final) | sums_final;
     assign lock_now        = verdict & ~locked & run[1] & ~grid;
-    assign drop_now        = verdict & locked & ((sym_p2 & ~grid) | (sym_first & grid & first_grid));
+    assign first_drop      = sym_first & grid & first_grid[1] & first_grid[0];
+    assign run_drop        = sym_data & grid & data_run[1] & data_run[0];
+    assign drop_now        = verdict & locked & ((sym_p2 & ~grid) | first_drop | run_drop);
     assign acquire_now     = verdict & locked & sym_acq & ~drop_now;
 
     // Search run, counted to two
@@ -1218,16 +1223,27 @@ module che_pilot_seq (
         end
     end
 
-    // Grid of the last first data symbol
-    // A lone chance grid on a data symbol must not drop the lock, so the
-    // first data symbol drops it only when the one before also showed it.
+    // Grids of the last two first data symbols
+    // A chance grid on a data symbol must not drop the lock, so the first
+    // data symbol drops it only at the third grid running.
     always_ff @(posedge gclk or negedge rst_n) begin
         if (!rst_n) begin
-            first_grid <= 1'b0;
+            first_grid <= 2'b00;
         end else if (restart || lock_now || drop_now) begin
-            first_grid <= 1'b0;
+            first_grid <= 2'b00;
         end else if (verdict && locked && sym_first) begin
-            first_grid <= grid;
+            first_grid <= {first_grid[0], grid};
+        end
+    end
+
+    // Data symbols with the grid running, counted to three
+    always_ff @(posedge gclk or negedge rst_n) begin
+        if (!rst_n) begin
+            data_run <= 2'b00;
+        end else if (restart || lock_now || drop_now) begin
+            data_run <= 2'b00;
+        end else if (verdict && locked && sym_data) begin
+            data_run <= grid ? data_run + {1'b0, ~(data_run[1] & data_run[0])} : 2'b00;
         end
     end
 
