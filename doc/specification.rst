@@ -635,9 +635,10 @@ because ``Dx*Dy`` is 12 or more, and the continual pilots are left out, so
 with zero mean, and ``4 * max(|Ar| + |Ai|, |Cr| + |Ci|)`` is about a
 third of ``B``. The cells spread evenly over the impulse response, and
 ``32*E`` is about ``4*B``. The tails depend on the channel, and a data
-symbol can show the grid by ``A`` or ``C`` by chance. The lock check and
-the search therefore act on a grid only where a second grid verdict
-confirms it (section 5.6), and the rates that follow are given there.
+symbol can show the grid by ``A`` or ``C`` by chance. The search
+therefore acts on a grid only where a second grid verdict confirms it, and
+the lock check only on grids repeated over three frames or four data
+symbols (section 5.6), where the rates that follow are given.
 A frame-closing symbol whose pilots lie every 3 or 6 carriers (``Dx`` of 3
 or 6) can show the grid.
 
@@ -662,39 +663,83 @@ lock is checked:
 
 * a P2 symbol (``l < N_P2``) without the grid drops the lock;
 * the first data symbol (``l = N_P2``) with the grid drops the lock when
-  the first data symbol checked before it also showed the grid;
-* the other data symbols and the frame-closing symbol are not checked.
+  the previous two first data symbols with a verdict showed it too;
+* a data symbol with the grid drops the lock when the previous three data
+  symbols with a verdict showed it too;
+* the frame-closing symbol is not checked.
 
-The lock itself counts as a check of the first data symbol without the
-grid. A first data symbol without a verdict leaves the last check as it
-was.
+The lock itself counts as a first data symbol and a data symbol without
+the grid, so both counts start again at the lock. A data symbol without a
+verdict leaves them as they were, and P2 and frame-closing symbols do not
+break a run of data symbols.
 
-On 100,000 QPSK data symbols of each size, spread evenly over its patterns
-and each through its own draw of the model tests' three-path channel at
-30 dB SNR, the largest ``4 * max(|Ar| + |Ai|, |Cr| + |Ci|)`` was 1.160 ``B``
-in 1K and 0.840 ``B`` in 2K, and 20 of the 1K symbols showed the grid.
-Through one path at the same level and Doppler shift the largest was 1.180
-``B`` and 0.773 ``B``, with 3 grids in 1K. The gap test showed none
-(``model/grid_rates.py``). A data symbol thus shows the grid with a chance
-``p`` of 2.0e-4 in 1K on three paths and 3e-5 on one path, and below the
-95% bound of 3e-5 in 2K. A held lock drops with ``p**2`` in a frame, which
-at 25.7 million 1K symbols an hour (guard interval ``Tu/4``) and frames of
-17 symbols is 0.06 drops an hour on three paths and 0.0014 on one path,
-0.009 and 0.0002 with ``L_DATA`` of 100, and below 0.0013 in 2K. These
+The chance of a grid on a data symbol was measured on QPSK symbols, each
+through its own draw of the model tests' three-path channel or of one path
+at the same level and Doppler shift, both at 30 dB SNR
+(``model/grid_rates.py``). Each size took 100,000 first data symbols
+(``l = N_P2``) and 100,000 data symbols at ``l = N_P2`` to ``N_P2 + 99``,
+spread evenly over its patterns, and PP1 in 1K on three paths took 300,000
+more first data symbols. The gap test showed no grid, and the least
+``32*E`` was 1.21 ``B``. The following table gives the share ``p1`` of
+first data symbols with the grid, or the one-sided 95% bound of 3 in
+their number where none showed it, the largest
+``4 * max(|Ar| + |Ai|, |Cr| + |Ci|)`` on them, and the drops an hour that
+follow at 25.7 million 1K or 12.9 million 2K symbols an hour (guard
+interval ``Tu/4``) without a frame-closing symbol.
+
+=====  ===========  =======  ========  ========  ========  ======================
+Size   Channel      Pattern  Symbols   Largest   ``p1``    Drops an hour,
+                                       figure              ``L_DATA`` 1, 100
+=====  ===========  =======  ========  ========  ========  ======================
+1K     three paths  PP1      320,000   1.209 B   3.2e-4    5.0e-5, 7.4e-6
+1K     three paths  PP2      20,000    1.079 B   2.0e-4    1.2e-5, 1.8e-6
+1K     three paths  PP3      20,000    1.097 B   2.5e-4    2.4e-5, 3.5e-6
+1K     three paths  PP4      20,000    1.176 B   2.5e-4    2.4e-5, 3.5e-6
+1K     three paths  PP5      20,000    1.161 B   1.0e-4    1.5e-6, 2.2e-7
+1K     one path     all      100,000   1.073 B   6.0e-5    3.3e-7, 4.8e-8
+2K     three paths  all      100,002   0.877 B   < 3.0e-5  < 3.9e-8, < 3.2e-9
+2K     one path     all      100,002   0.944 B   < 3.0e-5  < 3.9e-8, < 3.2e-9
+=====  ===========  =======  ========  ========  ========  ======================
+
+A held lock drops by the first data symbols with about ``p1**3`` a frame
+of ``N_P2 + L_DATA`` symbols. The worst case is PP1 in 1K on three paths,
+with 5.0e-5 drops an hour at ``L_DATA`` of 1, where the rule of two frames
+running gave 0.16. In 2K the bound of 1.8e-4 for each pattern alone gives
+below 8.3e-6. Over all data symbols ``p`` was 2.0e-4 in 1K on three paths,
+3.0e-5 on one path and below 3.0e-5 in 2K, so the run of four data symbols
+drops a held lock with about ``p**4`` a data symbol, at most 3.3e-7 times
+an hour at ``L_DATA`` of 100 (``p`` of 3.5e-4 with PP1 in 1K). These
 rates take each symbol through its own channel draw. On a channel that
-holds still over two frames the rate is the mean of ``p(h)**2`` over the
-channel ``h``, which is higher and was not measured. A search
-locks at a wrong position with ``p**2`` at a data symbol, and one symbol
-late with ``p`` at the first data symbol (section 5.5).
+holds still over the frames the rate is the mean of ``p1(h)**3`` over the
+channel ``h``. Over 480 draws of the three-path channel with PP1 in 1K,
+each held still without Doppler shift over 5,000 first data symbols, the
+mean of ``p1(h)**2`` was 1.9 times ``p1**2`` and the mean of ``p1(h)**3``
+5.3 times ``p1**3``, the latter with a standard error of 2.8, so the worst
+rate becomes about 2.7e-4 drops an hour. A search locks at a wrong
+position with ``p**2`` at a data symbol, and one symbol late with ``p1``
+at the first data symbol (section 5.5).
 
 A lost symbol start (section 6.2) makes ``l`` lag the stream, so the last
-symbols that the block takes as P2 symbols are data symbols, and the lock
-drops at the latest at the last P2 symbol of the next frame. A lock one
-symbol early, after a search run whose last P2 symbol missed the grid,
-takes the symbol before the P2 symbols as ``l = 0``. Where that symbol is
-a frame-closing symbol that shows the grid, every P2 symbol that the
-block expects shows it, and the stream's last P2 symbol falls at
-``l = N_P2`` in every frame, so the second frame drops the lock.
+symbols that the block takes as P2 symbols are data symbols, and the P2
+check drops the lock at the latest in the next frame. After a lag of one
+symbol the block's last P2 symbol is the stream's first data symbol, and
+where that symbol shows the grid by chance or has no verdict the lock
+drops a frame later.
+
+A lead of one symbol comes from a lock one symbol early, after a search
+run whose last P2 symbol missed the grid, or from a symbol start that cuts
+an open symbol and restarts its burst. The block then takes the symbol
+before the P2 symbols as ``l = 0``. Where that symbol is a frame-closing
+symbol that shows the grid, every P2 symbol that the block expects shows
+it, and the stream's last P2 symbol falls at ``l = N_P2`` in every frame.
+The lock drops at the third such first data symbol, when the grid has
+been shown there three times running, and a stream's last P2 symbol that
+misses the grid again in between starts that count anew.
+
+A host frame length that is a multiple of the stream's locks at the true
+position, and the P2 symbols of the stream's other frames fall on the
+block's data symbols. The fourth of them drops the lock by the run of data
+symbols.
 
 A drop sets the sticky ``lock_lost`` status bit and returns the block to
 searching. The verdict comes after the symbol's last pair, so the symbol

@@ -347,7 +347,7 @@
  def lost_starts_part(run):
      fmt = FrameFormat(fft_size=0, pilot_pattern=3, l_data=4, closing=0, constellation=QAM16)
      run.begin(fmt, seed=101, settings=FLAT)
-@@ -1536,9 +1816,49 @@
+@@ -1567,9 +1847,49 @@
          send_read(run, samples, first, OtherWord, range(pairs),
                    f"symbol {second.l} starts {2 * pairs + idle} cycles after symbol {first.l}")
      run.capture()

@@ -644,7 +644,8 @@ class CheModel:
         self.locked = False
         self.acquired = False
         self.grid_run = 0
-        self.first_grid = False
+        self.first_grids = 0
+        self.data_run = 0
         self.l = 0
 
     def receive(self, word):
@@ -862,8 +863,9 @@ class CheModel:
             self.acquired = False
             self.l = P2_COUNT[config.fft_size]
             self.grid_run = 0
-            # the lock counts as a first data symbol checked without the grid
-            self.first_grid = False
+            # the lock counts as a first data symbol and a data symbol without the grid
+            self.first_grids = 0
+            self.data_run = 0
         else:
             self.grid_run = 0
 
@@ -871,13 +873,16 @@ class CheModel:
         n_p2 = P2_COUNT[symbol.config.fft_size]
         dropped = False
         if verdict is not None:
-            if symbol.l < n_p2 and not verdict:
-                dropped = True
-            elif symbol.l == n_p2 and symbol.config.l_data:
-                # Only the first data symbol is checked, and a grid drops the
-                # lock only when the last one checked also showed it.
-                dropped = verdict and self.first_grid
-                self.first_grid = verdict
+            if symbol.l < n_p2:
+                dropped = not verdict
+            elif symbol.l < n_p2 + symbol.config.l_data:
+                # A chance grid on a data symbol must not drop the lock, so it
+                # takes three first data symbols or four data symbols running.
+                if symbol.l == n_p2:
+                    dropped = verdict and self.first_grids == 2
+                    self.first_grids = min(self.first_grids + 1, 2) if verdict else 0
+                dropped = dropped or (verdict and self.data_run == 3)
+                self.data_run = min(self.data_run + 1, 3) if verdict else 0
         if dropped:
             self.lock_lost = 1
             self.restart()

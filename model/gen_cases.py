@@ -1235,6 +1235,35 @@ def run_chance_grid():
     return run
 
 
+def lock_events(run, frame, until):
+    """Sends symbols until until(frame) holds, and lists the changes of lock,
+    acquisition and the history of first data symbols, with a capture after
+    each change."""
+    events = []
+
+    def state():
+        model = run.model
+        return model.locked, model.acquired, model.first_grids
+
+    while not until(frame):
+        was = state()
+        symbol = run.send()
+        frame += symbol.l == 0
+        now = state()
+        if now == was:
+            continue
+        if now[0] and not was[0]:
+            events.append((frame, symbol.l, "locked", run.model.l))
+        elif was[0] and not now[0]:
+            events.append((frame, symbol.l, "dropped", run.model.lock_lost))
+        elif now[1] and not was[1]:
+            events.append((frame, symbol.l, "acquired", run.model.l))
+        elif now[2]:
+            events.append((frame, symbol.l, "grid at l = N_P2", run.model.l))
+        run.capture()
+    return events
+
+
 def run_early_lock():
     fmt = FrameFormat(fft_size=0, pilot_pattern=0, l_data=2, closing=1, constellation=QPSK)
     run = Run("early_lock", fmt, seed=171)
@@ -1242,9 +1271,10 @@ def run_early_lock():
     n_p2 = fmt.p2_count
     blank = frozenset(CONTINUAL[fmt.fft_size, fmt.pilot_pattern])
 
-    # enabled in the data symbols, and the last P2 symbol of the first frame
-    # carries a data symbol's samples, so the grid run ends one symbol early
-    run.skip_to(n_p2 + 1)
+    # enabled at the last P2 symbols, and the last P2 symbol of the first
+    # frame carries a data symbol's samples, so the grid run ends one symbol
+    # early
+    run.skip_to(n_p2 - 3)
     run.update(config_for(fmt))
     run.until(n_p2 - 1)
     ahead = copy.deepcopy(run.stream)
@@ -1259,34 +1289,35 @@ def run_early_lock():
     run.capture()
 
     # Each frame's last P2 symbol falls at l = N_P2, checked as the first
-    # data symbol, until the second such frame drops the lock. The block
-    # then locks at the first data symbol and acquires at the next l = 0.
+    # data symbol, until the third such frame drops the lock. The block then
+    # locks at the first data symbol.
     events = [(0, missed.l, "locked", run.model.l)] if run.model.locked else []
-    frame = 0
-    while not (frame == 4 and run.stream.l == n_p2 + 1):
-        was = (run.model.locked, run.model.acquired, run.model.first_grid)
-        symbol = run.send()
-        frame += symbol.l == 0
-        now = (run.model.locked, run.model.acquired, run.model.first_grid)
-        if now == was:
-            continue
-        if now[0] and not was[0]:
-            events.append((frame, symbol.l, "locked", run.model.l))
-        elif was[0] and not now[0]:
-            events.append((frame, symbol.l, "dropped", run.model.lock_lost))
-        elif now[1] and not was[1]:
-            events.append((frame, symbol.l, "acquired", run.model.l))
-        elif now[2]:
-            events.append((frame, symbol.l, "grid at l = N_P2", run.model.l))
-        run.capture()
+    events += lock_events(run, 0, lambda frame: frame == 4 and run.stream.l == n_p2 + 1)
     expected = [(0, n_p2 - 1, "locked", n_p2), (0, n_p2 + fmt.l_data, "acquired", 0),
-                (1, n_p2 - 1, "grid at l = N_P2", n_p2), (2, n_p2 - 1, "dropped", 1),
-                (3, n_p2, "locked", n_p2), (4, 0, "acquired", 0)]
+                (1, n_p2 - 1, "grid at l = N_P2", n_p2), (2, n_p2 - 1, "grid at l = N_P2", n_p2),
+                (3, n_p2 - 1, "dropped", 1), (4, n_p2, "locked", n_p2)]
     if events != expected:
         raise ValueError(f"{run.name}: events {events}")
-    run.capture()
     print(f"{run.name}: " + ", ".join(f"frame {f} symbol {l} {name}" for f, l, name, _ in events)
           + ", every P2 check of the early lock passed and lock_lost is set")
+
+    # A host frame of two stream frames locks at the true position, and the
+    # P2 symbols of the stream's next frame fall on its data symbols.
+    stream_fmt = FrameFormat(fft_size=1, pilot_pattern=1, l_data=1, closing=0,
+                             constellation=QPSK)
+    n_p2 = stream_fmt.p2_count
+    host = config_for(stream_fmt, l_data=2 * stream_fmt.frame_length - n_p2)
+    run.begin(stream_fmt, seed=173)
+    run.capture()
+    run.skip_to(n_p2 - 2)
+    run.update(host)
+    events = lock_events(run, 0, lambda frame: frame == 1 and run.stream.l == n_p2)
+    expected = [(0, n_p2, "locked", n_p2), (1, 3, "dropped", 1)]
+    if events != expected:
+        raise ValueError(f"{run.name}: events {events}")
+    print(f"{run.name}: l_data {host.l_data} on a stream frame of {stream_fmt.frame_length} "
+          f"symbols, " + ", ".join(f"frame {f} symbol {l} {name}" for f, l, name, _ in events)
+          + ", the fourth P2 symbol on a data symbol drops the lock and lock_lost is set")
     return run
 
 

@@ -29,6 +29,14 @@ FLAT = ChannelSettings(delays=(0.0,), powers_db=(0.0,), doppler=0.01, snr_db=30.
 CHANCE_CHANNELS = (("three paths", CHANNEL), ("one path", FLAT))
 CHANCE_SYMBOLS = 100000
 BATCH = 400
+CHUNK = 20000
+
+# More first data symbols of the worst case, 1K PP1 on three paths
+FIRST_EXTRA = {(0, 0, 0): 300000}
+
+# Channel draws held still over the frames, in chunks of draws
+HELD_SYMBOLS = 5000
+HELD_CHUNKS = 10
 
 # Symbols an hour at the 64/7 MHz sample rate and a guard of Tu/4
 SYMBOLS_PER_HOUR = {size: 3600 * 64e6 / 7 / (1.25 * points)
@@ -353,22 +361,25 @@ def link_check(fft_size, pattern, settings, rng):
                 raise ValueError(f"batch channel differs from channel.Link at symbol {c}")
 
 
-def measure_chance(fft_size, pattern, channel, count, seed):
-    """Figures of count data symbols: the largest 4*max(...)/B, the number
-    with a grid by A or C, the smallest 32E/B, the number by the gap test and
-    the number with either."""
+def measure_chance(fft_size, pattern, channel, count, seed, first=False):
+    """Figures of count data symbols, spread over l = N_P2 to N_P2 + 99 or
+    all at the first data symbol: the largest 4*max(...)/B, the number with a
+    grid by A or C, the smallest 32E/B, the number by the gap test and the
+    number with either."""
     _, settings = CHANCE_CHANNELS[channel]
     rng = np.random.default_rng(seed)
     link_check(fft_size, pattern, settings, rng)
     largest, smallest = 0.0, math.inf
     by_correlation = by_gap = either = 0
-    for first in range(0, count, BATCH):
-        ls = P2_COUNT[fft_size] + (np.arange(first, min(first + BATCH, count)) % L_DATA)
+    for start in range(0, count, BATCH):
+        ls = P2_COUNT[fft_size] + (np.arange(start, min(start + BATCH, count)) % L_DATA)
+        if first:
+            ls[:] = P2_COUNT[fft_size]
         values = data_cells(fft_size, pattern, ls, rng)
         gains, dopplers = channel_draws(settings, len(ls), rng)
         re, im = received_grid(values, fft_size, settings, gains, dopplers, rng)
         top, b, energy = vector_sums(re, im, fft_size, pattern)
-        if first == 0:
+        if start == 0:
             model_check(re, im, fft_size, pattern, top, b, energy)
         largest = max(largest, (4 * top / b).max())
         smallest = min(smallest, (32 * energy / b).min())
@@ -379,50 +390,156 @@ def measure_chance(fft_size, pattern, channel, count, seed):
     return count, largest, by_correlation, smallest, by_gap, either
 
 
-def print_chance(sizes, jobs):
-    """The chance p that a data symbol shows the grid, and the rates of the
-    lock check and the search of specification section 5.6 that follow."""
+def pooled(rows):
+    """Sums the counts and keeps the extremes of measure_chance results."""
+    return (sum(row[0] for row in rows), max(row[1] for row in rows),
+            sum(row[2] for row in rows), min(row[3] for row in rows),
+            sum(row[4] for row in rows), sum(row[5] for row in rows))
+
+
+def share(hits, count):
+    """The share with the grid, or the one-sided 95% bound 3/n where none showed it."""
+    return (hits / count, "") if hits else (3 / count, "<")
+
+
+def held_pilots(fft_size, pattern, settings, rng, symbols):
+    """Samples z_m of the first data symbol over one channel draw held still
+    for every symbol, without Doppler. Data and noise are drawn anew."""
+    still = dataclasses.replace(settings, doppler=0.0)
+    gains, _ = channel_draws(still, 1, rng)
+    kmax = KMAX[fft_size]
+    points = FFT_POINTS[fft_size]
+    bins = (np.arange(0, kmax + 1, 3) - kmax // 2) % points
+    delays = np.round(np.asarray(settings.delays) * points)
+    response = gains[0] @ np.exp(-2j * np.pi * delays[:, None] * bins[None, :] / points)
+    values = data_cells(fft_size, pattern, np.full(symbols, P2_COUNT[fft_size]), rng)[:, ::3]
+    y = response[None, :, :] * values[:, None, :]
+    noise = settings.gain ** 2 * 10 ** (-settings.snr_db / 10)
+    y += np.sqrt(noise / 2) * (rng.standard_normal(y.shape) + 1j * rng.standard_normal(y.shape))
+    signs = 1 - 2 * np.asarray(W_SEQUENCE[:kmax + 1:3])
+    re = signs * np.clip(np.rint(128 * y.real), -512, 511).astype(np.int64)
+    im = signs * np.clip(np.rint(128 * y.imag), -512, 511).astype(np.int64)
+    return re, im, gains
+
+
+def held_check(fft_size, pattern, settings, rng):
+    """Compares held_pilots with the batch channel, both without noise or Doppler."""
+    quiet = dataclasses.replace(settings, snr_db=400.0, doppler=0.0)
+    state = rng.bit_generator.state
+    re, im, gains = held_pilots(fft_size, pattern, quiet, rng, 4)
+    rng.bit_generator.state = state
+    channel_draws(quiet, 1, rng)
+    values = data_cells(fft_size, pattern, np.full(4, P2_COUNT[fft_size]), rng)
+    batch = received_grid(values, fft_size, quiet, np.repeat(gains, 4, axis=0),
+                          np.zeros((4, 2, len(settings.delays))), rng, noise=False)
+    if not (np.array_equal(re, batch[0]) and np.array_equal(im, batch[1])):
+        raise ValueError("held channel differs from the batch channel")
+
+
+def measure_held(fft_size, pattern, channels, symbols, seed):
+    """Grids on the first data symbol for each of channels draws of the
+    three-path channel, each held still over symbols first data symbols."""
+    rng = np.random.default_rng(seed)
+    held_check(fft_size, pattern, CHANNEL, rng)
+    hits = []
+    for _ in range(channels):
+        re, im, _ = held_pilots(fft_size, pattern, CHANNEL, rng, symbols)
+        top, b, energy = vector_sums(re, im, fft_size, pattern)
+        hits.append(int(((4 * top > b) | (32 * energy < b)).sum()))
+    return hits
+
+
+def hourly(fft_size, per_frame, l_data):
+    return per_frame * SYMBOLS_PER_HOUR[fft_size] / (P2_COUNT[fft_size] + l_data)
+
+
+def print_chance(sizes, jobs, held):
+    """The chance p1 that the first data symbol shows the grid and p that any
+    data symbol does, and the rates of a chance drop of specification
+    section 5.6 that follow."""
     cases = []
     for fft_size in sizes:
         patterns = sorted(p for size, p in CONTINUAL if size == fft_size and CONTINUAL[size, p])
-        share = -(-CHANCE_SYMBOLS // len(patterns))
+        count = -(-CHANCE_SYMBOLS // len(patterns))
         for channel in range(len(CHANCE_CHANNELS)):
             for pattern in patterns:
-                seed = 4000 + 100 * fft_size + 10 * channel + pattern
-                cases.append((fft_size, pattern, channel, share, seed))
+                for first in (False, True):
+                    total = count + FIRST_EXTRA.get((fft_size, pattern, channel), 0) * first
+                    for chunk, start in enumerate(range(0, total, CHUNK)):
+                        seed = (4000 + 100 * fft_size + 10 * channel + pattern, int(first), chunk)
+                        cases.append((fft_size, pattern, channel, min(CHUNK, total - start),
+                                      seed, first))
+    held_cases = [(0, 0, held, HELD_SYMBOLS, (5000, chunk)) for chunk in range(HELD_CHUNKS)]
     with multiprocessing.Pool(jobs) as pool:
+        waiting = pool.starmap_async(measure_held, held_cases) if held else None
         results = pool.starmap(measure_chance, cases)
+        held_hits = waiting.get() if held else []
 
-    print("Data symbols of QPSK, each through its own channel draw at 30 dB SNR, every "
-          "allowed pattern alike")
-    print(f"{'size':6s}{'channel':13s}{'symbols':>9s}{'4max/B':>9s}{'A or C':>8s}"
-          f"{'32E/B':>8s}{'gap':>5s}{'p':>10s}{'drop/frame':>12s}{'/hour L1':>11s}"
-          f"{'/hour L100':>12s}")
+    print("Data symbols of QPSK, each through its own channel draw at 30 dB SNR. p1 is "
+          "the share of first data symbols (l = N_P2) with the grid, p that of data "
+          "symbols at l = N_P2 to N_P2 + 99.")
+    print(f"{'size':6s}{'channel':13s}{'PP':4s}{'first':>8s}{'4max/B':>8s}{'32E/B':>7s}"
+          f"{'p1':>10s}{'data':>8s}{'4max/B':>8s}{'32E/B':>7s}{'p':>10s}"
+          f"{'p1**3':>10s}{'/hour L1':>10s}{'/hour L100':>11s}{'run L1':>10s}"
+          f"{'run L100':>10s}")
+    worst = {}
     for fft_size in sizes:
+        patterns = sorted(p for size, p in CONTINUAL if size == fft_size and CONTINUAL[size, p])
         for channel, (name, _) in enumerate(CHANCE_CHANNELS):
-            rows = [result for case, result in zip(cases, results)
-                    if case[0] == fft_size and case[2] == channel]
-            count = sum(row[0] for row in rows)
-            largest = max(row[1] for row in rows)
-            by_correlation = sum(row[2] for row in rows)
-            smallest = min(row[3] for row in rows)
-            by_gap = sum(row[4] for row in rows)
-            either = sum(row[5] for row in rows)
-            # none seen: the one-sided 95% bound
-            p = either / count if either else 3 / count
-            bound = "" if either else "<"
-            frame = p * p
-            hour = [frame * SYMBOLS_PER_HOUR[fft_size] / (P2_COUNT[fft_size] + l_data)
-                    for l_data in (1, 100)]
-            print(f"{SIZE_NAMES[fft_size]:6s}{name:13s}{count:9d}{largest:9.4f}"
-                  f"{by_correlation:8d}{smallest:8.3f}{by_gap:5d}{bound + f'{p:.2e}':>10s}"
-                  f"{bound + f'{frame:.2e}':>12s}{bound + f'{hour[0]:.2e}':>11s}"
-                  f"{bound + f'{hour[1]:.2e}':>12s}")
-    print("p is the share with either test, or 3/n where none showed the grid. A held "
-          "lock drops with p**2 a frame, and a search locks at a wrong position with p**2 a "
-          "symbol and one symbol late with p. An hour holds "
-          + " or ".join(f"{SYMBOLS_PER_HOUR[size] / 1e6:.1f} million {SIZE_NAMES[size]} symbols"
-                        for size in sizes) + ".")
+            rows = []
+            for pattern in patterns + [None]:
+                picked = [(case, result) for case, result in zip(cases, results)
+                          if case[0] == fft_size and case[2] == channel
+                          and (pattern is None or case[1] == pattern)]
+                first = pooled([result for case, result in picked if case[5]])
+                data = pooled([result for case, result in picked if not case[5]])
+                p1, mark1 = share(first[5], first[0])
+                p, mark = share(data[5], data[0])
+
+                # three first data symbols running a frame, and runs of four
+                # data symbols, all of them first data symbols at l_data 1
+                frame = p1 ** 3
+                hour = [hourly(fft_size, frame, l_data) for l_data in (1, 100)]
+                run = [hourly(fft_size, p1 ** 4, 1), hourly(fft_size, 100 * p ** 4, 100)]
+                label = "all" if pattern is None else f"PP{pattern + 1}"
+                print(f"{SIZE_NAMES[fft_size]:6s}{name:13s}{label:4s}{first[0]:8d}"
+                      f"{first[1]:8.4f}{first[3]:7.3f}{mark1 + f'{p1:.2e}':>10s}"
+                      f"{data[0]:8d}{data[1]:8.4f}{data[3]:7.3f}{mark + f'{p:.2e}':>10s}"
+                      f"{mark1 + f'{frame:.2e}':>10s}{mark1 + f'{hour[0]:.2e}':>10s}"
+                      f"{mark1 + f'{hour[1]:.2e}':>11s}{mark1 + f'{run[0]:.2e}':>10s}"
+                      f"{mark + f'{run[1]:.2e}':>10s}")
+                if pattern is not None and hour[0] > worst.get(fft_size, (0,))[0]:
+                    worst[fft_size] = (hour[0], label, name, p1)
+    for fft_size, (hour, label, name, p1) in worst.items():
+        print(f"Worst {SIZE_NAMES[fft_size]}: {label} on {name}, p1 {p1:.2e}, "
+              f"{hour:.2e} drops an hour at l_data 1 by the first data symbols")
+    print("4max/B and 32E/B are the largest and smallest figures, a grid at 4max/B above 1 "
+          "or 32E/B below 1, and a share marked < is 3/n where none showed the grid. A held "
+          "lock drops with p1**3 a frame by three first data symbols running, and by four "
+          "data symbols running with p1**4 a frame at l_data 1 and 100 * p**4 at l_data "
+          "100. An hour holds " + " or ".join(
+              f"{SYMBOLS_PER_HOUR[size] / 1e6:.1f} million {SIZE_NAMES[size]} symbols"
+              for size in sizes) + ", at N_P2 + l_data symbols a frame.")
+
+    if held_hits:
+        n = HELD_SYMBOLS
+
+        def factors(hits):
+            hits = np.array(hits, dtype=float)
+            mean = hits.mean() / n
+            second = (hits * (hits - 1)).mean() / (n * (n - 1)) / mean ** 2
+            third = (hits * (hits - 1) * (hits - 2)).mean() / (n * (n - 1) * (n - 2)) / mean ** 3
+            return mean, second, third
+
+        mean, second, third = factors(sum(held_hits, []))
+        spread = np.array([factors(chunk)[1:] for chunk in held_hits])
+        error = spread.std(axis=0, ddof=1) / math.sqrt(len(held_hits))
+        largest = max(max(chunk) for chunk in held_hits) / n
+        print(f"1K PP1 first data symbol on {held * len(held_hits)} draws of the three-path "
+              f"channel, each held still without Doppler over {n} symbols: p1 {mean:.2e}, "
+              f"largest {largest:.2e}, E[p1**2]/E[p1]**2 {second:.2f} (+-{error[0]:.2f}), "
+              f"E[p1**3]/E[p1]**3 {third:.2f} (+-{error[1]:.2f}), the error from the spread "
+              f"of {len(held_hits)} chunks")
 
 
 def main(argv=None):
@@ -430,13 +547,16 @@ def main(argv=None):
         description="Counts false grids on data symbols of the three-path channel of the "
                     "model tests, the grid margins on P2 symbols of channels within Tu/4, "
                     "the gap test under noise, and the chance grids of 100,000 data symbols "
-                    "of each size with the lock rates that follow. It takes some minutes "
-                    "and runs outside CI.")
+                    "and 100,000 first data symbols of each size with the lock rates that "
+                    "follow. It takes some minutes and runs outside CI.")
     parser.add_argument("--sizes", type=int, nargs="*", default=[0, 1], choices=(0, 1))
     parser.add_argument("--jobs", type=int, default=1, choices=range(1, 7))
     parser.add_argument("--parts", nargs="*", default=list(PARTS), choices=PARTS)
     parser.add_argument("--channels", type=int, default=3000,
                         help="channels of each random set and symbols of each noise step")
+    parser.add_argument("--held", type=int, default=0,
+                        help="channel draws in each of ten chunks held still over the "
+                             "frames, none by default")
     args = parser.parse_args(argv)
 
     if "rates" in args.parts:
@@ -446,7 +566,7 @@ def main(argv=None):
     if "noise" in args.parts:
         print_noise(args.sizes, args.channels // 3)
     if "chance" in args.parts:
-        print_chance(args.sizes, args.jobs)
+        print_chance(args.sizes, args.jobs, args.held)
     return 0
 
 

@@ -361,25 +361,110 @@ def test_lock_check_of_the_first_data_symbol():
     judged(model, [True, True, False])
     p2 = [True] * P2_COUNT[0]
 
-    def frame(first, last=True):
+    def frame(first, last=False):
         judged(model, [last] + p2 + [first])
         return model.locked
 
-    # grids on the last data symbol are not checked
-    assert frame(False) and frame(False)
+    # grids on the first data symbol in two frames running, then broken
+    assert frame(True) and frame(True) and frame(False)
+    assert frame(True) and frame(True, True) and frame(False)
     assert model.lock_lost == 0
 
-    # a grid on the first data symbol in one frame, then in two running
-    assert frame(True) and frame(False) and frame(True)
-    # a first data symbol without a verdict leaves the last check
-    assert frame(None)
-    assert model.lock_lost == 0
+    # three running drop, and one without a verdict leaves the history
+    assert frame(True) and frame(None) and frame(True)
     assert not frame(True)
     assert model.lock_lost == 1
 
-    # the lock clears the last check
+    # the lock clears the history
     judged(model, [True, True, False])
-    assert model.locked and frame(True)
+    assert model.locked and frame(True) and frame(True) and not frame(True)
+
+
+def test_run_of_data_symbols_with_the_grid():
+    # l_data 8 and a closing symbol, l = 16 to 23 are the data symbols
+    config = Config(enable=1, fft_size=0, l_data=8, closing=1)
+    p2 = [True] * P2_COUNT[0]
+
+    def locked_model():
+        model = CheModel()
+        model.active = config
+        judged(model, [True, True, False])
+        return model
+
+    def data(model, verdicts):
+        judged(model, verdicts)
+        return model.locked
+
+    # four running drop, three do not
+    model = locked_model()
+    assert data(model, [True, True, True])
+    assert not data(model, [True])
+    assert model.lock_lost == 1 and model.l == 0
+
+    # a data symbol without the grid clears the run
+    model = locked_model()
+    assert data(model, [True, True, True, False, True, True, True, True] + p2 + [False])
+    assert model.lock_lost == 0
+
+    # the closing and the P2 symbols between leave the run, which drops at
+    # the first data symbol after a single grid there
+    model = locked_model()
+    assert data(model, [False, False, False, False, True, True, True, True] + p2)
+    assert not data(model, [True])
+    assert model.lock_lost == 1
+
+    # a data symbol without a verdict leaves the run
+    model = locked_model()
+    assert data(model, [True, None, True, None, True])
+    assert not data(model, [True])
+    assert model.lock_lost == 1
+
+    # the lock clears the run
+    judged(model, [True, True, False])
+    assert data(model, [True, True, True, False, True])
+
+
+def test_slips_of_one_symbol():
+    # l_data 2 and a frame-closing symbol that shows the grid
+    config = Config(enable=1, fft_size=0, l_data=2, closing=1)
+    n_p2 = P2_COUNT[0]
+    stream = [True] * n_p2 + [False, False, True]
+
+    def locked_model():
+        model = CheModel()
+        model.active = config
+        judged(model, [True, True, False])
+        return model
+
+    def frames(model, count, start, changed=None):
+        """Plays the stream from symbol start on, frame 0 being the rest of
+        the lock's frame. changed maps (frame, l) to a verdict. Gives the
+        frame of the drop."""
+        changed = changed or {}
+        for frame in range(count):
+            for l in range(start, len(stream)):
+                judged(model, [changed.get((frame, l), stream[l])])
+                if not model.locked:
+                    return frame
+            start = 0
+        return None
+
+    # a start that cuts an open symbol and restarts its burst: one symbol
+    # ahead, found at the third first data symbol with the grid
+    model = locked_model()
+    judged(model, [None, False])
+    assert frames(model, 5, n_p2 + 2) == 3 and model.lock_lost == 1
+
+    # a last P2 symbol that misses the grid again starts that count anew
+    model = locked_model()
+    judged(model, [None, False])
+    assert frames(model, 7, n_p2 + 2, {(2, n_p2 - 1): False}) == 5
+
+    # a lost start: one symbol behind, found at the stream's first data
+    # symbol, a frame later where it shows the grid or has no verdict
+    for verdict, frame in ((False, 1), (True, 2), (None, 2)):
+        model = locked_model()
+        assert frames(model, 4, n_p2 + 2, {(1, n_p2): verdict}) == frame
 
 
 def with_grid(symbol, grid):
@@ -416,19 +501,19 @@ def test_chance_grids_on_data_symbols():
         feed(model, stream.next_symbol())
 
     # frames whose first or second data symbol shows the grid
-    shown = {(0, 1), (1, 0), (3, 0), (4, 0)}
-    for number in range(5):
+    shown = {(0, 1), (1, 0), (2, 1), (3, 0), (5, 0), (6, 0), (7, 0)}
+    for number in range(8):
         for data in range(fmt.l_data):
             symbol = stream.next_symbol()
             if (number, data) in shown:
                 symbol = grid_in(symbol)
             cells = feed(model, symbol)
             assert len(cells) == fmt.kmax + 1 - symbol.is_pilot.sum()
-            if (number, data) == (4, 0):
+            if (number, data) == (7, 0):
                 assert not model.locked and model.lock_lost == 1
                 break
             assert model.locked and model.acquired, f"frame {number}, data symbol {data}"
-        while number < 4 and stream.l != n_p2:
+        while number < 7 and stream.l != n_p2:
             feed(model, stream.next_symbol())
 
     # nothing is sent after the drop
