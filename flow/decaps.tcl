@@ -7,10 +7,17 @@ source [file join [file dirname [info script]] track_fill.tcl]
 
 set ::decap_masters {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6
                      sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3}
-set ::decap_gap_fillers {sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+# Gaps too narrow for a decap take well taps, whose tap diffusion and li1
+# count towards the window density where plain fillers have none. They are
+# handled as decaps, apart from the fixed taps of the tap rows.
+set ::decap_gap_tap {sky130_fd_sc_hd__tapvpwrvgnd_1}
 
 proc is_decap {inst} {
-  return [expr {[lsearch -exact $::decap_masters [[$inst getMaster] getName]] >= 0}]
+  set name [[$inst getMaster] getName]
+  if {$name eq $::decap_gap_tap} {
+    return [expr {[$inst getPlacementStatus] ne "FIRM"}]
+  }
+  return [expr {[lsearch -exact $::decap_masters $name] >= 0}]
 }
 
 # ----------------------------------------------------------------------------
@@ -285,7 +292,7 @@ proc swap_notched_and2 {} {
 # (padding.tcl), so a decap that abuts one goes again.
 proc insert_decaps {} {
   set block [ord::get_db_block]
-  filler_placement [concat $::decap_masters $::decap_gap_fillers]
+  filler_placement [concat $::decap_masters $::decap_gap_tap]
 
   set ties {}
   foreach inst [$block getInsts] {
