@@ -150,11 +150,11 @@ While the block searches, a run may jump the stream, for example to the
 last P2 symbols of a frame, which the searching block cannot tell from a
 complete stream.
 
-``patterns``, ``resets`` and ``stream_errors`` each hold two parts with
-streams of their own. The second part begins with a core reset of 8
-``clk`` cycles, then a ring reset of 2 ring cycles, and a ring read of the
-reset values. ``pilot_map`` changes from 1K to 2K on a stream of its own
-without a reset, as ``size_change`` changes size.
+``patterns``, ``resets``, ``stream_errors`` and ``early_lock`` each hold
+two parts with streams of their own. The second part begins with a core
+reset of 8 ``clk`` cycles, then a ring reset of 2 ring cycles, and a ring
+read of the reset values. ``pilot_map`` changes from 1K to 2K on a stream
+of its own without a reset, as ``size_change`` changes size.
 
 The following table lists the runs. Lengths are the simulated ``clk``
 cycles and the processor time of a full run.
@@ -257,13 +257,18 @@ chance_grid       1K, PP2, QPSK, ``alpha`` 4 and ``beta`` 1, the three-path     
                   locking. After lock and acquisition, a chance grid on the
                   second data symbol of a frame, the lock kept and every cell
                   of the next 18 symbols sent
-early_lock        1K, PP1, QPSK, a closing symbol that shows the grid, enabled  95        29,752    170,137   \-
-                  in the data symbols. The first frame's last P2 symbol
+early_lock        1K, PP1, QPSK, a closing symbol that shows the grid, enabled  91        31,652    182,463   \-
+                  at the last P2 symbols. The last P2 symbol of frame 0
                   carries a data symbol's samples, so the block locks one
                   symbol early and acquires on the closing symbol. The
-                  stream's last P2 symbol then falls at ``l = N_P2`` and drops
-                  the lock in the second frame with ``lock_lost``, and the
-                  block locks at the first data symbol and acquires again
+                  stream's last P2 symbol then falls at ``l = N_P2``, shows
+                  the grid there in frames 1 and 2 and drops the lock in
+                  frame 3 with ``lock_lost``, and the block locks again at
+                  ``l = 16`` in frame 4. Then 2K, PP2, a stream frame of 9
+                  symbols with ``L_DATA`` 1 and the block set to ``L_DATA``
+                  10, which locks at the true position, and the fourth of
+                  the next stream frame's P2 symbols, data symbols to the
+                  block, drops the lock with ``lock_lost``
 ================  ============================================================  ========  ========  ========  =======
 
 The runs are started with ``+test=<run> +verilator+quiet`` followed by
@@ -556,16 +561,23 @@ decisions are not checked, because 34 of the 768 cells of the next
 frame's first data symbol lie in a fade and are decided wrong at
 ``alpha`` 4 and ``beta`` 1.
 
-``early_lock`` enables the block in the data symbols of a 1K PP1 stream
-with a frame-closing symbol, and the last P2 symbol of the first frame
-carries the samples of a data symbol, which show the grid in neither test.
-The search run of the closing symbol and 15 P2 symbols ends there, so the
-block locks one symbol early, acquires on the closing symbol as ``l = 0``
-and passes every P2 check. The stream's last P2 symbol falls at
-``l = N_P2``, sets the last check in the next frame and drops the lock in
-the frame after it, with ``lock_lost`` set. The block then locks at the
-first data symbol of the following frame and acquires at the next
-``l = 0``. The generator stops with an error unless these events come in
+``early_lock`` holds two parts. The first enables the block at P2 symbol
+13 of a 1K PP1 stream with two data symbols and a frame-closing symbol
+that shows the grid. The last P2 symbol of this frame, frame 0, carries
+the samples of a data symbol, which show the grid in neither test. The
+search run of P2 symbols 13 and 14 ends there, so the block locks one
+symbol early, acquires on the closing symbol as ``l = 0`` and passes every
+P2 check. The stream's last P2 symbol then falls at ``l = N_P2`` in every
+frame and shows the grid there in frames 1 and 2. In frame 3 the third
+such first data symbol running drops the lock with ``lock_lost`` set
+(specification section 5.6), and the block locks again at ``l = 16``, the
+first data symbol of frame 4. The second part takes a 2K PP2 stream with
+``L_DATA`` of 1 and no frame-closing symbol, a frame of 9 symbols, and
+sets the block to ``L_DATA`` of 10, a frame of 18. The block locks at the
+true position, at the first data symbol, and the P2 symbols of the next
+stream frame fall on the block's data symbols. The fourth of them drops
+the lock by the run of data symbols, with ``lock_lost`` set. The
+generator stops with an error unless the events of each part come in
 this order, and a ring read follows each.
 
 On the RTL of commit 8156eaf, whose search locks after one grid symbol and
@@ -574,12 +586,20 @@ whose lock check drops the lock at every data symbol with the grid,
 locked (``0104061400065`` against ``0000061400065``). With the
 simulator's error limit raised it also fails ring read 6 after burst 42,
 which reads the lock lost, and misses the cells of burst 43 on.
-``early_lock`` fails at ring read 4 after burst 37, which reads the block
-searching with ``lock_lost`` set (``000206fc20041`` against
-``010c06fc20041``), and ``stream_errors`` at ring read 31 after burst 191,
-where that RTL dropped the lock at the stream's next P2 symbol and locked
-again. The other eleven runs pass on that RTL with the vectors of this
-section, and all fourteen pass on the RTL with the rule.
+``early_lock`` fails at ring read 4 after burst 22, the first grid at
+``l = N_P2``, which reads the block searching with ``lock_lost`` set
+(``000206fc20041`` against ``010c06fc20041``), and ``stream_errors`` at
+ring read 31 after burst 191, where that RTL dropped the lock at the
+stream's next P2 symbol and locked again. The other eleven runs pass on
+that RTL with the vectors of this section.
+
+On the RTL of commit ec94a5c, whose lock check drops the lock at a grid on
+the first data symbol in two checked frames running, ``early_lock`` fails
+at ring read 5 after burst 41, the second grid at ``l = N_P2``, which
+reads the block searching with ``lock_lost`` set (``000206fc20041``
+against ``010c06fc20041``). The other thirteen runs pass on that RTL, and
+all fourteen pass on the RTL of commit 8246a0b, which has the rule of
+specification section 5.6.
 
 4 Reference model
 =================
@@ -645,18 +665,39 @@ Verdict of a symbol followed closely   for gaps of 0 to 39 idle cycles, locks   
 Search needs two grid symbols          no lock after one grid symbol or after   pass
                                        two cut by a symbol without a verdict,
                                        a lock at ``l = 16`` after two or three
-Lock check of the first data symbol    grids on the last data symbol kept, a    pass
-                                       grid at ``l = 16`` kept in one frame,
-                                       kept across a first data symbol
-                                       without a verdict, dropped with
-                                       ``lock_lost`` in the next checked frame
+Lock check of the first data symbol    grids at ``l = 16`` in two frames        pass
+                                       running kept, also with a grid on the
+                                       last data symbol before the second, a
+                                       third running dropped with
+                                       ``lock_lost``. A first data symbol
+                                       without a verdict leaves the count,
+                                       and the lock clears it
+Run of data symbols with the grid      ``L_DATA`` 8 and a closing symbol.       pass
+                                       Three data symbols with the grid
+                                       running kept, a fourth dropped with
+                                       ``lock_lost``. A data symbol without
+                                       the grid and the lock clear the run,
+                                       and the closing and P2 symbols and
+                                       data symbols without a verdict leave
+                                       it
+Slips of one symbol                    ``L_DATA`` 2 and a closing symbol that   pass
+                                       shows the grid. A start that cuts an
+                                       open symbol and restarts its burst, one
+                                       symbol ahead, dropped at the third
+                                       first data symbol with the grid, two
+                                       frames later where the last P2 symbol
+                                       misses the grid again. A lost start,
+                                       one symbol behind, dropped at the
+                                       stream's first data symbol of the next
+                                       frame, a frame later where that symbol
+                                       shows the grid or has no verdict
 Chance grids on data symbols           1K PP2 data symbols with a P2 symbol's   pass
                                        samples on every third carrier. While
                                        searching one does not lock and two
-                                       do. Once locked one on the second data
-                                       symbol and one at ``l = 16`` keep the
-                                       lock and every cell, and two frames
-                                       running drop it
+                                       do. Once locked grids on the second
+                                       data symbol and at ``l = 16`` in frames
+                                       apart keep the lock and every cell, and
+                                       three frames running drop it
 Grid of two paths, 1K and 2K           a grid in every P2 symbol with equal     pass
                                        paths Tu/6, 0.16 Tu, 0.18 Tu and 19/128
                                        Tu apart, and Tu/6 apart with 0.9 dB
@@ -815,37 +856,66 @@ FFT size   4.0 dB  4.5 dB  5.0 dB  5.5 dB  6.0 dB  6.5 dB  7.0 dB  7.5 dB  10 dB
 2K         0.014   0.086   0.344   0.702   0.947   0.999   1.000   1.000   1.000
 =========  ======  ======  ======  ======  ======  ======  ======  ======  ======
 
-The fourth part gives the chance grids on which the lock rule of
-specification section 5.6 rests. It takes 100,000 QPSK data symbols of
-each size, an equal share for each allowed pattern at every ``l`` of
-frames of 100 data symbols, each through its own draw of the channel, and
-builds the samples of their P2 positions with numpy as ``model/channel.py``
-builds a symbol. It stops with an error unless four symbols without noise
-give exactly the samples of ``model/channel.py`` and the first 50 of each
-set give the model's sums. The channels are the three-path channel of the
-first part and one path at the same level and Doppler shift without
-fading, both at 30 dB SNR. The following table gives its output, with the
-largest ``4 * max(|Ar| + |Ai|, |Cr| + |Ci|) / B`` and the least
-``32*E/B``. ``p`` is the share of symbols with the grid by either test, or
-the one-sided 95% bound of 3 in the number of symbols where none showed
-it. A held lock drops with ``p**2`` in a frame of ``N_P2 + L_DATA``
-symbols, and an hour holds 25.7 million 1K symbols or 12.9 million 2K
-symbols at a guard interval of ``Tu/4``.
+The fourth part gives the chance grids on which the lock check of
+specification section 5.6 rests. It takes QPSK data symbols of each size,
+100,000 first data symbols (``l = N_P2``) and 100,000 data symbols spread
+over ``l = N_P2`` to ``N_P2 + 99``, an equal share for each allowed
+pattern, and 300,000 more first data symbols of PP1 in 1K on three paths.
+Each symbol passes its own draw of the channel, and numpy builds the
+samples of its P2 positions as ``model/channel.py`` builds a symbol. The
+script stops with an error unless four symbols without noise give exactly
+the samples of ``model/channel.py`` and the first 50 of each chunk of up
+to 20,000 symbols give the model's sums. The channels are the three-path
+channel of the first part and one path at the same level and Doppler shift
+without fading, both at 30 dB SNR. ``p1`` is the share of first data
+symbols with the grid and ``p`` that of all data symbols, or the one-sided
+95% bound of 3 in the number of symbols where none showed it. A held lock
+drops by the first data symbols with ``p1**3`` in a frame of
+``N_P2 + L_DATA`` symbols, and an hour holds 25.7 million 1K symbols or
+12.9 million 2K symbols at a guard interval of ``Tu/4``. The following
+table gives the output for all patterns of each size and channel and for
+PP1 in 1K on three paths, the worst pattern. The largest figures are those
+of ``4 * max(|Ar| + |Ai|, |Cr| + |Ci|) / B`` on the first data symbols and
+on all data symbols.
 
-=========  ===========  ========  ========  ======  =========  ======  ========  ==================
-FFT size   Channel      Symbols   Largest   By A    Least      By the  ``p``     Drops an hour,
-                                  figure    or C    ``32E/B``  gap               ``L_DATA`` 1, 100
-=========  ===========  ========  ========  ======  =========  ======  ========  ==================
-1K         three paths  100,000   1.160     20      1.704      0       2.0e-4    0.060, 0.0089
-1K         one path     100,000   1.180     3       1.244      0       3.0e-5    0.0014, 0.00020
-2K         three paths  100,002   0.840     0       2.246      0       < 3e-5    < 0.0013, < 0.00011
-2K         one path     100,002   0.773     0       1.555      0       < 3e-5    < 0.0013, < 0.00011
-=========  ===========  ========  ========  ======  =========  ======  ========  ==================
+=====  ===========  =======  ================  ============  ==========  ==========  ====================
+Size   Channel      Pattern  Symbols, first    Largest       ``p1``      ``p``       Drops an hour,
+                             and all data      figures                               ``L_DATA`` 1, 100
+=====  ===========  =======  ================  ============  ==========  ==========  ====================
+1K     three paths  PP1      320,000, 20,000   1.209, 1.108  3.2e-4      3.5e-4      5.0e-5, 7.4e-6
+1K     three paths  all      400,000, 100,000  1.209, 1.160  3.0e-4      2.0e-4      4.0e-5, 5.8e-6
+1K     one path     all      100,000, 100,000  1.073, 1.180  6.0e-5      3.0e-5      3.3e-7, 4.8e-8
+2K     three paths  all      100,002, 100,002  0.877, 0.840  < 3.0e-5    < 3.0e-5    < 3.9e-8, < 3.2e-9
+2K     one path     all      100,002, 100,002  0.944, 0.773  < 3.0e-5    < 3.0e-5    < 3.9e-8, < 3.2e-9
+=====  ===========  =======  ================  ============  ==========  ==========  ====================
+
+The least ``32*E/B`` was 1.209, so the gap test showed no grid. No 2K
+symbol showed the grid, and the bound of 1.8e-4 for a pattern alone, of
+16,667 symbols, gives below 8.3e-6 drops an hour at ``L_DATA`` of 1. The
+run of four data symbols drops a held lock with ``p1**4`` a frame at
+``L_DATA`` of 1 and with ``100 * p**4`` at ``L_DATA`` of 100, at most
+3.3e-7 times an hour, with PP1 in 1K on three paths at ``L_DATA`` of 100.
+
+These rates assume that each symbol passes its own draw of the channel, so
+that the grids of successive frames are independent, that the frames hold
+no frame-closing symbol and that the lock is held throughout. On a channel
+that holds still over the frames the rate is the mean of ``p1(h)**3`` over
+the channel ``h``. The script therefore takes 480 draws of the three-path
+channel with PP1 in 1K, in 10 chunks of 48, each held still without
+Doppler shift over 5,000 first data symbols whose data and noise are drawn
+anew, and it stops with an error unless a held draw without noise gives
+the samples that the channel of the other symbols gives. Over them ``p1``
+was 2.67e-4, and 2.20e-3 in the worst draw. The mean of ``p1(h)**2``,
+which sets the rate of two frames running, was 1.93 times ``p1**2``, and
+the mean of ``p1(h)**3``, which sets that of three, was 5.31 times
+``p1**3``. Their standard errors, from the spread of the chunks, are 0.25
+and 2.81. The worst rate of 5.0e-5 drops an hour thus becomes about 2.7e-4
+on such a channel.
 
 The first three tables are the output of the script on commit 5adee4a,
-which took 155 s with ``--jobs 6``. The fourth is the output of
-``--parts chance``, which took about 130 s with ``--jobs 4``. The script runs
-outside CI.
+which took 155 s with ``--jobs 6``. The fourth is taken from the output of
+``--parts chance --jobs 3 --held 48``, which took about 14 minutes. The
+script runs outside CI.
 
 6 Not covered
 =============
@@ -893,6 +963,10 @@ The following are not exercised by the bench or the model tests.
   locks one symbol late (specification section 5.5), and a lock one
   symbol early where the symbol before the P2 symbols does not show the
   grid.
+* A lead of one symbol in the bench from a symbol start that cuts an open
+  symbol and restarts its burst (specification section 5.6). Only the
+  model test of slips of one symbol plays it, with verdicts given symbol
+  by symbol. The lead of ``early_lock`` comes from an early lock.
 * Complete symbols followed after 5 to 39 idle cycles in the bench.
   ``stream_errors`` runs gaps of 0 to 4 cycles, around the edge of
   specification section 6.2, and only the model test sweeps 0 to 39.
