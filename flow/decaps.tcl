@@ -9,13 +9,14 @@ set ::decap_masters {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_f
                      sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3}
 # Gaps too narrow for a decap take well taps, whose tap diffusion and li1
 # count towards the window density where plain fillers have none. They are
-# handled as decaps, apart from the fixed taps of the tap rows.
+# handled as decaps, apart from the taps of the tap rows, which the tap
+# stage names TAP_*.
 set ::decap_gap_tap {sky130_fd_sc_hd__tapvpwrvgnd_1}
 
 proc is_decap {inst} {
   set name [[$inst getMaster] getName]
   if {$name eq $::decap_gap_tap} {
-    return [expr {[$inst getPlacementStatus] ne "FIRM"}]
+    return [expr {![string match "TAP_*" [$inst getName]]}]
   }
   return [expr {[lsearch -exact $::decap_masters $name] >= 0}]
 }
