@@ -65,9 +65,7 @@
       "+test=long_echo +verilator+quiet",
       "+test=echo_paths +verilator+quiet",
       "+test=pilot_map +verilator+quiet",
-      "+test=frame_sequence +verilator+quiet",
-      "+test=chance_grid +verilator+quiet",
-      "+test=early_lock +verilator+quiet"
+      "+test=chance_grid +verilator+quiet"
     ]
   },
   "spec": "doc/specification.rst",

@@ -85,7 +85,7 @@ The cases of the second reading are listed in the following table.
      - With PP1 and a frame-closing symbol, enabled in the data symbols, the closing symbol (grid on every third carrier) is taken as ``l = 0`` and the count never recovers.
      - high
      - A run of two or more grid symbols followed by a symbol without the grid locks at that symbol with ``l = N_P2``, and a grid on the first data symbol in three frames running, or on four data symbols running, drops the lock (section 5.6)
-     - Bench runs ``lock`` and ``early_lock``; model tests of the lock position, the lock check and slips of one symbol
+     - Bench run ``lock``; model tests of the lock position, the lock check and slips of one symbol
    * - S2
      - Acquisition has no rule for the two thirds of carriers that are not P2 pilots. With a path delayed by a quarter of the useful symbol time, holding or linear interpolation is 90 degrees wrong.
      - high
@@ -373,7 +373,7 @@ and F4.
      - A data symbol that shows the grid drops a held lock. In 1K on the model tests' three-path channel at 30 dB, 3 of 15,000 data symbols show the grid by ``A`` or ``C``, and a flat Rayleigh channel gave 2 of 12,000 with PP1. The gap test showed no false grid on these symbols.
      - high
      - A grid drops the lock only on the first data symbol in three frames running or on four data symbols running, and the search locks only after a run of two or more grid symbols (sections 5.5 and 5.6, and section 8 of this review)
-     - Bench runs ``chance_grid`` and ``early_lock``; model tests of the search, the lock check and the run of data symbols; ``model/grid_rates.py`` gives the rates
+     - Bench runs ``chance_grid`` and ``lock``; model tests of the search, the lock check and the run of data symbols; ``model/grid_rates.py`` gives the rates
    * - F2
      - Three equal paths at 0, ``Tu/9`` and ``2Tu/9`` with PP1 in 1K at 7.0 dB: 236 of 100,000 P2 symbols miss the grid, so 3.7% of frames drop a held lock. Section 5.5 gave only the noise at which half the symbols keep the grid.
      - medium
@@ -383,7 +383,7 @@ and F4.
      - The last P2 symbol misses the grid after a run of earlier ones. The run ends there and the block locks one symbol early, taking the last data symbol, or a frame-closing symbol with ``Dx`` of 3 or 6, as the acquisition symbol.
      - medium
      - None in this release. With a frame-closing symbol that shows the grid, the early lock drops at the third first data symbol with the grid (section 5.6). A lock after a run of at least ``N_P2`` grid symbols is the proposed change
-     - Bench run ``early_lock``, with a frame-closing symbol that shows the grid; model test of slips of one symbol
+     - Bench run ``lock``, with a frame-closing symbol that shows the grid; model test of slips of one symbol
    * - F4
      - A symbol that is zero but for one sample of (1, 0) at carrier 300: ``B`` is 1 and ``E`` 0, so it shows the grid, and integer noise of 0.15 to 0.2 LSB a part shows it in over half the symbols. ``A`` and ``C`` have the same weakness.
      - low
@@ -423,7 +423,7 @@ data symbol in three frames running or on four data symbols running.
      - With PP1 in 1K and ``L_DATA`` of 1, two first data symbols with the grid running drop a held lock 0.15 to 0.34 times an hour. The first data symbol shows the grid with a chance of about 3.1e-4 with PP1, 2.2e-4 with PP2, 0.8e-4 with PP3, 1.5e-4 with PP4 and 1.1e-4 with PP5 (600,000 symbols of each pattern), and 6.5e-4 on two paths at 0 and 0.02 ``Tu``. A channel that holds still over two frames gives about 1.9 times the squared chance.
      - medium
      - The first data symbol drops the lock only at the third grid running, which gives 5.0e-5 drops an hour in that case, and about 2.7e-4 on a channel that holds still over the frames (section 5.6)
-     - Model tests of the lock check; bench run ``early_lock``; ``model/grid_rates.py`` gives the rates
+     - Model tests of the lock check; bench run ``lock``; ``model/grid_rates.py`` gives the rates
    * - L3
      - Section 5.5 said that a single chance grid cannot lock the block at a wrong position, but one on the first data symbol lengthens the run of the P2 symbols and the block locks one symbol late. The lock then drops at the next frame's first data symbol, which the block takes as its last P2 symbol.
      - low
@@ -433,7 +433,7 @@ data symbol in three frames running or on four data symbols running.
      - A symbol start that cuts an open symbol and restarts its burst puts ``l`` one symbol ahead of the stream, as an early lock does. With a frame-closing symbol that shows the grid the two-frame rule found it a frame later than a check of every data symbol, and section 5.6 named only the early lock.
      - low
      - Section 5.6 states the lead of one symbol from either cause and when it is found
-     - Model test of slips of one symbol; bench run ``early_lock``
+     - Model test of slips of one symbol; bench run ``lock``
    * - L5
      - The detection times of section 5.6 hold only while no chance grid or missing verdict on the symbol that shows the slip, and no repeated miss of the last P2 symbol, comes in between.
      - low
@@ -443,7 +443,7 @@ data symbol in three frames running or on four data symbols running.
      - A host frame length that is an exact multiple of the stream's (2K PP2, stream ``L_DATA`` of 10 without a frame-closing symbol, host ``L_DATA`` of 28) was never found, because the P2 symbols of every other stream frame fall on data symbols that were not checked.
      - low
      - A data symbol with the grid drops the lock when the previous three data symbols with a verdict showed it too (section 5.6)
-     - Bench run ``early_lock`` (host ``L_DATA`` of 10 on a 2K stream frame of 9 symbols); model test of the run of data symbols
+     - Bench run ``lock`` (host ``L_DATA`` of 10 on a 2K stream frame of 9 symbols); model test of the run of data symbols
    * - L7
      - "The first data symbol checked before it" could be read as the first data symbol of the previous frame whether or not it had a verdict.
      - low

@@ -144,17 +144,18 @@ All runs use 1K mode with short frames where the case allows, and the
 bursts are separated by 64 idle cycles, longer than the 56-cycle rule of
 specification section 6.5. The closer bursts of ``config_update``,
 ``stream_errors`` and ``long_echo``, the 40 idle cycles of ``echo_paths``
-and the symbols that the next symbol start cuts in ``frame_sequence`` and
+and the symbols that the next symbol start cuts in ``config_update`` and
 ``pilot_map`` are the exception.
 While the block searches, a run may jump the stream, for example to the
 last P2 symbols of a frame, which the searching block cannot tell from a
 complete stream.
 
-``patterns``, ``resets``, ``stream_errors`` and ``early_lock`` each hold
-two parts with streams of their own. The second part begins with a core
-reset of 8 ``clk`` cycles, then a ring reset of 2 ring cycles, and a ring
-read of the reset values. ``pilot_map`` changes from 1K to 2K on a stream
-of its own without a reset, as ``size_change`` changes size.
+``patterns``, ``resets``, ``config_update`` and ``stream_errors`` each
+hold two parts with streams of their own, and ``lock`` holds three. Each
+part after the first begins with a core reset of 8 ``clk`` cycles, then a
+ring reset of 2 ring cycles, and a ring read of the reset values.
+``pilot_map`` changes from 1K to 2K on a stream of its own without a
+reset, as ``size_change`` changes size.
 
 The following table lists the runs. Lengths are the simulated ``clk``
 cycles and the processor time of a full run.
@@ -181,15 +182,35 @@ resets            Core reset in mid-burst with the handshake idle, with an      
                   the next update in the first ring cycle after release,
                   relock, and the same with ``scan_mode`` high and a 30 ns
                   reset between two ring edges
-lock              Enable during the data symbols with PP1 and a closing         62        18,568    111,941   1.2 s
+lock              Enable during the data symbols with PP1 and a closing         153       50,220    294,346   \-
                   symbol (case a), missing P2 symbol, drop, sticky
-                  ``lock_lost`` read and cleared, relock
+                  ``lock_lost`` read and cleared, relock. Then 1K, PP1,
+                  QPSK, a closing symbol that shows the grid, enabled at
+                  the last P2 symbols. The last P2 symbol of frame 0
+                  carries a data symbol's samples, so the block locks one
+                  symbol early and acquires on the closing symbol. The
+                  stream's last P2 symbol then falls at ``l = N_P2``, shows
+                  the grid there in frames 1 and 2 and drops the lock in
+                  frame 3 with ``lock_lost``, and the block locks again at
+                  ``l = 16`` in frame 4. Then 2K, PP2, a stream frame of 9
+                  symbols with ``L_DATA`` 1 and the block set to ``L_DATA``
+                  10, which locks at the true position, and the fourth of
+                  the next stream frame's P2 symbols, data symbols to the
+                  block, drops the lock with ``lock_lost``
 size_change       1K to 2K and back to 1K with search and acquisition restart   60        31,828    133,534   1.3 s
-config_update     Update received in mid-burst, two updates before a symbol     62        26,928    114,426   1.1 s
+config_update     Update received in mid-burst, two updates before a symbol     108       125,896   404,275   \-
                   start, update during a running handshake, update and
                   capture in one cycle, disable and enable again, an
                   update waiting through starts 42 and 55 cycles after the
-                  last pair and applied at 56
+                  last pair and applied at 56. Then 1K, PP1, 64-QAM, one
+                  still path without noise, a frame of 2,700 data symbols
+                  and a closing symbol: lock, the symbols up to
+                  acquisition cut after eight pairs, a frame after
+                  acquisition whose P2 symbols and first 16 data symbols are
+                  whole and whose other data symbols are cut on a pilot by
+                  the next start, with ``alpha`` 2 to 8 and ``beta`` 0 to 4 in
+                  13 settings, then the next P2 symbol: every chip of the
+                  frame sequence and 93 symbols beyond it
 stream_errors     Every error of specification section 6.1 while searching,     268       73,258    482,405   3.6 s
                   an error in the last P2 symbol, errors after acquisition
                   with the rest of the symbol dropped, sticky
@@ -242,14 +263,6 @@ pilot_map         PP1 to PP5 in 1K with four data symbols and a closing         
                   frame-closing pilots, ``Kmax - 1`` with PP4 and PP5. Then
                   the same in 2K with PP1 to PP5 and PP7, the frame-closing
                   pilot at ``Kmax - 1`` with PP7
-frame_sequence    1K, PP1, 64-QAM, one still path without noise, a frame of     46        98,968    289,907   3.3 s
-                  2,700 data symbols and a closing symbol: lock, the symbols
-                  up to acquisition cut after eight pairs, a frame after
-                  acquisition whose P2 symbols and first 16 data symbols are
-                  whole and whose other data symbols are cut on a pilot by
-                  the next start, with ``alpha`` 2 to 8 and ``beta`` 0 to 4 in
-                  13 settings, then the next P2 symbol: every chip of the
-                  frame sequence and 93 symbols beyond it
 chance_grid       1K, PP2, QPSK, ``alpha`` 4 and ``beta`` 1, the three-path     60        20,680    107,975   \-
                   channel at 30 dB. Searching, a lone data symbol whose random
                   data and noise show the grid by A, then two data symbols of
@@ -257,18 +270,6 @@ chance_grid       1K, PP2, QPSK, ``alpha`` 4 and ``beta`` 1, the three-path     
                   locking. After lock and acquisition, a chance grid on the
                   second data symbol of a frame, the lock kept and every cell
                   of the next 18 symbols sent
-early_lock        1K, PP1, QPSK, a closing symbol that shows the grid, enabled  91        31,652    182,463   \-
-                  at the last P2 symbols. The last P2 symbol of frame 0
-                  carries a data symbol's samples, so the block locks one
-                  symbol early and acquires on the closing symbol. The
-                  stream's last P2 symbol then falls at ``l = N_P2``, shows
-                  the grid there in frames 1 and 2 and drops the lock in
-                  frame 3 with ``lock_lost``, and the block locks again at
-                  ``l = 16`` in frame 4. Then 2K, PP2, a stream frame of 9
-                  symbols with ``L_DATA`` 1 and the block set to ``L_DATA``
-                  10, which locks at the true position, and the fourth of
-                  the next stream frame's P2 symbols, data symbols to the
-                  block, drops the lock with ``lock_lost``
 ================  ============================================================  ========  ========  ========  =======
 
 The runs are started with ``+test=<run> +verilator+quiet`` followed by
@@ -276,18 +277,23 @@ the clock period. The cycles are those of each run's bench summary, which
 follow from the stimulus alone, and the cells those that the generator
 writes. The times are the user and system time of each run on commit
 76dc430, built at one tap as ``make bench-taps`` builds it and started by
-hand one after another under a load average of about 6, 25.0 s for all
-twelve. ``echo_paths`` was timed on the RTL of commit 5d11352, whose
-verdict has no gap test and so misses its three-path part, with the
-simulator's error limit raised so that the whole stimulus played.
+hand one after another under a load average of about 6, 25.0 s for the
+twelve runs of that commit. ``echo_paths`` was timed on the RTL of commit
+5d11352, whose verdict has no gap test and so misses its three-path part,
+with the simulator's error limit raised so that the whole stimulus
+played.
 ``grid_test`` was timed on the RTL of commit 68732da under a load average
 of about 14. The times were taken on the vectors of those commits. The
 lock rule of specification section 5.6 added symbols to several runs,
 which have since grown by up to 14% in cycles (``grid_test``).
-``chance_grid`` and ``early_lock`` have not been timed on that build.
+``chance_grid``, and ``lock`` and ``config_update`` in their present
+form, have not been timed on that build. On the RTL of commit 8246a0b,
+built the same way and started one after another on one processor under
+a load average of about 3, the twelve runs took 34.2 s of user and system
+time, of which ``pilot_map`` took 6.0 s and ``config_update`` 3.9 s.
 
 Built the same way on copies of the RTL with the lock rule at 2 and 3
-taps, with vectors written for those taps, the bench passed all fourteen
+taps, with vectors written for those taps, the bench passed all twelve
 runs at both, with a latency of 17 and 19 cycles and 2.000 cycles per pair
 in ``workload``.
 
@@ -397,16 +403,18 @@ took about 5.6 s on the check's own build without a mutant and 9.8 to
 10.3 s with one switched on, and six control verdicts of run
 ``mutants-1`` were such stops, so its 2K cases were moved to
 ``long_echo``. The following table gives the processor time of the four
-longest runs on the build of section 3. None was timed on the mutant
-check's own build.
+longest runs on the RTL of commit 8246a0b, built as in section 3, under a
+load average of about 3. None was timed on the mutant check's own build.
+``pilot_map`` comes closest to the 10 s stop, and ``config_update``, the
+fifth, took 3.9 s.
 
 ===============  ===============
 Run              Processor time
 ===============  ===============
-patterns         4.3 s
-pilot_map        3.8 s
-stream_errors    3.6 s
-frame_sequence   3.3 s
+pilot_map        6.0 s
+stream_errors    4.5 s
+patterns         4.2 s
+echo_paths       4.0 s
 ===============  ===============
 
 Run ``mutants-2`` stopped no run, and every mutant that it counts as
@@ -529,21 +537,21 @@ and of the two symbols of ``grid_test`` at and above the gap test's
 threshold, whose larger ``B`` then shows the grid. Of all runs only
 ``grid_test`` changes its vectors.
 
-``frame_sequence`` tracks a frame of 2,717 symbols, longer than the 2,624
-chips of the frame sequence (specification section 5.2). From ``l = 32``
-on its data symbols come in bursts of up to 300, each cut by the next
-symbol's start after its first pilot from carrier 26 on, at 28 to 37
-pairs, and the last of each burst whole. The edge and scattered pilots of
-each cut symbol take the sign of its ``pn_l``, and the next symbol sends
-the carriers of those scattered pilots as data, so a wrong chip changes
-cells. On copies of the model one chip inverted at ``l`` = 0, 1, 17, 20,
-31, 32, 40, 331, 332, 500, 1,000, 1,501, 2,000, 2,623, 2,624 or 2,716
-changes 568 to 94,811 cells, that of the frame-closing symbol through
-the P2 symbol after it. The generator stops with an error unless every
-decision of the data and frame-closing symbols is right. In this run and
-in ``pilot_map`` the symbols between the lock and the
-acquisition symbol carry nothing, since nothing is written or sent before
-acquisition, and are cut after eight pairs.
+The second part of ``config_update`` tracks a frame of 2,717 symbols,
+longer than the 2,624 chips of the frame sequence (specification section
+5.2). From ``l = 32`` on its data symbols come in bursts of up to 300,
+each cut by the next symbol's start after its first pilot from carrier 26
+on, at 28 to 37 pairs, and the last of each burst whole. The edge and
+scattered pilots of each cut symbol take the sign of its ``pn_l``, and the
+next symbol sends the carriers of those scattered pilots as data, so a
+wrong chip changes cells. On copies of the model one chip inverted at
+``l`` = 0, 1, 17, 20, 31, 32, 40, 331, 332, 500, 1,000, 1,501, 2,000,
+2,623, 2,624 or 2,716 changes 568 to 94,811 cells, that of the
+frame-closing symbol through the P2 symbol after it. The generator stops
+with an error unless every decision of the data and frame-closing symbols
+is right. In this part and in ``pilot_map`` the symbols between the lock
+and the acquisition symbol carry nothing, since nothing is written or sent
+before acquisition, and are cut after eight pairs.
 
 ``chance_grid`` holds data symbols that show the grid by chance
 (specification section 5.6). Its stream passes the model tests' three-path
@@ -561,8 +569,9 @@ decisions are not checked, because 34 of the 768 cells of the next
 frame's first data symbol lie in a fade and are decided wrong at
 ``alpha`` 4 and ``beta`` 1.
 
-``early_lock`` holds two parts. The first enables the block at P2 symbol
-13 of a 1K PP1 stream with two data symbols and a frame-closing symbol
+The second and third parts of ``lock`` check the early lock and a host
+frame longer than the stream's. The second part enables the block at P2
+symbol 13 of a 1K PP1 stream with two data symbols and a frame-closing symbol
 that shows the grid. The last P2 symbol of this frame, frame 0, carries
 the samples of a data symbol, which show the grid in neither test. The
 search run of P2 symbols 13 and 14 ends there, so the block locks one
@@ -571,14 +580,14 @@ P2 check. The stream's last P2 symbol then falls at ``l = N_P2`` in every
 frame and shows the grid there in frames 1 and 2. In frame 3 the third
 such first data symbol running drops the lock with ``lock_lost`` set
 (specification section 5.6), and the block locks again at ``l = 16``, the
-first data symbol of frame 4. The second part takes a 2K PP2 stream with
+first data symbol of frame 4. The third part takes a 2K PP2 stream with
 ``L_DATA`` of 1 and no frame-closing symbol, a frame of 9 symbols, and
 sets the block to ``L_DATA`` of 10, a frame of 18. The block locks at the
 true position, at the first data symbol, and the P2 symbols of the next
 stream frame fall on the block's data symbols. The fourth of them drops
 the lock by the run of data symbols, with ``lock_lost`` set. The
-generator stops with an error unless the events of each part come in
-this order, and a ring read follows each.
+generator stops with an error unless the events of each of the two parts
+come in this order, and a ring read follows each.
 
 On the RTL of commit 8156eaf, whose search locks after one grid symbol and
 whose lock check drops the lock at every data symbol with the grid,
@@ -586,20 +595,20 @@ whose lock check drops the lock at every data symbol with the grid,
 locked (``0104061400065`` against ``0000061400065``). With the
 simulator's error limit raised it also fails ring read 6 after burst 42,
 which reads the lock lost, and misses the cells of burst 43 on.
-``early_lock`` fails at ring read 4 after burst 22, the first grid at
-``l = N_P2``, which reads the block searching with ``lock_lost`` set
-(``000206fc20041`` against ``010c06fc20041``), and ``stream_errors`` at
-ring read 31 after burst 191, where that RTL dropped the lock at the
-stream's next P2 symbol and locked again. The other eleven runs pass on
-that RTL with the vectors of this section.
+``lock`` fails at ring read 13 after burst 84, the first grid at
+``l = N_P2`` in its second part, which reads the block searching with
+``lock_lost`` set (``000206fc20041`` against ``010c06fc20041``), and
+``stream_errors`` at ring read 31 after burst 191, where that RTL dropped
+the lock at the stream's next P2 symbol and locked again. The other nine
+runs pass on that RTL with the vectors of this section.
 
 On the RTL of commit ec94a5c, whose lock check drops the lock at a grid on
-the first data symbol in two checked frames running, ``early_lock`` fails
-at ring read 5 after burst 41, the second grid at ``l = N_P2``, which
-reads the block searching with ``lock_lost`` set (``000206fc20041``
-against ``010c06fc20041``). The other thirteen runs pass on that RTL, and
-all fourteen pass on the RTL of commit 8246a0b, which has the rule of
-specification section 5.6.
+the first data symbol in two checked frames running, ``lock`` fails at
+ring read 14 after burst 103, the second grid at ``l = N_P2`` in its
+second part, which reads the block searching with ``lock_lost`` set
+(``000206fc20041`` against ``010c06fc20041``). The other eleven runs pass
+on that RTL, and all twelve pass on the RTL of commit 8246a0b, which has
+the rule of specification section 5.6.
 
 4 Reference model
 =================
@@ -744,7 +753,7 @@ Erasure distance of che-eco            rounding, and threshold 2 at 23 and 24   
 Deep fade, che against che-eco         0.913 and 0.015 wrong after the fade,    pass
                                        bounds above 0.5 and below 0.05
 Vector check on a flipped bit          rejected                                 pass
-Stored vectors against the model       identical for all fourteen runs          pass
+Stored vectors against the model       identical for all twelve runs            pass
 =====================================  =======================================  ===========
 
 The long-echo figures are the error of the channel stored by the
@@ -966,7 +975,7 @@ The following are not exercised by the bench or the model tests.
 * A lead of one symbol in the bench from a symbol start that cuts an open
   symbol and restarts its burst (specification section 5.6). Only the
   model test of slips of one symbol plays it, with verdicts given symbol
-  by symbol. The lead of ``early_lock`` comes from an early lock.
+  by symbol. The lead in ``lock`` comes from an early lock.
 * Complete symbols followed after 5 to 39 idle cycles in the bench.
   ``stream_errors`` runs gaps of 0 to 4 cycles, around the edge of
   specification section 6.2, and only the model test sweeps 0 to 39.

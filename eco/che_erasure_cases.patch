@@ -171,7 +171,7 @@
      return run
  
  
-@@ -720,11 +846,131 @@
+@@ -723,11 +849,131 @@
      run.capture()
      for fmt in (first, second, third):
          start_at_last_p2(run, fmt, config_for(fmt))
@@ -303,7 +303,7 @@
  def run_config_update():
      fmt = FrameFormat(fft_size=0, pilot_pattern=3, l_data=2, closing=1, constellation=QPSK)
      base = config_for(fmt)
-@@ -917,9 +1163,43 @@
+@@ -923,9 +1169,43 @@
      cut_p2_symbols(run, fmt, [(2, 100, "valid_low_after_branch0"), (4, 427, None),
                                (7, 30, None), (9, 20, None), (11, 845, None),
                                (13, 850, "short"), (15, 600, "skip")])
@@ -347,7 +347,7 @@
  def lost_starts_part(run):
      fmt = FrameFormat(fft_size=0, pilot_pattern=3, l_data=4, closing=0, constellation=QAM16)
      run.begin(fmt, seed=101, settings=FLAT)
-@@ -1567,9 +1847,49 @@
+@@ -1574,9 +1854,49 @@
          send_read(run, samples, first, OtherWord, range(pairs),
                    f"symbol {second.l} starts {2 * pairs + idle} cycles after symbol {first.l}")
      run.capture()

@@ -709,6 +709,9 @@ def run_lock():
     run.capture()
     run.until(fmt.p2_count + 2)
     run.capture()
+
+    # early lock, then a host frame twice the stream's
+    early_lock_parts(run)
     return run
 
 
@@ -812,6 +815,9 @@ def run_config_update():
     for symbol, gap in zip(symbols[1:], gaps[1:]):
         run.send(symbol=symbol, gap=gap)
     run.capture()
+
+    # a frame longer than the frame sequence, alpha and beta stepped
+    frame_sequence_part(run)
     return run
 
 
@@ -1264,9 +1270,11 @@ def lock_events(run, frame, until):
     return events
 
 
-def run_early_lock():
+def early_lock_parts(run):
+    """An early lock at the last P2 symbol, dropped at the third frame, and a
+    host frame of two stream frames, each begun as a run of its own."""
     fmt = FrameFormat(fft_size=0, pilot_pattern=0, l_data=2, closing=1, constellation=QPSK)
-    run = Run("early_lock", fmt, seed=171)
+    run.begin(fmt, seed=171)
     run.capture()
     n_p2 = fmt.p2_count
     blank = frozenset(CONTINUAL[fmt.fft_size, fmt.pilot_pattern])
@@ -1318,7 +1326,6 @@ def run_early_lock():
     print(f"{run.name}: l_data {host.l_data} on a stream frame of {stream_fmt.frame_length} "
           f"symbols, " + ", ".join(f"frame {f} symbol {l} {name}" for f, l, name, _ in events)
           + ", the fourth P2 symbol on a data symbol drops the lock and lock_lost is set")
-    return run
 
 
 # ---------------------------------------------------------------------------
@@ -1465,15 +1472,16 @@ def lock_and_acquire(run, fmt, config):
     run.capture()
 
 
-def run_frame_sequence():
-    """A frame longer than the frame sequence, tracked on a flat still channel.
+def frame_sequence_part(run):
+    """A frame longer than the frame sequence, tracked on a flat still channel
+    from a core reset and a ring reset.
 
     Whole symbols cover the P2 symbols and the first data symbols, and data
     symbols cut on a pilot by the next symbol's start cover the rest of the
     sequence and the symbols beyond it, where pn_l is 0."""
     fmt = FrameFormat(fft_size=0, pilot_pattern=0, l_data=2700, closing=1, constellation=QAM64)
     steps = [(2, 0), (4, 2), (8, 4), (3, 1), (6, 3), (5, 0), (7, 2), (2, 4), (8, 1)]
-    run = Run("frame_sequence", fmt, seed=141, settings=STILL)
+    run.begin(fmt, seed=141, settings=STILL)
     run.capture()
     n_p2, length = fmt.p2_count, fmt.frame_length
 
@@ -1501,14 +1509,13 @@ def run_frame_sequence():
             run.update(config_for(fmt, alpha=alpha, beta=beta))
             step += 1
     if wrong or not run.model.acquired or len(sent) != length - 1:
-        raise ValueError(f"frame_sequence: {len(wrong)} wrong decisions, first {wrong[:3]}")
-    print(f"frame_sequence: {length} symbols, every decision right through {step} settings "
+        raise ValueError(f"{run.name}: {len(wrong)} wrong decisions, first {wrong[:3]}")
+    print(f"{run.name}: {length} symbols, every decision right through {step} settings "
           f"of alpha and beta")
 
     # the next P2 symbol's cells show the words that the frame-closing symbol wrote
     run.send()
     run.capture()
-    return run
 
 
 def run_long_echo():
@@ -1582,9 +1589,7 @@ RUNS = {
     "long_echo": run_long_echo,
     "echo_paths": run_echo_paths,
     "pilot_map": run_pilot_map,
-    "frame_sequence": run_frame_sequence,
     "chance_grid": run_chance_grid,
-    "early_lock": run_early_lock,
 }
 
 
