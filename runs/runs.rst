@@ -188,6 +188,20 @@ R28    all, 264ebc5     sign-off       +0.182  0.00    +0.102   \-        0     
 R29    che, 264ebc5     release        +0.213  0.00    +0.102   \-        0      398,961   ``signoff_15.rst``
 R30    che-eco          release        +0.182  0.00    +0.102   \-        0      400,324   ``signoff_15.rst``
 H10    both, R28        view check     +0.181  \-      +0.102   \-        \-     \-        ``signoff_15.rst``
+B4     RTL ec94a5c      bench          \-      \-      \-       \-        \-     \-        ``first_data_lock.rst``
+L7     che, ec94a5c     fill timing    +0.249  \-      +0.118   \-        \-     398,624   ``first_data_lock.rst``
+X21    fill on L7       density        \-      \-      \-       \-        \-     398,624   ``first_data_lock.rst``
+X22    fill on L7       fill timing    +0.206  \-      \-       \-        \-     398,624   ``first_data_lock.rst``
+X23    fill on L7       fill timing    +0.206  \-      +0.105   \-        \-     398,624   ``first_data_lock.rst``
+E47    che-eco on L7    ECO, routed    \-      \-      \-       \-        \-     \-        ``first_data_lock.rst``
+E48    che-eco on X23   ECO, routed    \-      \-      \-       \-        \-     \-        ``first_data_lock.rst``
+L8     che, 8246a0b     fill timing    +0.035  \-      +0.096   \-        \-     398,845   ``first_data_lock.rst``
+X24    fill on L8       fill timing    +0.033  \-      +0.096   \-        0      398,845   ``first_data_lock.rst``
+R31    all, c04acc9     sign-off       +0.271  0.00    +0.104   \-        0      398,845   ``first_data_lock.rst``
+X25    che, 30ce5ca     fill timing    +0.033  \-      +0.096   \-        \-     398,845   ``first_data_lock.rst``
+E49    che-eco on X25   ECO, routed    \-      \-      \-       \-        \-     \-        ``first_data_lock.rst``
+B5     RTL 8246a0b      bench          \-      \-      \-       \-        \-     \-        ``first_data_lock.rst``
+F-X2   che, L8          parasitics     \-      \-      \-       \-        \-     398,845   ``signoff_16.rst``
 =====  ===============  =============  ======  ======  =======  ========  =====  ========  ===========================
 
 Overflow at global route counts the gcell edges that run into the 20%
