@@ -129,9 +129,9 @@ since the abstract obstructs met1 to met5 over the whole die.
 
 The block's static IR limit is 3% per rail, counted from its met5 straps
 with every strap fed along its whole length, each SRAM drawing 5 mW. Run
-R28 read 0.017%. The chip must keep its own drop within the rest of its
+R34 read 0.015%. The chip must keep its own drop within the rest of its
 budget, because the drops of the levels add. Power on the workload is
-151.4 mW, 76.5 mW of it in the SRAMs (run R28), which rests on the SRAMs'
+151.3 mW, 76.5 mW of it in the SRAMs (run R34), which rests on the SRAMs'
 typical-only view and is an estimate.
 
 5 Clocks, resets and crossings
@@ -181,15 +181,15 @@ arcs as false in mode ``func``.
 Every register is a scan flip-flop. The following table gives the eight
 chains, with the lengths that the chain tracer of the scan-shift bench
 (*Sardine-CHE verification*, section 8.1) read from the routed netlist of
-the base (run R28). All 7,231 flip-flops are on a chain. The revision adds
+the base (run R34). All 7,237 flip-flops are on a chain. The revision adds
 5 flip-flops to the clock chains, inserted inside them, so its chain ends
 do not change.
 
 =======  ============  ===============  ================  ==========
 Chain    Clock         In               Out               Flip-flops
 =======  ============  ===============  ================  ==========
-0 and 1  ``clk``       ``scan_in[i]``   ``scan_out[i]``   1,020
-2 to 6   ``clk``       ``scan_in[i]``   ``scan_out[i]``   1,019
+0        ``clk``       ``scan_in[0]``   ``scan_out[0]``   1,021
+1 to 6   ``clk``       ``scan_in[i]``   ``scan_out[i]``   1,020
 7        ``clk_ring``  ``scan_in[7]``   ``scan_out[7]``   96
 =======  ============  ===============  ================  ==========
 
@@ -258,7 +258,7 @@ and pin plan, so the chip floorplan does not change between them, but the GDS,
 netlists, SPEF and timing models of one revision must not be mixed with
 those of another.
 
-The base of run R28 carries 1,278 spare cells in 78 islands, 9,342 um2 in
+The base of run R34 carries 1,300 spare cells in 82 islands, 9,454 um2 in
 all, each island tied low through its own ``conb_1`` (specification,
 section 15).
 The following table gives where they stand. Their flip-flops are on no
@@ -271,9 +271,9 @@ background  46       over the spine on a pitch of about 126 by 138 um,
                      and along the middle channel every 220 um
 patch       5        four in a block 100 to 165 um north of the decided
                      cells of the canceller, one at the write line
-driver      12       beside every base driver of the erasure patch,
+driver      14       beside every base driver of the erasure patch,
                      shared within 25 um
-repeater    9        every 120 um along the patch's runs from the
+repeater    11       every 120 um along the patch's runs from the
                      threshold bits to the decided cells and on to the
                      write line
 flop        6        beside registers of six leaves of the decision
@@ -290,29 +290,29 @@ it has no views.
 ===================
 
 The block carries the kit's decap cells in every free gap of three sites
-or more (41,360 cells, 1.5 nF between ``VPWR`` and ``VGND``) and floating
-metal fill on the kit's fill layers (datatype 28). On li1 and met1 to
-met4 the fill is bars along each layer's routing tracks, at the kit's
-spacing from the block's wires and one track further from clock wires
-and from the nets of the slowest paths. li1 fill lies only outside the
-cell rows, 0.5 um from every cell. met5 keeps bars between the supply
-straps, 1.6 um from them. The block meets the kit's whole-die density
-limits on every metal layer.
+or more (37,644 cells, 1.36 nF between ``VPWR`` and ``VGND``), well taps
+in the narrower gaps, and floating metal fill on the kit's fill layers
+(datatype 28). On li1 and met1 to met4 the fill is bars along each
+layer's routing tracks, at the kit's spacing from the block's wires and
+one track further from the nets of the slowest paths. li1 fill lies only
+outside the cell rows, 0.5 um from every cell, in bars three tracks wide.
+met5 keeps bars between the supply straps, 1.6 um from them. The block
+meets the kit's whole-die density limits on every metal layer.
 
 The following table gives the lowest density of the kit's 700 um windows,
-stepped by 70 um, over the spine and over the SRAMs, in run F-T4. The
+stepped by 70 um, over the spine and over the SRAMs, in run R34. The
 windows over the spine are those centred between x = 884.82 um and
 x = 1391.50 um. The others take in an SRAM column for most of their area.
 
 =========  ========  ============  ============
 Layer      Minimum   Spine         SRAMs
 =========  ========  ============  ============
-diff       33%       26.9%         11.9%
-li1        35%       41.3%         24.2%
-met1       35%       38.7%         26.5%
-met2       35%       37.0%         26.7%
-met3       35%       26.0%         8.8%
-met4       35%       24.3%         6.0%
+diff       33%       27.0%         11.9%
+li1        35%       41.7%         24.9%
+met1       35%       38.8%         26.4%
+met2       35%       38.3%         26.8%
+met3       35%       32.9%         9.1%
+met4       35%       23.6%         5.9%
 met5       45%       58.0%         56.9%
 =========  ========  ============  ============
 
@@ -327,41 +327,42 @@ The spine is 506.68 um wide, so every window centred over it also takes
 in 193 to 325 um of SRAM columns across its width, and the SRAM
 footprints cover 23.3% to 45.1% of the window's area. The macro is nearly
 empty on met3 and met4 and sparse on diffusion, and that part of the
-window keeps those three layers under their minimum. Over the rest of
-each window every layer meets its minimum, and met3 and met4 keep at
-least 4.2 and 4.1 points of margin. The following table gives the lowest
-and highest density of the 91 spine windows, over the whole window and
-over the part outside the SRAM footprints. The figures were measured by
-``scripts/density.py``, with the arguments of ``make final-density``, on
-the final GDS of run R28, built from commit 264ebc5.
+window keeps those three layers under their minimum in 50, 7 and 79 of
+the 91 windows. Over the rest of each window every layer meets its
+minimum, and met3 and met4 keep at least 18.5 and 4.5 points of margin.
+The following table gives the lowest and highest density of the 91 spine
+windows, over the whole window and over the part outside the SRAM
+footprints. The figures were measured by ``scripts/density.py``, with the
+arguments of ``make final-density``, on the final GDS of run R34, built
+from commit 505796b.
 
 =========  =========  ================  =================
 Layer      Minimum    Whole window      Outside the SRAMs
 =========  =========  ================  =================
-diff       33%        26.3% to 33.6%    37.9% to 40.9%
-poly       none       24.6% to 29.6%    31.6% to 36.5%
-li1        35%        40.2% to 47.7%    55.6% to 58.8%
-met1       35%        37.4% to 42.2%    48.4% to 49.6%
-met2       35%        35.9% to 41.4%    46.4% to 48.8%
-met3       35%        24.8% to 36.3%    39.2% to 45.6%
-met4       35%        23.1% to 36.4%    39.1% to 47.8%
+diff       33%        27.0% to 34.5%    39.2% to 42.4%
+poly       none       24.6% to 30.0%    31.3% to 36.8%
+li1        35%        41.7% to 48.9%    57.1% to 60.3%
+met1       35%        38.8% to 43.6%    50.5% to 51.3%
+met2       35%        38.3% to 44.6%    50.1% to 53.1%
+met3       35%        32.9% to 45.6%    53.5% to 58.2%
+met4       35%        23.6% to 35.9%    39.5% to 47.1%
 met5       45%        58.0% to 59.4%    58.2% to 59.7%
 =========  =========  ================  =================
 
-The revision ``che-eco`` of run R8 gives the same figures within 0.4
-points, with diffusion, met3 and met4 at least 38.7%, 39.4% and 40.7%
+The revision ``che-eco`` of run R34 gives the same figures within 0.6
+points, with diffusion, met3 and met4 at least 39.3%, 53.4% and 39.2%
 outside the SRAMs. The spine windows therefore need density in the SRAM
 area inside them, from the same chip-level handling of the macro areas
 as the windows over the SRAMs.
-Note that li1 outside the SRAMs passes 60% in 13 spine windows (14 in
-``che-eco``), so li1 added over the macros of those windows must stay
-well below the maximum.
+Note that li1 outside the SRAMs passes 60% in 6 spine windows, so li1
+added over the macros of those windows must stay well below the maximum.
 
 Sign-off's extraction leaves fill out, as does the views' SPEF, which is
 sign-off's. With the fill extracted as grounded metal the worst setup of
-the base at the slow corner is +0.161 ns against sign-off's +0.324 ns
-(run F-T4), and hold is unchanged to 1 ps. Floating fill costs less than
-that. The views' timing models therefore do not include the fill.
+the base at the slow corner is +0.033 ns against sign-off's +0.271 ns
+(run R34), and the worst hold at the fast corner +0.096 ns against
+sign-off's +0.104 ns. Floating fill costs less than that. The views'
+timing models therefore do not include the fill.
 
 11 Estimates and open points
 ============================
@@ -375,16 +376,16 @@ The following points rest on estimates or were not checked.
   the exceptions given with ``-to`` (the false paths to ``scan_out``), so
   those arcs are tighter than the block's own constraints.
 * The view check covers pins, edges, order and outline, and times each
-  mode on the views' SPEF. In run H10 that SPEF differed from the one that
-  sign-off extracted in run R28 only in its date line, at every corner and
+  mode on the views' SPEF. In run H11 that SPEF differed from the one that
+  sign-off extracted in run R34 only in its date line, at every corner and
   for both configurations. The check gave the worst setup in mode
-  ``func`` at the slow corner as +0.212 ns for ``che`` and +0.181 ns for
-  ``che-eco``, against sign-off's +0.213 ns and +0.182 ns. The rest
+  ``func`` at the slow corner as +0.270 ns for ``che`` and +0.270 ns for
+  ``che-eco``, against sign-off's +0.271 ns and +0.271 ns. The rest
   comes from the timer of the views' sessions. Before run H6 the views'
   own extraction read 11% more capacitance and was pessimistic by up to
   0.28 ns (run H5).
 * The GDS of each configuration is the one that sign-off's DRC and LVS
-  read in the clean build of release 1.5 (run R28).
+  read in the clean build of release 1.6 (run R34).
 * The abstract's antenna figures are the writer's and were not checked
   against a top.
 * The chip's drop on its own grid up to the block's straps was not
@@ -396,5 +397,5 @@ The following points rest on estimates or were not checked.
   typical corner, and the pin of ``clk_ring`` within 1 ps. Port paths can
   differ from sign-off's by that much, and were not compared path by path.
 * The timing figures of sections 5 and 6 were read from the views of run
-  H10 (the layouts of run R28) by ``make integration-figures``. The
+  H11 (the layouts of run R34) by ``make integration-figures``. The
   metal-only revision is not built on this base and has no views.

@@ -1434,7 +1434,7 @@ mean, and islands there pushed those cells out of reach of their timing.
 The block holds mostly size 2, as the trial sized the patch, and 96
 buffers, against the 42 that the trial placed beside the decided cells,
 because the spares stand farther from the patch's places than new cells
-would. The base of run R28 carries 1,278 spares in 78 islands, 9,342 um2.
+would. The base of run R34 carries 1,300 spares in 82 islands, 9,454 um2.
 
 15.2 Revision che-eco-metal
 ---------------------------

@@ -202,6 +202,8 @@ X25    che, 30ce5ca     fill timing    +0.033  \-      +0.096   \-        \-    
 E49    che-eco on X25   ECO, routed    \-      \-      \-       \-        \-     \-        ``first_data_lock.rst``
 B5     RTL 8246a0b      bench          \-      \-      \-       \-        \-     \-        ``first_data_lock.rst``
 F-X2   che, L8          parasitics     \-      \-      \-       \-        \-     398,845   ``signoff_16.rst``
+R34    all, 505796b     sign-off       +0.271  0.00    +0.103   \-        0      398,845   ``signoff_16.rst``
+H11    both, R34        view check     +0.270  \-      +0.103   \-        \-     \-        ``signoff_16.rst``
 =====  ===============  =============  ======  ======  =======  ========  =====  ========  ===========================
 
 Overflow at global route counts the gcell edges that run into the 20%
@@ -355,3 +357,13 @@ hold of both configurations (``che`` +0.213 ns). Runs R29 and R30 are the
 sign-off command under the release bars on the layouts of run R28, and
 run H10 the hand-off views of those layouts, whose row gives the worst of
 both revisions.
+
+Runs L7 and L8 give the worst setup and hold of the timing with the fill
+extracted, and runs X21 to X25 change the fill or the gap cells of such a
+layout and give the same figures. Run R31 is ``make signoff`` with
+``--record`` from a clean clone of commit c04acc9, stopped after the base
+failed the design check. Run R34 is ``make signoff`` with ``--record``
+from a clean clone of commit 505796b; its row gives the worst setup and
+hold of both configurations (``che`` +0.271 ns, ``che-eco`` +0.271 ns).
+Run F-X2 compares sign-off's extraction with and without fill, and run
+H11 gives the hand-off views of the layouts of run R34.

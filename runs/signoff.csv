@@ -1,35 +1,35 @@
 name,figure,value
 che,bench_cycles_per_pair,2
 che,bench_latency_cycles,15
-che,cell_area_um2,550992
+che,cell_area_um2,558703
 che,core_area_um2,3.31138e+06
 che,die_area_um2,3.45539e+06
-che,excepted_endpoints,23593
+che,excepted_endpoints,23623
 che,exceptions,14
-che,hold_slack_ns,0.102322
+che,hold_slack_ns,0.103525
 che,max_delays_ns,52.152
 che,period_ns,12.152
-che,power_mw,151.42
-che,setup_slack_ns,0.213439
-che,synth_cells,38009
-che,timed_endpoints,41975
-che,wire_length_um,2.33044e+06
+che,power_mw,151.28
+che,setup_slack_ns,0.271411
+che,synth_cells,37727
+che,timed_endpoints,42017
+che,wire_length_um,2.25891e+06
 che-eco,bench_cycles_per_pair,2
 che-eco,bench_latency_cycles,15
-che-eco,cell_area_um2,552369
+che-eco,cell_area_um2,560227
 che-eco,core_area_um2,3.31138e+06
 che-eco,die_area_um2,3.45539e+06
-che-eco,eco_cells,179
-che-eco,excepted_endpoints,23608
+che-eco,eco_cells,167
+che-eco,excepted_endpoints,23638
 che-eco,exceptions,14
-che-eco,hold_slack_ns,0.101797
+che-eco,hold_slack_ns,0.103208
 che-eco,max_delays_ns,52.152
 che-eco,period_ns,12.152
-che-eco,power_mw,151.636
-che-eco,setup_slack_ns,0.182042
-che-eco,synth_cells,38462
-che-eco,timed_endpoints,42000
-che-eco,wire_length_um,2.34398e+06
+che-eco,power_mw,151.56
+che-eco,setup_slack_ns,0.27137
+che-eco,synth_cells,38109
+che-eco,timed_endpoints,42042
+che-eco,wire_length_um,2.27793e+06
 che-eco-metal,bench_cycles_per_pair,2
 che-eco-metal,bench_latency_cycles,15
 che-eco-metal,cell_area_um2,525615
