@@ -703,8 +703,7 @@ Size   Channel      Pattern  Symbols   Largest   ``p1``    Drops an hour,
 
 A held lock drops by the first data symbols with about ``p1**3`` a frame
 of ``N_P2 + L_DATA`` symbols. The worst case is PP1 in 1K on three paths,
-with 5.0e-5 drops an hour at ``L_DATA`` of 1, where the rule of two frames
-running gave 0.16. In 2K the bound of 1.8e-4 for each pattern alone gives
+with 5.0e-5 drops an hour at ``L_DATA`` of 1. In 2K the bound of 1.8e-4 for each pattern alone gives
 below 8.3e-6. Over all data symbols ``p`` was 2.0e-4 in 1K on three paths,
 3.0e-5 on one path and below 3.0e-5 in 2K, so the run of four data symbols
 drops a held lock with about ``p**4`` a data symbol, at most 3.3e-7 times

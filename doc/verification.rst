@@ -1034,7 +1034,10 @@ both branches, and for mutant 0 both parts. The bench built on each copy
 fails the run named in the table, and on the unchanged copy it passes.
 
 Two survivors are the known ones of the control logic, which change no
-output under any input or only in cases that the interface leaves open:
+output under any input or only in cases that the interface leaves open.
+They were the only survivors of the base's draw in the clean build of
+release 1.6 (mutants 94 and 101 of run R34), which caught 18 of 20 control
+mutants, and the revision's draw there caught all 20:
 
 ``active_cycles`` without reset (mutant 99)
   The counter then keeps its value through a core reset, and the gates
