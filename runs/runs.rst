@@ -204,6 +204,8 @@ B5     RTL 8246a0b      bench          \-      \-      \-       \-        \-    
 F-X2   che, L8          parasitics     \-      \-      \-       \-        \-     398,845   ``signoff_16.rst``
 R34    all, 505796b     sign-off       +0.271  0.00    +0.103   \-        0      398,845   ``signoff_16.rst``
 H11    both, R34        view check     +0.270  \-      +0.103   \-        \-     \-        ``signoff_16.rst``
+R35    che, 505796b     release        +0.271  0.00    +0.104   \-        0      398,845   ``signoff_16.rst``
+R36    che-eco          release        +0.271  0.00    +0.103   \-        0      398,845   ``signoff_16.rst``
 =====  ===============  =============  ======  ======  =======  ========  =====  ========  ===========================
 
 Overflow at global route counts the gcell edges that run into the 20%
@@ -365,5 +367,6 @@ layout and give the same figures. Run R31 is ``make signoff`` with
 failed the design check. Run R34 is ``make signoff`` with ``--record``
 from a clean clone of commit 505796b; its row gives the worst setup and
 hold of both configurations (``che`` +0.271 ns, ``che-eco`` +0.271 ns).
-Run F-X2 compares sign-off's extraction with and without fill, and run
+Runs R35 and R36 are the sign-off command under the release bars on the
+layouts of run R34. Run F-X2 compares sign-off's extraction with and without fill, and run
 H11 gives the hand-off views of the layouts of run R34.

@@ -22,7 +22,7 @@ Figure                              ``che``         ``che-eco``
 Verdict, run R34                    SIGNOFF PASS    SIGNOFF PASS
 Checks passed, run R34              29              30
 Time, run R34 (12 jobs)             2,128 s         2,048 s
-Verdict under the release bars      not yet run     not yet run
+Verdict under the release bars      SIGNOFF PASS    SIGNOFF PASS
 Setup at ss_100C_1v60               +0.271 ns       +0.271 ns
 Hold, worst                         +0.104 ns       +0.103 ns
 Setup with the fill extracted       +0.033 ns       +0.041 ns
@@ -50,8 +50,12 @@ passed its five checks on both routed netlists.
 2 Runs R35 and R36
 ==================
 
-Runs R35 and R36 had not given their verdicts when this record was
-written.
+Run R35 ran the sign-off command with ``--release`` on the base of run R34
+and run R36 on its revision, each in the clone of run R34 with its record.
+Both gave SIGNOFF PASS, with every figure of the record within 2% (the
+``record`` check passed 17 and 18 items), the base with 30 checks passed
+and the revision with 31. Their figures equal those of run R34. Excerpts
+of all three runs are in ``runs/signoff_report.txt``.
 
 3 Run H11
 =========
